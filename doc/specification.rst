@@ -1,0 +1,467 @@
+.. ==========================================================================
+.. specification.rst -- two-track detector, functional specification
+.. ==========================================================================
+
+=======================================================
+Two-Track Timing-Tracking Soft-Output Detector
+=======================================================
+
+1. Design
+=========
+
+The detector runs windowed max-log BCJR on the joint 16-state trellis of two
+adjacent tracks. Two readers on one head each sample their own track at twice
+the bit rate, so both tracks share one timing offset. Every trellis state
+carries its own estimate of that offset, which is updated along the state's
+survivor in the forward recursion. The detector takes equalized samples from
+the sample buffer and a priori LLRs from the LDPC decoder, and returns one
+extrinsic LLR per bit of each track.
+
+The detector has two levels. The top level ``detector`` holds the sample
+distributor, the LLR merge, the register port and N_ENGINES copies of the
+hardened partition ``engine``. Each engine owns ten SRAM macros and processes
+one share of every sector. The engines run in lockstep at one trellis step
+(one bit of each track) per det_clk cycle.
+
+The main figures are given in the table below.
+
+=============================  ===============================  ============
+Item                           Value                            Section
+=============================  ===============================  ============
+det_clk                        1.05 GHz (0.952 ns)              8
+reg_clk                        125 MHz, asynchronous            8
+Engines (N_ENGINES)            4                                11
+Throughput                     2 bits per engine per cycle,     11
+                               8,403 Mb/s with four engines
+Latency                        at most 210 cycles               7
+Window                         64 steps                         5
+Trellis                        16 states, 64 branches           2
+Sample                         7 bits, two's complement         2
+A priori and extrinsic LLR     6 bits, two's complement         2
+=============================  ===============================  ============
+
+2. Trellis and channel model
+============================
+
+2.1 Bits, states and branches
+-----------------------------
+
+Each track t (0 or 1) carries bits u_t[k]. A bit is mapped to x = +1 for
+u = 0 and x = -1 for u = 1. The state entering step k holds the two previous
+bits of each track:
+
+=========  ===========
+State bit  Meaning
+=========  ===========
+s[0]       u_0[k-1]
+s[1]       u_0[k-2]
+s[2]       u_1[k-1]
+s[3]       u_1[k-2]
+=========  ===========
+
+A branch at step k leaves state s with the input pair a = (a_0, a_1) =
+(u_0[k], u_1[k]) and enters state n with n[0] = a_0, n[1] = s[0],
+n[2] = a_1, n[3] = s[2]. Every state has four successors and four
+predecessors. The predecessors of n are the states s with s[0] = n[1] and
+s[2] = n[3]; they are numbered j = s[1] + 2 s[3], and candidate j is the
+branch from that predecessor. The branch index is b = 4 s + (a_0 + 2 a_1).
+
+2.2 Samples and interpolation
+-----------------------------
+
+A lane word carries one step: two samples of each reader r, y_r0 and y_r1,
+taken a quarter bit before and a quarter bit after the nominal bit centre.
+Each sample is 7 bits, two's complement (-64 to 63).
+
+The timing offset of a state is a 6-bit unsigned number o (0 to 63). Its phase
+is p = o >> 3 (0 to 7), and its three low bits are the fraction. Phase p
+selects the interpolated sample
+
+    z_r(p) = (w0 * y_r0 + w1 * y_r1 + 32) >> 6,   w1 = 2p + 1,   w0 = 15 - 2p
+
+where >> is an arithmetic shift (floor). z_r(p) lies in -16 to 16.
+
+2.3 Branch metric
+-----------------
+
+Reader r sees a [1 2 1] partial-response target on its own track. Its target
+level on a branch is
+
+    t_r = (x_r[k] + 2 x_r[k-1] + x_r[k-2]) / 2,   t_r in {-2, -1, 0, 1, 2}
+
+with x_r[k] from the branch input and x_r[k-1], x_r[k-2] from the start state.
+The channel term of reader r at phase p is the correlation form of the
+Euclidean distance to the level 6 t_r, scaled by 1/12:
+
+    c_r = t_r * z_r(p) - 3 * t_r^2
+
+c_r lies in -44 to 20. The phase p is the phase of the branch's start state,
+so each branch metric depends on the offset chosen for that state one step
+earlier.
+
+The a priori term adds the effective a priori LLR L_t of each track whose
+branch bit is 0:
+
+    g_a = (a_0 == 0 ? L_0 : 0) + (a_1 == 0 ? L_1 : 0)
+
+The branch metric is gamma = c_0 + c_1 + g_a. At any one step, gamma spans at
+most 128 + 62 = 190 over all branches.
+
+2.4 Effective a priori LLR
+--------------------------
+
+The a priori lane word carries a 6-bit LLR per track and four flags (section
+4.2). L_t is formed from them as follows, in this order:
+
+1. In a pass without a priori (step-control bit ``noapr``), L_t = 0.
+2. If the track's erase flag is set, L_t = 0.
+3. If the track's known flag is set, L_t = +31 for an LLR of 0 or more, and
+   -31 otherwise.
+4. Otherwise L_t is the LLR, with -32 read as -31.
+
+A positive LLR favours bit 0.
+
+2.5 Metric arithmetic
+---------------------
+
+Forward and backward metrics are 10-bit unsigned numbers taken modulo 1024
+(modulo normalization, see *On a configurable hardware implementation of the
+BCJR algorithm*, sections 3.5.1 and 4.1.6). Nothing is subtracted from them.
+Two metrics are compared by the sign of their 10-bit difference, read as two's
+complement. Every state is reachable from every other in two steps, so the
+metrics of one step span at most 2 x 190 = 380, and two candidates of one
+state differ by at most 380 + 128 = 508 < 512. The comparison is therefore
+exact. The reference model checks this bound at every comparison.
+
+The initial metric sets are:
+
+=========  ==========================================================
+Name       Metrics
+=========  ==========================================================
+EQUAL      0 for every state
+KNOWN0     0 for state 0, 832 (-192 modulo 1024) for the other states
+=========  ==========================================================
+
+KNOWN0 keeps every candidate difference within 510 in the two steps after it.
+
+2.6 Compare-select and tie rule
+-------------------------------
+
+The forward recursion at step k forms, for each state n and each candidate j,
+the sum m_j + gamma_j (modulo 1024). The winner is the candidate whose sum
+is not less than any other, and among equal sums the lowest j wins. The
+backward recursion and the bit-LLR maxima use the same rule over their own
+candidate order.
+
+2.7 Offset update
+-----------------
+
+On each branch the forward recursion forms a timing error from the readers'
+slopes. With sigma_r = (x_r[k] - x_r[k-2]) / 2 (in {-1, 0, 1}):
+
+    e_r = sigma_r * (z_r(p) - 6 * x_r[k-1])        if tracking is enabled
+    e_r = 0                                         otherwise
+    delta = (e_0 + e_1 + 8) >> 4                    (delta in -3 to 3)
+    o'   = min(63, max(0, o - delta))
+
+o is the offset of the start state, p its phase, and o' the offset that the
+branch carries into state n. Each state takes the metric and the offset o' of
+its winning candidate. The tracking enable is the sector's tracking-enable
+setting (section 9), applied where e_r is formed.
+
+3. Recursions
+=============
+
+3.1 Forward recursion
+---------------------
+
+Forward metrics alpha_k(s) and offsets o_k(s) are those entering step k. At a
+step whose ``valid`` bit is clear, the forward recursion holds its metrics and
+offsets. At a valid step k:
+
+1. If ``first`` is set, alpha_k is KNOWN0 when ``known`` is set and EQUAL
+   otherwise, and every o_k(s) is the sector's initial offset.
+2. Forward word k is written with alpha_k and o_k (after step 1).
+3. alpha_{k+1}(n) and o_{k+1}(n) follow from sections 2.6 and 2.7.
+
+Forward word k holds state s in bits 16s+15 to 16s: the metric in bits 9 to
+0 and the offset in bits 15 to 10.
+
+3.2 Backward warm-up
+--------------------
+
+The warm-up runs over window v in reverse, starting from EQUAL at the window's
+end, and gives the backward metrics at the window's start. It uses one phase
+P_w(v) for every branch of the window:
+
+- if window v is the first window of its share, the phase of the sector's
+  initial offset;
+- otherwise the phase of state 0 in forward word 0 of window v - 1.
+
+The forward recursion reaches window v only one slot after the warm-up, so
+this phase comes from 64 steps before the window's first step.
+
+3.3 Backward recursion
+----------------------
+
+The backward recursion runs over window v in reverse. beta_{k+1} entering step
+k from the right is:
+
+- KNOWN0 when step k has ``last`` and ``known`` set, EQUAL when step k has
+  ``last`` set and ``known`` clear;
+- for k = 63 of the window otherwise, the warm-up result of window v + 1;
+- the result of step k + 1 otherwise.
+
+At a valid step k, beta_k(s) is the maximum over the four successors n of
+beta_{k+1}(n) + gamma_k(s, n), with the successors in the order a_0 + 2 a_1.
+gamma_k uses the phase of state s in forward word k. At a step whose
+``valid`` bit is clear, beta is held.
+
+The warm-up follows the same rules for ``last`` and ``valid``, with EQUAL in
+place of the warm-up result at the window's end.
+
+3.4 Bit LLRs
+------------
+
+At each valid step k, for every branch b from s to n:
+
+    lambda_b = alpha_k(s) + gamma_k(b) + beta_{k+1}(n)
+
+Before the sum, alpha_k and beta_{k+1} are each taken relative to their
+state 0 (a 10-bit difference, read as two's complement), so lambda_b is exact
+in 12 bits. For track t:
+
+    A_t = max over branches with a_t = 0 of lambda_b
+    B_t = max over branches with a_t = 1 of lambda_b
+    E_t = min(31, max(-31, A_t - B_t - L_t))
+
+E_t is the extrinsic LLR of track t at step k.
+
+4. Data formats
+===============
+
+4.1 Sample beat
+---------------
+
+A sample beat carries one step of every share. Lane k (0 to 3) sits in bits
+28k+27 to 28k, and the beat-control field in bits 127 to 112. A lane word
+holds the four samples as follows.
+
+=========  =======
+Bits       Sample
+=========  =======
+6:0        y_00
+13:7       y_01
+20:14      y_10
+27:21      y_11
+=========  =======
+
+The beat-control field is assigned as follows.
+
+=======  ============  =====================================================
+Bits     Name          Meaning
+=======  ============  =====================================================
+3:0      lane_valid    lane k holds a step of its share
+7:4      lane_last     lane k holds the last valid step of its share
+8        first         first beat of a sector
+9        last          last beat of a sector
+10       noapr         the sector's pass takes no a priori input
+11       terminated    the sector starts and ends in state 0
+15:12    reserved      ignored
+=======  ============  =====================================================
+
+4.2 A priori and extrinsic beats
+--------------------------------
+
+An a priori or extrinsic beat holds four 16-bit lane words, lane k in bits
+16k+15 to 16k, and the step index of the beat within the share in a separate
+16-bit port.
+
+=====  =====================  ===================================
+Bits   A priori lane word     Extrinsic lane word
+=====  =====================  ===================================
+5:0    LLR of track 0         E_0
+11:6   LLR of track 1         E_1
+12     erase, track 0         valid
+13     erase, track 1         first window of the sector
+14     known, track 0         last window of the share
+15     known, track 1         a priori step error in the window
+=====  =====================  ===================================
+
+The a priori macro word (21 bits) holds the a priori lane word in bits 15 to
+0 (zero in a pass without a priori) and five step-control bits.
+
+=====  ======  ==================================================
+Bit    Name    Meaning
+=====  ======  ==================================================
+16     valid   lane_valid of this lane
+17     first   first
+18     last    lane_last of this lane
+19     known   terminated, with first in lane 0, or with last in
+               the sector's last share
+20     noapr   noapr
+=====  ======  ==================================================
+
+The sector's last share is the highest lane whose lane_valid is set in the
+sector's first beat.
+
+5. Window rotation
+==================
+
+5.1 Shares and windows
+----------------------
+
+A sector is split into N_ENGINES contiguous shares of whole 64-step windows.
+The first (W mod N_ENGINES) shares take one window more than the rest, where W
+is the sector's window count. A sector whose length is not a multiple of 64
+ends in a partial window, padded with invalid steps. Every beat carries step
+i of every share, so a sector takes 64 x ceil(W / N_ENGINES) beats. A lane
+whose share has ended carries invalid steps. The sample buffer makes this
+split; the detector only follows the control bits.
+
+5.2 Slots
+---------
+
+Each engine processes its windows in a four-slot rotation. A slot is 64
+advancing cycles. In the slot in which window w is written:
+
+=========================  ==========  ====================================
+Unit                       Window      Memories
+=========================  ==========  ====================================
+write                      w           sample and a priori macro w mod 4
+backward warm-up           w - 1       reads macro (w - 1) mod 4, reverse
+forward recursion          w - 2       reads macro (w - 2) mod 4, forward;
+                                       writes forward buffer (w - 2) mod 2
+backward recursion, LLRs   w - 3       reads macro (w - 3) mod 4, reverse;
+                                       reads forward buffer (w - 3) mod 2
+=========================  ==========  ====================================
+
+Every macro sees at most one access per cycle. The forward recursion writes
+forward word k d cycles after it reads sample word k. The backward recursion
+delays its own sample and a priori reads by d registers and reads its forward
+buffer d cycles after them, so no forward buffer is read and written in one
+cycle, and words 62 and 63 are written before they are read.
+
+5.3 Advance
+-----------
+
+The rotation moves only when the detector advances. Every register and macro
+of the engines' datapath is clocked only in advancing cycles, so a stall holds
+every unit exactly. The detector advances in a cycle in which one of the
+following holds, and the extrinsic skid FIFO has room:
+
+- normal: a sample beat is at the head of the sample skid buffer, and, unless
+  its sector takes no a priori, an a priori beat is at the head of the a
+  priori skid buffer;
+- drain: a drain slot is in progress.
+
+5.4 Drain
+---------
+
+After the last beat of a sector, three windows of every share are still
+inside the rotation. At each slot boundary after a sector's last beat, while
+any window of that sector is still inside, the detector starts a drain slot
+unless a normal advance is possible in that cycle. This includes a sample
+beat that is waiting for its a priori beat. A drain slot advances for 64
+cycles with the write slot idle (all steps invalid), and the next sector then
+starts at a slot boundary. After three drain slots, or fewer if the next
+sector pushes the tail out, no window of the sector is left.
+
+A slot boundary without the ``last`` marker never starts a drain, so a pause
+in the samples inside a sector stalls the rotation without inserting idle
+windows.
+
+6. Outputs
+==========
+
+The backward recursion produces one extrinsic lane word per step, in reverse
+step order within each window. The merge sends one extrinsic beat for each
+step at which at least one lane is valid. ext_step is the step index within
+the share. Lanes whose step is invalid carry a zero lane word.
+
+7. Pipeline and latency
+=======================
+
+Latency is counted from the cycle in which a window's last sample beat is
+accepted to the cycle in which the beat with that window's last extrinsic LLR
+(step 0 of the window) is accepted, with gapless samples and no back-pressure.
+The rotation takes 192 cycles of it, so the stages outside the recursions may
+take at most 18. The budget is as follows.
+
+======================================  ======
+Stage                                   Cycles
+======================================  ======
+Sample skid buffer head register        1
+North lane register and forward stage   2
+Engine input register                   1
+Macro write                             1
+Backward read, d alignment, metrics     d + 4
+Bit-LLR sums, maxima and extrinsic      3
+Engine output register                  1
+South lane register and skid FIFO       2
+======================================  ======
+
+With d = 2 the total is 17. Of it, the engine takes at most 13 cycles from
+its input ports to its output ports beyond the 192 of the rotation, and the
+top level at most 5. The testbench measures the latency of every window of
+the sustained workload and reports the maximum.
+
+Throughput is twice the number of valid lane steps in the workload's sample
+beats, divided by the time from the first to the last accepted sample beat
+plus one period, with ext_ready high. Gapless input of full lanes gives
+8 bits per cycle, 8,403 Mb/s at 0.952 ns.
+
+8. Clocks, resets and modes
+===========================
+
+det_clk clocks the engines, the distributor, the merge and the det side of
+the register port. reg_clk clocks the reg side of the register port and is
+asynchronous to det_clk. In scan shift both clocks run at 100 MHz from their
+own ports with scan_en high.
+
+Each domain has an asynchronous, active-low reset port (det_rst_n, reg_rst_n)
+released through a two-stage synchronizer in its own domain. Every other flop
+resets synchronously. The det reset reaches the engines through a registered
+tree, so every engine leaves reset in the same cycle. Every clock gate is
+forced open while its domain's reset is asserted and while scan_en is high.
+
+A det_clk reset alone:
+
+- drops every sector in flight and holds smp_ready, apr_ready and ext_valid
+  low;
+- resets the engines, the skid buffers and every det-domain register to its
+  reset value;
+- after release, drops sample beats up to the next beat with ``first`` set,
+  and a priori beats up to the next beat with apr_step equal to zero.
+
+The sources must restart at the same sector after a det_clk reset. A priori
+step 0 of a sector can already sit in the skid buffer when the reset drops it,
+so the a priori rule alone can pair a sector with the a priori of a later one.
+
+A reg_clk reset alone leaves the detector running on its configuration and
+holds csr_ack low. The register crossing uses a four-phase handshake on
+levels, so a reset on either side completes or drops only the one access in
+flight.
+
+9. Configuration
+================
+
+The datapath settings are the initial offset and the tracking enable of each
+engine. A sector uses the values written before its first beat is accepted.
+The write unit takes the values with the sector's first beat, and they travel
+with the sector's windows, so every unit uses them at its own first step of
+the sector and keeps the previous sector's values until then.
+
+The tracking-control register reserves a 3-bit field (bits 3 to 1) for the
+suspension of offset updates at the start of each share. The base revision
+decodes the register in each engine and ignores the field.
+
+10. Floorplan, power and test
+=============================
+
+These sections are completed from the trial synthesis (runs/).
+
+11. Size
+========
+
+This section is completed from the trial synthesis (runs/).
