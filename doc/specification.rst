@@ -129,9 +129,13 @@ Forward and backward metrics are 10-bit unsigned numbers taken modulo 1024
 BCJR algorithm*, sections 3.5.1 and 4.1.6). Nothing is subtracted from them.
 Two metrics are compared by the sign of their 10-bit difference, read as two's
 complement. Every state is reachable from every other in two steps, so the
-metrics of one step span at most 2 x 190 = 380, and two candidates of one
-state differ by at most 380 + 128 = 508 < 512. The comparison is therefore
-exact. The reference model checks this bound at every comparison.
+metrics of one step span at most 2 x 190 = 380, and two forward candidates
+of one state differ by at most 380 + 128 = 508 < 512, since their a priori
+terms are equal. The four successors of a state differ only in their newest
+bits, so their paths merge after two steps and their backward metrics differ
+by at most two steps of channel terms (256). Two backward candidates
+therefore differ by at most 256 + 190 = 446. Every comparison is exact. The
+reference model checks these bounds at every comparison.
 
 The initial metric sets are:
 
@@ -165,7 +169,10 @@ slopes. With sigma_r = (x_r[k] - x_r[k-2]) / 2 (in {-1, 0, 1}):
     o'   = min(63, max(0, o - delta))
 
 o is the offset of the start state, p its phase, and o' the offset that the
-branch carries into state n. Each state takes the metric and the offset o' of
+branch carries into state n. Note that a timing error of 0.15 bit gives a
+mean e_r of about 1, so delta moves the offset mostly through noise. The
+reference model shows a small gain from tracking at a drift of 0.2 bit
+(tests/test_model.py), and the loop gain is an open item. Each state takes the metric and the offset o' of
 its winning candidate. The tracking enable is the sector's tracking-enable
 setting (section 9), applied where e_r is formed.
 
@@ -183,6 +190,9 @@ offsets. At a valid step k:
    otherwise, and every o_k(s) is the sector's initial offset.
 2. Forward word k is written with alpha_k and o_k (after step 1).
 3. alpha_{k+1}(n) and o_{k+1}(n) follow from sections 2.6 and 2.7.
+
+Forward words of invalid steps hold whatever the recursion held and are never
+read for an output.
 
 Forward word k holds state s in bits 16s+15 to 16s: the metric in bits 9 to
 0 and the offset in bits 15 to 10.
@@ -283,7 +293,7 @@ Bits   A priori lane word     Extrinsic lane word
 5:0    LLR of track 0         E_0
 11:6   LLR of track 1         E_1
 12     erase, track 0         valid
-13     erase, track 1         first window of the sector
+13     erase, track 1         first window of the share
 14     known, track 0         last window of the share
 15     known, track 1         a priori step error in the window
 =====  =====================  ===================================
@@ -297,8 +307,8 @@ Bit    Name    Meaning
 16     valid   lane_valid of this lane
 17     first   first
 18     last    lane_last of this lane
-19     known   terminated, with first in lane 0, or with last in
-               the sector's last share
+19     known   terminated, with first in lane 0, or with the lane's
+               own lane_last in the sector's last share
 20     noapr   noapr
 =====  ======  ==================================================
 

@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py -- writes the detector test cases into tests/cases
+# ============================================================================
+"""Writes the test case folders under tests/cases, from fixed seeds.
+
+    python3 tests/gen_cases.py                  all cases into tests/cases
+    python3 tests/gen_cases.py --out DIR short  one case into DIR/short
+
+Expected extrinsic beats come from model/detector_model.py.
+"""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "model"))
+
+from case_files import Settings, write_case  # noqa: E402
+from channel import Channel, ChannelConfig, build_sector  # noqa: E402
+from detector_model import DetectorModel  # noqa: E402
+
+CASES_DIR = os.path.join(HERE, "cases")
+
+
+def settings(track_en=(1, 1, 1, 1), init_offset=(28, 28, 28, 28)):
+    return Settings(tuple(track_en), tuple(init_offset))
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+def workload():
+    channel = Channel(1101, ChannelConfig(noise=8.0, drift_amplitude=0.18, drift_period=1200.0))
+    rng = np.random.RandomState(1102)
+    track_off = {3: 2, 8: 0}
+    stimuli = []
+    for s in range(12):
+        noapr = s % 2 == 0
+        terminated = (s % 2 == 0) != (s >= 6)
+        track_en = [1, 1, 1, 1]
+        if s in track_off:
+            track_en[track_off[s]] = 0
+        init_offset = (28,) * 4 if s == 0 else tuple(int(x) for x in rng.randint(12, 45, size=4))
+        stimuli.append(build_sector(channel, 1024, noapr, terminated,
+                                    settings(track_en, init_offset)))
+    return stimuli
+
+
+def uneven():
+    channel = Channel(1201, ChannelConfig(noise=8.0))
+    plan = [
+        (6 * 64 + 44, False, True, settings(init_offset=(28, 20, 36, 28))),
+        (3 * 64, True, False, settings(init_offset=(30, 30, 30, 30))),
+        (5 * 64, False, False, settings((1, 1, 0, 1), (28, 24, 28, 32))),
+        (3 * 64 + 17, True, True, settings(init_offset=(26, 28, 30, 40))),
+    ]
+    return [build_sector(channel, n, noapr, terminated, config)
+            for n, noapr, terminated, config in plan]
+
+
+def flags():
+    quiet = Channel(1301, ChannelConfig(noise=8.0, flag_rate=0.10, llr_min_rate=0.03))
+    noisy = Channel(1302, ChannelConfig(noise=14.0, flag_rate=0.10, llr_min_rate=0.03))
+    return [build_sector(quiet, 512, False, True, settings()),
+            build_sector(noisy, 512, False, False, settings(init_offset=(32, 24, 28, 28)))]
+
+
+def apr_error():
+    channel = Channel(1401, ChannelConfig(noise=8.0))
+    wrong = {70: 71, 95: 31, 126: 0x8000 | 126}
+    return [build_sector(channel, 512, False, False, settings(), step_errors=wrong),
+            build_sector(channel, 512, False, True, settings())]
+
+
+def settings_case():
+    channel = Channel(1501, ChannelConfig(noise=8.0, drift_amplitude=0.2, drift_period=900.0))
+    return [build_sector(channel, 512, True, False, settings((1, 0, 1, 0))),
+            build_sector(channel, 512, False, True, settings(init_offset=(0, 63, 10, 50))),
+            build_sector(channel, 512, False, False, settings((0, 0, 0, 0), (40, 16, 28, 5)))]
+
+
+def passes():
+    channel = Channel(1601, ChannelConfig(noise=9.0))
+    config = settings(init_offset=(30, 26, 28, 33))
+    first = build_sector(channel, 1024, True, True, config)
+    second = build_sector(channel, 1024, False, True, config, reuse=first)
+    return [first, second]
+
+
+def short():
+    channel = Channel(1701, ChannelConfig(noise=8.0))
+    rng = np.random.RandomState(1702)
+    stimuli = []
+    for s in range(8):
+        noapr = s in (0, 2, 3, 6)
+        terminated = s in (0, 1, 4, 6)
+        track_en = [1, 1, 1, 1] if s % 3 else [int(x) for x in rng.randint(0, 2, size=4)]
+        init_offset = [int(x) for x in rng.randint(0, 64, size=4)]
+        stimuli.append(build_sector(channel, 256, noapr, terminated,
+                                    settings(track_en, init_offset)))
+    return stimuli
+
+
+CASES = {
+    "workload": workload,
+    "uneven": uneven,
+    "flags": flags,
+    "apr_error": apr_error,
+    "settings": settings_case,
+    "passes": passes,
+    "short": short,
+}
+
+
+# ============================================================================
+# Writing
+# ============================================================================
+
+def generate(name, out_dir=CASES_DIR):
+    """Write one case folder and return the model that produced it."""
+    stimuli = CASES[name]()
+    sectors = [stimulus.sector for stimulus in stimuli]
+    model = DetectorModel()
+    ext_beats = model.run(sectors)
+    write_case(os.path.join(out_dir, name), sectors, ext_beats)
+    return model
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the detector test cases.")
+    parser.add_argument("names", nargs="*", help=f"cases to write, default all: {' '.join(CASES)}")
+    parser.add_argument("--out", default=CASES_DIR, help="folder of the case folders")
+    args = parser.parse_args(argv)
+    unknown = [name for name in args.names if name not in CASES]
+    if unknown:
+        parser.error(f"unknown case {' '.join(unknown)}")
+    for name in args.names or CASES:
+        model = generate(name, args.out)
+        stats = model.stats
+        print(f"{name:10s} {model.sector_number:3d} sectors, largest candidate difference "
+              f"{stats.forward_max} forward, {stats.backward_max} backward")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
