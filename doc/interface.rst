@@ -78,8 +78,9 @@ The host raises csr_req with csr_write, csr_addr and csr_wdata stable. The
 port answers with csr_ack high for one cycle, with csr_rdata on a read, and
 the host lowers csr_req in the cycle after csr_ack or later. The next request
 may be raised in the cycle after csr_req is seen low. Accesses to det-domain
-registers cross to det_clk by a four-phase handshake and take about ten
-reg_clk cycles.
+registers cross to det_clk by a four-phase handshake and take about seven
+reg_clk cycles from csr_req to the next possible csr_req, so a sector of 256
+beats leaves room for four register writes.
 
 3. Outcomes where requests meet
 ===============================
@@ -96,6 +97,10 @@ Read of a register written during a         returns the pending (last written) v
 sector
 Access to a det-domain register while       waits without csr_ack until the det domain is out
 det_clk is in reset                         of reset, then completes
+det_clk reset during a det-domain access    the access completes after the reset ends; a write
+                                            done just before the reset is lost with the other
+                                            det-domain registers, so the value after the access
+                                            is the written one or the reset one
 Access to ID or PORT_STATUS while           completes normally
 det_clk is in reset
 Access while reg_clk is in reset            not taken; csr_ack stays low
@@ -147,7 +152,8 @@ read as zero.
 Reset              Effect
 =================  ============================================================
 det_rst_n          sectors in flight are dropped; smp_ready, apr_ready and
-                   ext_valid are low; det-domain registers take their reset
+                   ext_valid are low from the second det_clk edge after
+                   det_rst_n falls; det-domain registers take their reset
                    values; after release, beats are dropped as section 3 states
 reg_rst_n          csr_ack is low; the detector runs on with its configuration
 =================  ============================================================

@@ -369,13 +369,15 @@ following holds, and the extrinsic skid FIFO has room:
 ---------
 
 After the last beat of a sector, three windows of every share are still
-inside the rotation. At each slot boundary after a sector's last beat, while
-any window of that sector is still inside, the detector starts a drain slot
-unless a normal advance is possible in that cycle. This includes a sample
-beat that is waiting for its a priori beat. A drain slot advances for 64
-cycles with the write slot idle (all steps invalid), and the next sector then
-starts at a slot boundary. After three drain slots, or fewer if the next
-sector pushes the tail out, no window of the sector is left.
+inside the rotation, and the last of them leaves the engines' output
+registers only some cycles into the fourth slot (section 7). At each slot
+boundary after a sector's last beat, while any extrinsic output of that
+sector is still inside the engines, the detector starts a drain slot unless a
+normal advance is possible in that cycle. This includes a sample beat that is
+waiting for its a priori beat. A drain slot advances for 64 cycles with the
+write slot idle (all steps invalid), and the next sector then starts at a slot
+boundary. After four drain slots, or fewer if the next sector pushes the tail
+out, nothing of the sector is left.
 
 A slot boundary without the ``last`` marker never starts a drain, so a pause
 in the samples inside a sector stalls the rotation without inserting idle

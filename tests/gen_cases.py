@@ -37,7 +37,12 @@ def settings(track_en=(1, 1, 1, 1), init_offset=(28, 28, 28, 28)):
 def workload():
     channel = Channel(1101, ChannelConfig(noise=8.0, drift_amplitude=0.18, drift_period=1200.0))
     rng = np.random.RandomState(1102)
-    track_off = {3: 2, 8: 0}
+
+    # The register port takes about 60 det_clk cycles a write, so a sector of
+    # 256 beats leaves room for four writes before the next one: offsets
+    # change in even sectors, tracking enables in odd ones.
+    track_off = {3: 2, 4: 2, 7: 0, 8: 0}
+    init_offset = (28,) * 4
     stimuli = []
     for s in range(12):
         noapr = s % 2 == 0
@@ -45,7 +50,8 @@ def workload():
         track_en = [1, 1, 1, 1]
         if s in track_off:
             track_en[track_off[s]] = 0
-        init_offset = (28,) * 4 if s == 0 else tuple(int(x) for x in rng.randint(12, 45, size=4))
+        if s > 0 and s % 2 == 0:
+            init_offset = tuple(int(x) for x in rng.randint(12, 45, size=4))
         stimuli.append(build_sector(channel, 1024, noapr, terminated,
                                     settings(track_en, init_offset)))
     return stimuli
