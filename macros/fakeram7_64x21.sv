@@ -1,0 +1,27 @@
+// ============================================================================
+// fakeram7_64x21.sv -- simulation model of the 64x21 single-port macro
+// ============================================================================
+
+module fakeram7_64x21 (
+  output logic [20:0] rd_out,
+  input  logic [5:0]  addr_in,
+  input  logic        we_in,
+  input  logic [20:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [20:0] memory [64];
+
+  // A read updates rd_out one edge later, and nothing else moves it.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
