@@ -1,0 +1,140 @@
+// ============================================================================
+// csr_reg_domain.sv -- register port, reg_clk side
+// ============================================================================
+
+module csr_reg_domain #(
+  parameter int N_ENGINES = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // host
+  input  logic        csr_req,
+  input  logic        csr_write,
+  input  logic [15:0] csr_addr,
+  input  logic [31:0] csr_wdata,
+  output logic        csr_ack,
+  output logic [31:0] csr_rdata,
+
+  // crossing to det_clk
+  output logic        cross_req,
+  output logic        cross_write,
+  output logic [15:0] cross_addr,
+  output logic [31:0] cross_wdata,
+  input  logic        cross_ack,
+  input  logic        cross_idle,
+  input  logic [31:0] cross_rdata,
+  input  logic        det_running
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4454_0100 | 32'(N_ENGINES);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    PENDING,
+    CROSSING,
+    RELEASE
+  } state_t;
+
+  state_t state;
+  logic   ack_sync;
+  logic   idle_sync;
+  logic   running_sync;
+  logic   engine_register;
+  logic   det_register;
+  logic   [31:0] local_rdata;
+
+  // synchronizers
+  sync_bit u_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (cross_ack),
+    .q     (ack_sync)
+  );
+
+  sync_bit u_idle_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (cross_idle),
+    .q     (idle_sync)
+  );
+
+  sync_bit u_running_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (det_running),
+    .q     (running_sync)
+  );
+
+  // address decode
+  assign engine_register = csr_addr[15:8] == 8'h01
+                        && 32'(csr_addr[7:4]) < N_ENGINES
+                        && (csr_addr[3:0] == 4'h0 || csr_addr[3:0] == 4'h4);
+
+  assign det_register = csr_addr == 16'h0010
+                     || engine_register
+                     || csr_addr == 16'h01F0
+                     || csr_addr == 16'h01F4;
+
+  always_comb begin
+    case (csr_addr)
+      16'h0000: local_rdata = ID_VALUE;
+      16'h0004: local_rdata = {31'd0, !running_sync};
+      default:  local_rdata = 32'd0;
+    endcase
+  end
+
+  // A request is raised only when the det side is seen idle with its
+  // acknowledge low. An access that a reset left running there then
+  // finishes first, and a late acknowledge cannot close the next one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state     <= IDLE;
+      cross_req <= 1'b0;
+      csr_ack   <= 1'b0;
+      csr_rdata <= 32'd0;
+    end else begin
+      csr_ack <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (csr_req && det_register) begin
+            state <= PENDING;
+          end else if (csr_req) begin
+            state     <= RELEASE;
+            csr_ack   <= 1'b1;
+            csr_rdata <= local_rdata;
+          end
+        end
+        PENDING: begin
+          if (idle_sync && !ack_sync) begin
+            state     <= CROSSING;
+            cross_req <= 1'b1;
+          end
+        end
+        CROSSING: begin
+          if (ack_sync) begin
+            state     <= RELEASE;
+            cross_req <= 1'b0;
+            csr_ack   <= 1'b1;
+            csr_rdata <= cross_rdata;
+          end
+        end
+        default: begin
+          if (!csr_req) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // request held stable for the det side
+  always_ff @(posedge clk) begin
+    if (state == IDLE && csr_req) begin
+      cross_write <= csr_write;
+      cross_addr  <= csr_addr;
+      cross_wdata <= csr_wdata;
+    end
+  end
+
+endmodule
