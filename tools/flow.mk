@@ -1,0 +1,142 @@
+# ============================================================================
+# flow.mk -- recipes that run gatesyn and laypnr stage by stage
+# ============================================================================
+
+SYNTHESIZE      = gatesyn tools/synth.tcl
+LAYOUT          = laypnr -exit
+STAGE           = python3 flow/stage.py
+
+RESULTS_DIR    := $(BUILD)/$(LEVEL)
+SYNTH_DIR      := $(RESULTS_DIR)/synth
+export RESULTS_DIR SYNTH_DIR
+export NUM_CORES = $(THREADS)
+export THREADS
+
+# The engine's views, which the top reads as a hardened block
+ENGINE_DIR      = $(BUILD)/engine
+ENGINE_VIEWS    = $(ENGINE_DIR)/engine.lef $(foreach corner,$(SLOW_CORNER) $(FAST_CORNER) $(TYPICAL_CORNER),$(ENGINE_DIR)/engine_$(corner).lib)
+ifeq ($(LEVEL),detector)
+export BLOCK_LEF_FILES      = $(ENGINE_DIR)/engine.lef
+export BLOCK_SLOW_LIB_FILES = $(ENGINE_DIR)/engine_$(SLOW_CORNER).lib
+export BLOCK_FAST_LIB_FILES = $(ENGINE_DIR)/engine_$(FAST_CORNER).lib
+export BLOCK_TYPICAL_LIB_FILES = $(ENGINE_DIR)/engine_$(TYPICAL_CORNER).lib
+BLOCK_VIEWS     = $(ENGINE_VIEWS)
+BLOCK_STAGES    = engine_views
+else
+export BLOCK_LEF_FILES =
+export BLOCK_SLOW_LIB_FILES =
+export BLOCK_FAST_LIB_FILES =
+export BLOCK_TYPICAL_LIB_FILES =
+endif
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export DESIGN_FILES := $(shell python3 flow/design_files.py $(DESIGN_JSON))
+export FILE_LIST     = $(SYNTH_DIR)/files.f
+export LIB_FILES     = $(SLOW_LIB_FILES)
+export MACRO_LIB_FILES = $(MEMORY_LIB_FILES) $(BLOCK_SLOW_LIB_FILES)
+export MACRO_LEF_FILES = $(MEMORY_LEF_FILES) $(BLOCK_LEF_FILES)
+
+SYNTH_SETTINGS  = DESIGN_TOP DESIGN_FILES LIB_FILES DONT_USE_CELLS RESET_INPUTS SYNTH_BLACKBOXES \
+                  SYNTH_EFFORT SYNTH_LATE_DERATE TECH_LEF SC_LEF
+
+synth: $(BLOCK_STAGES)
+	@mkdir -p $(SYNTH_DIR)
+	@printf '%s\n' $(DESIGN_FILES) > $(FILE_LIST)
+	$(STAGE) --name 0_synth --folder $(RESULTS_DIR) \
+	  --inputs $(DESIGN_FILES) $(SDC_FILE) tools/synth.tcl $(MEMORY_LIB_FILES) $(BLOCK_SLOW_LIB_FILES) \
+	  --settings $(SYNTH_SETTINGS) \
+	  --outputs $(SYNTH_DIR)/synth.v -- $(SYNTHESIZE)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+LAYOUT_INPUTS   = flow/open.tcl $(SDC_FILE) $(MEMORY_LEF_FILES) $(MEMORY_LIB_FILES) $(BLOCK_VIEWS)
+LAYOUT_SETTINGS = DESIGN_TOP PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES \
+                  LAYOUT_DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER FAST_CORNER TYPICAL_CORNER
+
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_MARGIN TOP_CORE_MARGIN N_ENGINES TOP_ASPECT_RATIO \
+                     NORTH_CHANNEL SOUTH_CHANNEL WEST_COLUMN TILE_GAP TAP_CELL_NAME TAP_DISTANCE PLACE_SITE
+MACROS_SETTINGS    = MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y HOLD_BUF_CELL HOLD_BUFFERS HOLD_ROOM_DENSITY \
+                     TAP_CELL_NAME TAP_DISTANCE WEST_COLUMN TILE_GAP
+PINS_SETTINGS      = IO_PLACER_H IO_PLACER_V N_ENGINES
+GRID_SETTINGS      =
+SCAN_SETTINGS      = SCAN_ENABLE
+GLOBAL_SETTINGS    = PLACE_DENSITY GPL_TIMING_DRIVEN
+STITCH_SETTINGS    = SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CHAINS
+PLACE_SETTINGS     = SETUP_SLACK_MARGIN SCAN_ENABLE
+
+# layout_stage NAME, PREVIOUS DATABASE OR NETLIST, SCRIPTS, SETTINGS, MODE
+define layout_stage
+	$(STAGE) --name $(1) --folder $(RESULTS_DIR) \
+	  --inputs $(2) $(3) $(LAYOUT_INPUTS) \
+	  --settings $(LAYOUT_SETTINGS) $(4) \
+	  --outputs $(RESULTS_DIR)/$(1).odb $(RESULTS_DIR)/$(1).def -- \
+	  env $(if $(filter %.odb,$(2)),INPUT_DB=$(2),NETLIST=$(2)) DET_SDC_MODE=$(or $(5),layout) \
+	  $(LAYOUT) $(firstword $(3))
+endef
+
+floorplan: synth
+	$(call layout_stage,1_floorplan,$(SYNTH_DIR)/synth.v,flow/floorplan.tcl,$(FLOORPLAN_SETTINGS))
+
+macros: floorplan
+	$(call layout_stage,2_macros,$(RESULTS_DIR)/1_floorplan.odb,flow/macros.tcl flow/macros_$(LEVEL).tcl,$(MACROS_SETTINGS))
+
+pins: macros
+	$(call layout_stage,3_pins,$(RESULTS_DIR)/2_macros.odb,flow/pins.tcl flow/pins_$(LEVEL).tcl,$(PINS_SETTINGS))
+
+grid: pins
+	$(call layout_stage,4_grid,$(RESULTS_DIR)/3_pins.odb,flow/grid.tcl flow/grid_$(LEVEL).tcl,$(GRID_SETTINGS))
+
+scan: grid
+	$(call layout_stage,5_scan,$(RESULTS_DIR)/4_grid.odb,flow/scan_swap.tcl,$(SCAN_SETTINGS))
+
+global: scan
+	$(call layout_stage,6_global,$(RESULTS_DIR)/5_scan.odb,flow/global_place.tcl,$(GLOBAL_SETTINGS))
+
+stitch: global
+	$(call layout_stage,7_stitch,$(RESULTS_DIR)/6_global.odb,flow/scan_stitch.tcl,$(STITCH_SETTINGS))
+
+place: stitch
+	$(call layout_stage,8_place,$(RESULTS_DIR)/7_stitch.odb,flow/place.tcl,$(PLACE_SETTINGS))
+
+# ----------------------------------------------------------------------------
+# Timing reports and the engine's views
+# ----------------------------------------------------------------------------
+
+# report_timing CORNER, MODE
+define report_timing
+	$(STAGE) --name report_$(2)_$(1) --folder $(RESULTS_DIR) \
+	  --inputs $(RESULTS_DIR)/8_place.odb flow/report.tcl $(LAYOUT_INPUTS) \
+	  --settings $(LAYOUT_SETTINGS) \
+	  --outputs $(RESULTS_DIR)/timing_$(2)_$(1).rpt -- \
+	  env INPUT_DB=$(RESULTS_DIR)/8_place.odb CORNER=$(1) DET_SDC_MODE=$(2) $(LAYOUT) flow/report.tcl
+endef
+
+report: place
+	$(call report_timing,$(SLOW_CORNER),func)
+	$(call report_timing,$(SLOW_CORNER),layout)
+	$(call report_timing,$(FAST_CORNER),func)
+
+# One session a corner, from constraints without driving cells, so that the
+# fast view keeps its own clock-to-output times.
+define engine_view
+	$(STAGE) --name view_$(1) --folder $(ENGINE_DIR) \
+	  --inputs $(ENGINE_DIR)/8_place.odb flow/views.tcl $(LAYOUT_INPUTS) \
+	  --settings $(LAYOUT_SETTINGS) \
+	  --outputs $(ENGINE_DIR)/engine_$(1).lib $(ENGINE_DIR)/engine.lef -- \
+	  env INPUT_DB=$(ENGINE_DIR)/8_place.odb CORNER=$(1) DET_SDC_VIEWS=1 $(LAYOUT) flow/views.tcl
+endef
+
+engine_views:
+	$(MAKE) LEVEL=engine views
+
+views: place
+	$(call engine_view,$(SLOW_CORNER))
+	$(call engine_view,$(FAST_CORNER))
+	$(call engine_view,$(TYPICAL_CORNER))
+
+.PHONY: synth floorplan macros pins grid scan global stitch place report views engine_views
