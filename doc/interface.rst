@@ -164,7 +164,9 @@ The sources must restart at the same sector after a det_clk reset.
 =========================
 
 Every engine input is captured by a flop inside the engine, and every output
-comes straight from a flop. All ports are on det_clk.
+comes straight from a flop. The exceptions are the scan ports, cfg_wdata
+bits 31 to 6 (unused) and cfg_rdata bits 31 to 6 (tied low). All ports are on
+det_clk.
 
 ===========  =====  =====  ===========================================================
 Port         Dir    Width  Description
@@ -179,7 +181,8 @@ smp_word     in     28     sample lane word
 apr_word     in     16     a priori lane word, zero in a pass without a priori
 ext_word     out    16     extrinsic lane word
 ext_step     out    16     step index of ext_word within the share
-ext_strobe   out    1      ext_word and ext_step hold a new output step in this cycle
+ext_strobe   out    1      ext_word and ext_step hold a new output step in this cycle;
+                           high one cycle after every advance, also for invalid steps
 cfg_valid    in     1      one-cycle register access strobe
 cfg_write    in     1      1 for a write
 cfg_sel      in     1      the access is for this engine (own address or broadcast)

@@ -197,6 +197,33 @@ read for an output.
 Forward word k holds state s in bits 16s+15 to 16s: the metric in bits 9 to
 0 and the offset in bits 15 to 10.
 
+The forward step is one merged loop, so a single cycle holds the whole
+add-compare-select. The interpolated samples of all eight phases and the
+gated timing-error terms are registered one step ahead. In the loop each
+state selects its terms by its one-hot phase, forms one carry-save row per
+candidate and resolves only the signs of the six pair compares, while the
+candidate sums and updated offsets are formed beside them. The budget of the
+worst path, read at synthesis at the slow corner in LVT, is as follows.
+
+=========================================  ======  =======
+Stage                                      ps      Arrival
+=========================================  ======  =======
+Phase flop, clock to output                88      88
+Phase fan-out to the selects               32      120
+One-hot 8:1 select of z                    100     220
+Candidate carry-save row and compressor    185     405
+10-bit sign network                        157     562
+Winner decode with the tie rule            46      608
+Select-line fan-out                        44      652
+Next-state select into the flop            112     764
+Setup and uncertainty (30 ps + 18 ps scan) 67      831
+=========================================  ======  =======
+
+The 121 ps left is for the wires of the placed array. The macro write word
+comes from a copy register loaded beside the loop's own flops, so the 256-bit
+write bus does not load the loop. The pre-loop stage needs the macro read
+data by about 330 ps after the clock.
+
 3.2 Backward warm-up
 --------------------
 
@@ -407,15 +434,14 @@ Sample skid buffer head register        1
 North lane register and forward stage   2
 Engine input register                   1
 Macro write                             1
-Backward read, d alignment, metrics     d + 4
+Backward read, d alignment, metrics     5
 Bit-LLR sums, maxima and extrinsic      3
 Engine output register                  1
 South lane register and skid FIFO       2
 ======================================  ======
 
-With d = 2 the total is 17. Of it, the engine takes at most 13 cycles from
-its input ports to its output ports beyond the 192 of the rotation, and the
-top level at most 5. The testbench measures the latency of every window of
+The total is 16. Of it, the engine takes 11 cycles from its input ports to
+its output ports beyond the 192 of the rotation, and the top level at most 5. The testbench measures the latency of every window of
 the sustained workload and reports the maximum.
 
 Throughput is twice the number of valid lane steps in the workload's sample
@@ -445,6 +471,10 @@ A det_clk reset alone:
   reset value;
 - after release, drops sample beats up to the next beat with ``first`` set,
   and a priori beats up to the next beat with apr_step equal to zero.
+
+The macros are not cleared by a reset. Each engine marks the windows written
+since the reset, and the step-control bits of a window not written are read
+as zero, so its steps are invalid.
 
 The sources must restart at the same sector after a det_clk reset. A priori
 step 0 of a sector can already sit in the skid buffer when the reset drops it,

@@ -1,0 +1,169 @@
+.. ==========================================================================
+.. design_review.rst -- review findings and their coverage
+.. ==========================================================================
+
+=======================================================
+Two-Track Detector: Design Review
+=======================================================
+
+1. Scope
+========
+
+The implementation plan was reviewed against the requirements before design
+work started, by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across the partition boundary and the
+corners, the clock and power plans, and the design's own hazards. A second
+round of cases on the plan followed (S1 to S5). Each finding that held is
+listed below with its fix and the test or run that covers it. No requirement
+was eased.
+
+Severity is *serious* for a fault that breaks function, throughput or timing
+closure, and *minor* for one that costs area or margin.
+
+2. Findings
+===========
+
+The table lists every finding with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The forward recursion writes word k two cycles after reading sample
+       word k, so words 62 and 63 land in the next slot while the backward
+       recursion already reads word 63 of the same single-port macro.
+     - serious
+     - The backward recursion reads its forward buffer d = 2 cycles after
+       its own sample and a priori reads, which it delays by d registers
+       (specification, section 5.2).
+     - Assertion in every macro wrapper that a read and a write never meet;
+       every bench run compares steps 62 and 63 of every window.
+   * - R2
+     - After a sector's last beat with no further input, three windows of
+       every share stay in the rotation and the turbo loop deadlocks.
+     - serious
+     - Drain slots at each slot boundary after the ``last`` marker
+       (specification, section 5.4).
+     - Bench run ``drain``: one sector, then silence.
+   * - R3
+     - An a priori ready decided before the sample beat is seen either
+       swallows the next sector's a priori beats or loses a step.
+     - serious
+     - Two-entry skid buffers with ready from the fill level; the advance
+       needs an a priori beat only for a sector that takes one.
+     - Bench run ``workload``: alternating passes with a priori offered
+       early, at full rate.
+   * - R4
+     - 512 full branch metrics per engine give 45,000 to 60,000 instances,
+       and the sizing rule then cuts the engine count and the throughput.
+     - serious
+     - Per-reader interpolated terms, selected inside the merged loop;
+       cells counted unit by unit at trial synthesis.
+     - Trial synthesis run record (runs/).
+   * - R5
+     - Select, 10-bit add, 10-bit compare and 4:1 select take about
+       1,285 ps in LVT at SS against 952 ps.
+     - serious
+     - Merged loop with one-hot phase flops, sign-only carry-save compares,
+       sums in parallel and a copy register for the macro write word.
+     - Placed timing of the engine at SS; SLVT share check.
+   * - R6
+     - A synchronous reset with the advance low cannot reach flops behind
+       stopped clock gates, so stale state leaves after reset.
+     - serious
+     - Every clock gate is forced open while its domain's reset is asserted.
+     - Bench run ``reset_backpressure``; four-state reset simulation.
+   * - R7
+     - A det_clk reset in mid pass two pairs a priori step 3,000 with sample
+       step 0 for the rest of the pass, and the decoder cannot see the new
+       sector.
+     - serious
+     - apr_step is compared at every advance with a sticky status bit; a
+       priori beats are dropped after reset until apr_step is zero; an
+       extrinsic status bit marks the sector's first window.
+     - Bench run ``apr_error`` with a reset in mid pass two.
+   * - R8
+     - Without the new register field the offset-update enable is a
+       constant, so synthesis removes it and the ECO must add gates inside
+       the loop.
+     - serious
+     - A tracking-enable flop gates the timing-error term where it is formed,
+       outside the loop; the forward unit keeps its own step count.
+     - Equivalence of the base netlist keeps the flop; the ECO's instance
+       count in its run record.
+   * - R9
+     - Three engines cannot split a 512-window sector equally.
+     - serious
+     - Shares may differ by one window; lane valid bits; partial last
+       windows padded with idle steps.
+     - Bench run ``uneven``.
+   * - R10
+     - The reviewer added the channel registers' insertion delay to the
+       output budget. Port budgets count from the mean clock arrival, so
+       this is not a fault; what binds is that every port register lies
+       within 30 ps of that mean.
+     - none
+     - Channel registers on leaf clusters of one balanced trunk.
+     - Sign-off clock and slack checks; skew script.
+   * - R11
+     - The macro views keep 50 ps of hold at FF on about 3,150 inputs, so
+       about 4,800 hold buffers were uncounted.
+     - minor
+     - Counted in the size table; macro halos leave room.
+     - Hold at FF in the first full pass.
+   * - R12
+     - The warm-up phase comes from about 66 steps earlier, and from the
+       previous sector in a share's first windows.
+     - minor
+     - The specification names the forward word and uses the initial offset
+       for a share's first window (section 3.2).
+     - Bit-exact comparison in every bench run.
+   * - R13
+     - A register write during traffic lands on a step that the
+       synchronizer phase decides.
+     - minor
+     - Settings are taken with a sector's first beat (section 9).
+     - Bench run ``settings``.
+   * - S1
+     - At a sector's end the next pass's sample beat waits for its a priori
+       beat, which the decoder sends only after this pass's last extrinsic
+       beat. A drain that needs an empty input never starts.
+     - serious
+     - A drain slot starts whenever a normal advance is not possible at a
+       slot boundary after the ``last`` marker (section 5.4).
+     - Bench run ``drain`` with the ``passes`` case.
+   * - S2
+     - Settings written for sector B took effect at B's first beat, while the
+       forward and backward units still worked on A's last windows.
+     - serious
+     - Settings travel with the sector's windows and each unit switches at
+       its own first step of the sector (section 9).
+     - Bench run ``settings``, with writes in mid-sector.
+   * - S3
+     - After a det_clk reset in mid-sector only a priori beats were dropped,
+       so the remaining samples paired with the next sector's a priori.
+     - serious
+     - Samples are also dropped up to the next ``first`` marker, and both
+       sources restart at the same sector (interface, section 5).
+     - Bench run ``apr_error`` (reset in mid pass two).
+   * - S4
+     - Without a last-beat marker the detector cannot tell a sector's end
+       from a pause in the samples.
+     - serious
+     - ``last`` and ``lane_last`` markers in the beat-control field; only
+       ``last`` starts a drain.
+     - Bench run ``pause``.
+   * - S5
+     - The top's static drop would count only the top's own cells if an
+       engine's abstract drew no current.
+     - open
+     - At the top each engine draws the power of its own sign-off run,
+       which includes its 14 mW of macros; the summed-drop script adds the
+       engine's own drop.
+     - First sign-off run of the top (IR), summed-drop script.

@@ -1,0 +1,102 @@
+# ============================================================================
+# common.mk -- kit and layout settings for both levels
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+FLOW_HOME               ?= /opt/orfs/flow
+export PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
+export ASAP7_USE_VT      = LVT SLVT RVT
+export SLVT_LIMIT        = 32
+export PLACE_SITE        = asap7sc7p5t
+export TECH_LEF          = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF            = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+LIB_DIR                  = $(PLATFORM_DIR)/lib/NLDM
+cell_libs                = $(foreach vt,$(ASAP7_USE_VT),\
+                             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export SLOW_LIB_FILES    = $(call cell_libs,SS)
+export FAST_LIB_FILES    = $(call cell_libs,FF)
+export TYPICAL_LIB_FILES = $(call cell_libs,TT)
+
+MEMORIES                 = fakeram7_64x28 fakeram7_64x21 fakeram7_64x256
+export MEMORY_LEF_FILES  = $(foreach ram,$(MEMORIES),$(PLATFORM_DIR)/lef/$(ram).lef)
+export MEMORY_LIB_FILES  = $(foreach ram,$(MEMORIES),$(LIB_DIR)/$(ram).lib)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Flops without a scan twin, scan flops and clock gates other than the RTL's
+# own stay out, as do latches and the platform's weak cells.
+export DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* \
+                           ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+export SYNTH_EFFORT      = high
+export SYNTH_LATE_DERATE = 1.10
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export CORE_UTILIZATION  = 57
+export TAP_CELL_NAME     = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE      = 25
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+
+# The top: one row of engine tiles in lane order, with register channels
+# north and south and the register port column west.
+export N_ENGINES         = 4
+export TOP_ASPECT_RATIO  = 4
+export TOP_CORE_MARGIN   = 2.16
+export NORTH_CHANNEL     = 5
+export SOUTH_CHANNEL     = 5
+export WEST_COLUMN       = 15
+export TILE_GAP          = 2.16
+
+# The top's own cells at its first placement (runs/005), 1,161 um2, with
+# room for its clock tree and hold repair
+export TOP_CELL_AREA     = 1300
+
+# Room kept free beside each macro's pin edge for about five hold buffers
+# per macro input, at half density.
+export HOLD_BUF_CELL     = BUFx2_ASAP7_75t_L
+export HOLD_BUFFERS      = 5
+export HOLD_ROOM_DENSITY = 0.5
+
+# ----------------------------------------------------------------------------
+# Pins and routing
+# ----------------------------------------------------------------------------
+
+export IO_PLACER_H       = M4
+export IO_PLACER_V       = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export SCAN_ENABLE       = scan_en
+export SCAN_IN           = scan_in
+export SCAN_OUT          = scan_out
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Layout may resize the scan flops that the scan stage swaps in.
+export LAYOUT_DONT_USE_CELLS = $(filter-out SDF*,$(DONT_USE_CELLS))
+
+export PLACE_DENSITY     = 0.62
+export GPL_TIMING_DRIVEN = 1
+export SETUP_SLACK_MARGIN = 0
+export SLOW_CORNER       = SS
+export FAST_CORNER       = FF
+export TYPICAL_CORNER    = TT

@@ -1,0 +1,22 @@
+# ============================================================================
+# detector.mk -- detector top level settings by stage
+# ============================================================================
+
+export DESIGN_TOP        = detector
+export DESIGN_JSON       = design.json
+export SDC_FILE          = constraints/detector.sdc
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export RESET_INPUTS      = det_rst_n reg_rst_n
+export SYNTH_BLACKBOXES  = engine
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Four det_clk chains through the top's flops and every engine in lane order,
+# and one reg_clk chain on index 4.
+export SCAN_CHAINS       = det_clk:0,1,2,3 reg_clk:4

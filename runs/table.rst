@@ -1,0 +1,36 @@
+.. ==========================================================================
+.. table.rst -- one line for each run that decided something
+.. ==========================================================================
+
+====
+Runs
+====
+
+WNS and TNS are setup in func mode at SS, and hold is the worst at FF, all
+with ideal clocks. Overflow is the global placer's last density overflow.
+No run has been routed yet, so no DRC count exists. Area is standard cells
+without macros, in um2.
+
+=====  ========  =========  =========  =========  ========  ========  =======  =======
+Run    Level     Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC      Area
+=====  ========  =========  =========  =========  ========  ========  =======  =======
+001    engine    synthesis  +5 est.    --         --        --        not run  4,790
+001    detector  synthesis  +0 est.    --         --        --        not run  --
+002    engine    placement  +13.6      0.0        +2.5      0.0998    not run  5,376
+003    detector  placement  -205.3     -532.9     +15.9     --        not run  1,179
+003    detector  placement  +11.1      0.0        +14.8     --        not run  --
+003    detector  placement  +25.9      0.0        -8.7      --        not run  --
+003    detector  placement  -38.0      -51.7      +15.7     --        not run  --
+003    detector  placement  +60.9      0.0        +14.4     0.0992    not run  1,172
+005    engine    placement  -15.4      -42.2      -1.6      --        not run  5,390
+005    engine    placement  +19.2      0.0        -1.6      --        not run  5,389
+005    detector  placement  +67.5      0.0        +15.7     --        not run  1,164
+005    engine    placement  +18.1      0.0        -4.7      0.0983    not run  5,405
+005    detector  placement  -56.0      -165.1     +15.7     0.0993    not run  1,157
+005    engine    placement  +20.3      0.0        +1.5      0.0994    not run  5,394
+005    detector  placement  +78.1      0.0        +13.6     0.0995    not run  1,161
+=====  ========  =========  =========  =========  ========  ========  =======  =======
+
+A dash marks a figure that the run's reports did not keep. Runs 003 and 005
+took newer RTL as it came, so their rows compare only along the paths that
+their records name.

@@ -1,0 +1,81 @@
+# ============================================================================
+# test_check_floorplan.py -- the floorplan checker on good and spoiled DEFs
+# ============================================================================
+
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CHECKER = ROOT / "flow" / "check_floorplan.py"
+PLACED = ROOT / "build" / "flow" / "engine" / "8_place.def"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
+LEFS = [PLATFORM / "asap7_tech_1x_201209.lef"]
+LEFS += [PLATFORM / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "SL", "R")]
+LEFS += [PLATFORM / f"fakeram7_{size}.lef" for size in ("64x28", "64x21", "64x256")]
+
+
+def run_checker(def_file):
+    command = [sys.executable, str(CHECKER), str(def_file), "--level", "engine",
+               "--settings", str(ROOT / "flow" / "common.mk"), str(ROOT / "flow" / "engine.mk"),
+               "--lef", *map(str, LEFS)]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+@pytest.fixture(scope="module")
+def placed_text():
+    assert PLACED.exists(), f"{PLACED} is missing: run 'make place LEVEL=engine' first"
+    return PLACED.read_text()
+
+
+def spoiled(tmp_path, text, name):
+    path = tmp_path / name
+    path.write_text(text)
+    return path
+
+
+# ----------------------------------------------------------------------------
+# Good layout
+# ----------------------------------------------------------------------------
+
+def test_placed_engine_passes(placed_text):
+    result = run_checker(PLACED)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "0 missed" in result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Spoiled copies
+# ----------------------------------------------------------------------------
+
+def test_pin_on_wrong_side_fails(placed_text, tmp_path):
+    pattern = r"(- smp_word\[0\] \+ NET .*?\+ PLACED \( )(\d+) (\d+)( \) )(\w+)"
+    found = re.search(pattern, placed_text, re.S)
+    assert found, "smp_word[0] not found in the DEF"
+    moved = placed_text[:found.start(2)] + "0 61000" + found[4] + "E" + placed_text[found.end(5):]
+    result = run_checker(spoiled(tmp_path, moved, "moved_pin.def"))
+    assert result.returncode == 1
+    assert re.search(r"MISS  pin sides: smp_word\[0\] on the west", result.stdout), result.stdout
+
+
+def test_macro_facing_away_fails(placed_text, tmp_path):
+    found = re.search(r"(- window\\\[0\\\]\.u_smp\.u_macro fakeram7_64x28 \+ FIXED \( \d+ \d+ \) )W", placed_text)
+    assert found, "the first sample macro not found in the DEF"
+    turned = placed_text[:found.end(1)] + "E" + placed_text[found.end():]
+    result = run_checker(spoiled(tmp_path, turned, "turned_macro.def"))
+    assert result.returncode == 1
+    assert "MISS  orientation window[0].u_smp.u_macro" in result.stdout, result.stdout
+
+
+def test_broken_chain_fails(placed_text, tmp_path):
+    found = re.search(r"\( (\S+) SI \)", placed_text[placed_text.index("\nNETS "):])
+    assert found, "no scan input found in the nets"
+    offset = placed_text.index("\nNETS ") + found.start()
+    cut = placed_text[:offset] + placed_text[offset + len(found[0]):]
+    result = run_checker(spoiled(tmp_path, cut, "broken_chain.def"))
+    assert result.returncode == 1
+    assert re.search(r"MISS  chain \d present: broken", result.stdout), result.stdout
