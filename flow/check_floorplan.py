@@ -339,8 +339,9 @@ def clock_of(design, members_of, inst, pin, known):
 
 def reach_through_buffers(design, members_of, net):
     """Pins on a net and past its buffers."""
+    # A chain step across the strip can hold a dozen repair buffers.
     found, nets = [], [net]
-    for _ in range(8):
+    for _ in range(64):
         following = []
         for current in nets:
             for owner, name in design["nets"][current]:

@@ -29,6 +29,8 @@ Run    Level     Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC      A
 005    detector  placement  -56.0      -165.1     +15.7     0.0993    not run  1,157
 005    engine    placement  +20.3      0.0        +1.5      0.0994    not run  5,394
 005    detector  placement  +78.1      0.0        +13.6     0.0995    not run  1,161
+006    engine    placement  +23.5      0.0        -9.7      0.0986    not run  5,411
+006    detector  placement  +70.0      0.0        +8.6      0.0983    not run  1,167
 =====  ========  =========  =========  =========  ========  ========  =======  =======
 
 A dash marks a figure that the run's reports did not keep. Runs 003 and 005
