@@ -54,3 +54,19 @@ ci:
 	python3 -m pytest -q tests/test_check_floorplan.py
 
 .PHONY: check early test ci
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The README's picture of the placed top, with the engine tiles as blocks
+picture:
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=build/flow/detector/8_place.def \
+	  BLOCK_LEF=build/flow/engine/engine.lef PICTURE_FILE=doc/images/detector_place.png PICTURE_RESOLUTION=0.6 \
+	  openroad -no_init -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=build/flow/engine/8_place.def \
+	  PICTURE_FILE=doc/images/engine_place.png PICTURE_RESOLUTION=0.25 \
+	  openroad -no_init -exit flow/picture.tcl
+
+.PHONY: picture

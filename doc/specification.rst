@@ -501,9 +501,119 @@ decodes the register in each engine and ignores the field.
 10. Floorplan, power and test
 =============================
 
-These sections are completed from the trial synthesis (runs/).
+10.1 Outline
+------------
+
+The outline is the 4:1 rectangle whose core holds every level's cells,
+taps and macros at 57% at the start (flow/floorplan.tcl derives it from the
+engine's synthesized area, each flop counted at the size of its scan flop).
+The channels and the west column count against the 57%, so they are kept
+narrow and the engine tiles run above it.
+
+=============================  ===========================
+Item                           Size
+=============================  ===========================
+Top die                        523.206 x 130.950 um (4:1)
+Top core margin                2.16 um
+West column                    15.1 um
+North and south channels       about 5 um each
+Engine tile                    124.038 x 116.370 um
+Engine core                    121.878 x 114.210 um
+Gap between tiles              2.5 um
+Outline utilization (flat)     57.8% after placement
+Engine core utilization        65.9% after placement
+=============================  ===========================
+
+The figures come from run 006 (runs/006-outline.rst). The outline is fixed
+at RTL freeze.
+
+10.2 Engine tile
+----------------
+
+The four sample macros sit along the tile's north edge, where the lane
+words arrive, and the four a priori macros along its south edge. The two
+forward-metric macros face each other across a central column that holds
+the forward array, the backward recursion and the bit-LLR stage, since the
+forward recursion writes both and the backward recursion reads both. Every
+macro is turned so that its pin edge faces that column, and keeps a halo
+with room for about five hold buffers per input (4.4 um on the sample
+macros). Samples and step control enter on the north edge, the a priori and
+extrinsic lane words on the south edge, and clock, reset, configuration and
+scan inputs on the west edge. Scan outputs leave on the east edge, facing the
+next tile's scan inputs.
+
+10.3 Top strip
+--------------
+
+The engines stand in one row in lane order, lane 0 at the west end. The
+north channel holds the sample skid buffer and the lane registers above each
+engine, the south channel the a priori distribution, the extrinsic lane
+registers and the skid FIFO, and the west column the register port, the
+clock and reset entry and the scan ports. Each lane's sample pins sit on the
+north edge above its engine and its LLR pins on the south edge below it.
+
+10.4 Power grid and static drop
+-------------------------------
+
+The engine's grid has M1 and M2 rails, M5 and M6 straps at 5.4 um pitch and
+M7 straps at 10.8 um pitch, with its supply pins on M7. The top adds M8
+straps at 10.8 um and M9 straps at 21.6 um over the whole strip. The static
+drop is shared as 0.5% inside the engine and 1.5% at the top, counting 3 mW
+for each 64x256 macro and 1 mW for each smaller one. At the top each engine
+draws the power of its own sign-off run, its 14 mW of macros included, so
+the top's analysis carries the engines' current through M8 and M9. The
+feed points are the SoC's bumps on M9, VDD and VSS on alternate sites
+about 40 um apart, each a 16 um pad on the straps under it, never the whole
+strap.
+
+10.5 Scan
+---------
+
+Every flop is a scan flop except the two flops of each reset synchronizer.
+Each engine has four chains, stitched by location after global placement.
+At the top, det_clk chains 0 to 3 run through the four engines' chains of
+the same index in lane order and then through the top's own det_clk flops;
+chain 4 holds the reg_clk flops alone, so no chain mixes domains. No chain
+ends on a synchronizer's first stage. scan_en reaches the flops through a
+buffer tree, and the clock gates take scan_en on their test enable.
+
+10.6 ECO readiness
+------------------
+
+The base design holds what the suspension of offset updates needs, so that
+the change stays inside the engine and adds no pin:
+
+- a tracking-enable flop in the forward unit's pre-loop stage, which gates
+  the timing-error terms where they are formed, outside the loop;
+- the forward unit's own count of steps since the share's first step
+  (fwd_step, saturating at 63), which runs 128 steps behind the write count;
+- the tracking-control register decoded in each engine, with bits 3 to 1
+  captured from the configuration bus and ignored.
+
+Spare gates next to the controller and the forward array are placed with the
+first full layout.
 
 11. Size
 ========
 
-This section is completed from the trial synthesis (runs/).
+The cells were counted at the first synthesis of both levels, unit by unit
+(runs/001-first-synthesis.rst).
+
+=================================  ======  =====
+Unit                               Cells   Flops
+=================================  ======  =====
+Forward recursion                  14,900    949
+Backward recursion                  9,808  1,327
+Backward warm-up                    5,445    428
+Bit LLRs                            5,203    807
+Controller, registers, capture      1,675    222
+Engine                             37,031  3,733
+Top level, without engines          5,519  1,772
+=================================  ======  =====
+
+The engine comes out at twice the plan's 18,000 cells. Placed, it holds
+39,185 instances, so four engines and the top come to about 164,000 against
+the estimate of 80,000. Two engines would come nearest to that estimate, but
+they would give 4,200 Mb/s against the 8,400 Mb/s that three passes of a
+2.8 Gb/s stream need. N_ENGINES is therefore 4, which gives 2,100 Mb/s per
+engine and 8,403 Mb/s in all at 0.952 ns.
