@@ -78,7 +78,7 @@ The table lists every finding with its failing case.
        stopped clock gates, so stale state leaves after reset.
      - serious
      - Every clock gate is forced open while its domain's reset is asserted.
-     - Bench run ``reset_backpressure``; four-state reset simulation.
+     - Bench run ``gate_reset``; four-state reset simulation.
    * - R7
      - A det_clk reset in mid pass two pairs a priori step 3,000 with sample
        step 0 for the rest of the pass, and the decoder cannot see the new

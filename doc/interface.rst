@@ -74,8 +74,8 @@ within a few cycles; no beat is lost or repeated.
 2.3 Register port
 -----------------
 
-The host raises csr_req with csr_write, csr_addr and csr_wdata stable. The
-port answers with csr_ack high for one cycle, with csr_rdata on a read, and
+The host raises csr_req with csr_write, csr_addr and csr_wdata stable, and
+keeps them stable until csr_ack. The port answers with csr_ack high for one cycle, with csr_rdata on a read, and
 the host lowers csr_req in the cycle after csr_ack or later. The next request
 may be raised in the cycle after csr_req is seen low. Accesses to det-domain
 registers cross to det_clk by a four-phase handshake and take about seven
@@ -92,6 +92,9 @@ Case                                        Outcome
 ==========================================  ====================================================
 Register write during a sector              the value is pending; it applies from the next
                                             sector whose first beat is taken after csr_ack
+Register write acknowledged while a         applies from that sector or from the next one;
+sector's first beat is offered and not      which is free
+yet taken
 Two writes before a sector                  the last one applies
 Read of a register written during a         returns the pending (last written) value
 sector

@@ -147,8 +147,9 @@ module detector_tb;
   localparam int STREAM_SAMPLE = 0;
   localparam int STREAM_APR    = 1;
   localparam int STREAM_EXT    = 2;
+  localparam int STREAM_CODE   = 3;
 
-  int unsigned random_state [3] = '{32'h1, 32'h2, 32'h3};
+  int unsigned random_state [4] = '{32'h1, 32'h2, 32'h3, 32'h4};
 
   function automatic int random_below(int stream, int limit);
     int unsigned x;
@@ -161,7 +162,7 @@ module detector_tb;
   endfunction
 
   function automatic void seed_streams(int unsigned value);
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       random_state[i] = (value + 1) * 32'h9E37_79B9 ^ (32'h1234_5678 + 32'(i) * 32'h0101_0101);
       if (random_state[i] == 0) begin
         random_state[i] = 32'h1;
@@ -182,6 +183,8 @@ module detector_tb;
 
   string     case_name = "";
   int        sector_total = 0;
+  int        apr_used     = 0;
+  int        ext_used     = 0;
   int        sector_smp_first [MAX_SECTORS];
   int        sector_smp_count [MAX_SECTORS];
   int        sector_apr_first [MAX_SECTORS];
@@ -231,6 +234,8 @@ module detector_tb;
     $readmemh({folder, "/ext.memh"}, case_ext);
     $readmemh({folder, "/sectors.memh"}, case_sectors);
     case_name = name;
+    apr_used  = apr_total;
+    ext_used  = ext_total;
 
     // Sector boundaries
     for (int s = 0; s < sector_total; s++) begin
@@ -308,6 +313,8 @@ module detector_tb;
     job.pause_beat   = -1;
     job.pause_cycles = 0;
     job.dropped      = 1'b0;
+    job.record       = 1'b0;
+    job.replay       = 1'b0;
     jobs[index]                    = job;
     job_smp_done[index]            = 0;
     job_ext_done[index]            = 0;
@@ -328,6 +335,113 @@ module detector_tb;
       void'(add_job(s));
     end
     return index;
+  endfunction
+
+  // A priori encodings of one effective LLR: the LLR itself, with -32 read
+  // as -31, an erase flag for 0, or a known flag for 31 and -31
+  function automatic int encoding_count(int value);
+    if (value == 0 || value == 31) begin
+      return 2;
+    end
+    return (value == -31) ? 3 : 1;
+  endfunction
+
+  function automatic bit [7:0] apr_encoding(int value, int choice);
+    bit       flag;
+    bit [5:0] llr;
+    flag = random_below(STREAM_CODE, 2) == 1;
+    llr  = 6'(random_below(STREAM_CODE, 32));
+    if (choice == 1 && value == 0) begin
+      return {flag, 1'b1, 6'(random_below(STREAM_CODE, 64))};
+    end
+    if (choice == 1 && value == 31) begin
+      return {1'b1, 1'b0, llr};
+    end
+    if (choice == 1) begin
+      return {1'b0, 1'b0, 6'b100000};
+    end
+    if (choice == 2) begin
+      return {1'b1, 1'b0, 6'b100000 | llr};
+    end
+    return {1'b0, 1'b0, 6'(value)};
+  endfunction
+
+  // Effective LLRs, mostly -31
+  function automatic int apr_value();
+    int draw;
+    draw = random_below(STREAM_CODE, 10);
+    if (draw < 7) begin
+      return -31;
+    end
+    if (draw < 9) begin
+      return (draw == 7) ? 31 : 0;
+    end
+    return random_below(STREAM_CODE, 61) - 30;
+  endfunction
+
+  // The sector twice with a priori drawn by the bench. The first job records
+  // its output; the second sends the same effective LLRs in other encodings
+  // and must give the same output.
+  function automatic void add_encoding_pair(int sector);
+    int        count;
+    int        first_apr;
+    int        recorded;
+    int        index;
+    int        value;
+    int        choices;
+    int        choice [2];
+    bit [7:0]  code;
+    bit [79:0] word [2];
+
+    count = sector_smp_count[sector];
+    if (sector_apr_first[sector] < 0) begin
+      abort_run($sformatf("case %s sector %0d has no a priori to encode", case_name, sector));
+    end
+    if (apr_used + 2 * count > MAX_BEATS || ext_used + sector_ext_count[sector] > MAX_BEATS) begin
+      abort_run("no room for another pair of encodings");
+    end
+
+    // Two encodings of each step
+    first_apr = apr_used;
+    for (int i = 0; i < count; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        word[p] = '0;
+        word[p][79:64] = case_apr[sector_apr_first[sector] + i][79:64];
+      end
+      for (int k = 0; k < LANES; k++) begin
+        for (int t = 0; t < 2; t++) begin
+          value     = apr_value();
+          choices   = encoding_count(value);
+          choice[0] = random_below(STREAM_CODE, choices);
+          choice[1] = (choice[0] + 1 + random_below(STREAM_CODE, choices - 1)) % choices;
+          for (int p = 0; p < 2; p++) begin
+            code = apr_encoding(value, choice[p]);
+            word[p][16 * k + 6 * t +: 6] = code[5:0];
+            word[p][16 * k + 12 + t]     = code[6];
+            word[p][16 * k + 14 + t]     = code[7];
+          end
+        end
+      end
+      case_apr[first_apr + i]         = word[0];
+      case_apr[first_apr + count + i] = word[1];
+    end
+    apr_used += 2 * count;
+
+    // Steps and lane flags of the sector, data from the first job
+    recorded = ext_used;
+    for (int i = 0; i < sector_ext_count[sector]; i++) begin
+      case_ext[recorded + i] = case_ext[sector_ext_first[sector] + i];
+    end
+    ext_used += sector_ext_count[sector];
+
+    index = add_job(sector);
+    jobs[index].apr_first = first_apr;
+    jobs[index].ext_first = recorded;
+    jobs[index].record    = 1'b1;
+    index = add_job(sector);
+    jobs[index].apr_first = first_apr + count;
+    jobs[index].ext_first = recorded;
+    jobs[index].replay    = 1'b1;
   endfunction
 
   function automatic bit job_complete(int job);
@@ -675,6 +789,7 @@ module detector_tb;
     bit [79:0] expected;
     int        beat;
     int        window;
+    string     reference;
     skip_finished_jobs();
     if (ext_job >= job_count) begin
       bench_error($sformatf("unexpected extrinsic beat, step %0d, data %016h", step, data));
@@ -686,11 +801,18 @@ module detector_tb;
       bench_error($sformatf("ext_step mismatch, lanes %s (engines), case %s sector %0d beat %0d: expected %0d, got %0d",
                             lane_list(expected), case_name, jobs[ext_job].sector, beat, expected[79:64], step));
     end
-    for (int k = 0; k < LANES; k++) begin
+    if (jobs[ext_job].record) begin
+      case_ext[jobs[ext_job].ext_first + beat][63:0] = data;
+    end
+    reference = "";
+    if (jobs[ext_job].replay) begin
+      reference = " (output of the first encoding)";
+    end
+    for (int k = 0; k < LANES && !jobs[ext_job].record; k++) begin
       if (data[16 * k +: 16] !== expected[16 * k +: 16]) begin
-        bench_error($sformatf("ext_data mismatch, lane %0d (engine %0d), case %s sector %0d beat %0d step %0d: expected %04h, got %04h",
-                              k, k, case_name, jobs[ext_job].sector, beat, expected[79:64],
-                              expected[16 * k +: 16], data[16 * k +: 16]));
+        bench_error($sformatf("ext_data mismatch, lane %0d (engine %0d), case %s sector %0d beat %0d step %0d: expected %04h%s, got %04h",
+                              k, k, case_name, jobs[ext_job].sector, beat, expected[79:64], expected[16 * k +: 16],
+                              reference, data[16 * k +: 16]));
       end
     end
     if (expected[69:64] == 6'd0) begin
@@ -1126,8 +1248,13 @@ module detector_tb;
     start_generation = generation;
     count_low = first_beats_taken;
     case (op.kind)
+      // Settings queued before a det_clk reset are dropped. The sequencer
+      // queues them again once the restarted sources need them, and a stale
+      // copy would mark the sector's settings as written too early.
       OP_SETTINGS: begin
-        host_settings(op.job);
+        if (op.generation == generation) begin
+          host_settings(op.job);
+        end
       end
 
       OP_RESET: begin
@@ -1136,9 +1263,11 @@ module detector_tb;
         reg_rst_n = 1'b1;
       end
 
+      // The request rises op.reset_after cycles into the reset, at the same
+      // falling edge as the reset itself when that is zero.
       OP_REQUEST_IN_RESET: begin
         reg_rst_n = 1'b0;
-        @(negedge reg_clk);
+        repeat (op.reset_after) @(negedge reg_clk);
         csr_req   = 1'b1;
         csr_write = 1'b1;
         csr_addr  = op.addr;
@@ -1215,7 +1344,10 @@ module detector_tb;
     csr_op_t kept [$];
     forever begin
       @(negedge reg_clk);
-      if (sequencer_hold) begin
+
+      // Right after a det_clk reset the sample source has not yet moved back
+      // to the restarted sector, and its position would name the wrong one.
+      if (sequencer_hold || smp_generation != generation) begin
         continue;
       end
       next = (smp_beat == 0) ? smp_job : smp_job + 1;
@@ -1257,11 +1389,13 @@ module detector_tb;
     op.reset_after  = 0;
     op.reset_cycles = 0;
     op.ticket       = -1;
+    op.generation   = 0;
     return op;
   endfunction
 
   function automatic int csr_push(csr_op_t op);
-    op.ticket = csr_pushed;
+    op.ticket     = csr_pushed;
+    op.generation = generation;
     csr_pushed++;
     csr_queue.push_back(op);
     return op.ticket;
@@ -1377,6 +1511,21 @@ module detector_tb;
     return {26'b0, jobs[job].settings[8 * engine +: 6]};
   endfunction
 
+  // An initial offset that no engine of the job uses
+  function automatic logic [5:0] unused_offset(int job);
+    for (int value = 0; value < 64; value++) begin
+      bit used;
+      used = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        used |= jobs[job].settings[8 * k +: 6] == 6'(value);
+      end
+      if (!used) begin
+        return 6'(value);
+      end
+    end
+    return 6'd0;
+  endfunction
+
   // Read back every engine register against the model
   task automatic check_engine_registers();
     for (int k = 0; k < LANES; k++) begin
@@ -1396,15 +1545,18 @@ module detector_tb;
   // det_reset      det_clk reset alone in mid traffic and in mid register
   //                access, restart at a sector start, access right after
   // reg_reset      reg_clk reset alone in mid traffic and in mid access, no
-  //                write done twice, access right after
+  //                write done twice, access right after, request rising
+  //                with the reset
   // drain          R2 drain, deadlock between passes
   // uneven         R9 uneven split, partial last window
   // apr_error      R7 a priori pairing and framing, reset mid pass two, W1C
   // settings       R13 register write during traffic, read-back, broadcast,
-  //                unmapped addresses, reserved bits
+  //                unmapped addresses, reserved bits, write while a first
+  //                beat waits
   // gate_reset     R6 reset behind stopped clock gates
   // pause          pause inside a sector
-  // flags          R7 a priori pairing and framing, erase and known flags
+  // flags          R7 a priori pairing and framing, erase and known flags,
+  //                equivalent a priori encodings
   //
   // Every run covers R1 forward buffer read before written, since it compares
   // steps 62 and 63 of every window.
@@ -1442,6 +1594,7 @@ module detector_tb;
 
   task automatic run_det_reset();
     int first;
+    int target;
     int ticket;
 
     load_case("short");
@@ -1500,15 +1653,27 @@ module detector_tb;
     void'(csr_push(read_op(addr_track(3), {31'b0, TRACK_RESET})));
     void'(csr_push(status_op(0)));
     sequencer_hold = 1'b0;
-
     wait_done();
+
+    // Short resets spread over the slot positions, with the host running on
+    for (int i = 0; i < 8; i++) begin
+      first  = add_sectors(0, 3);
+      target = first + 1 + i % 2;
+      wait_samples(target, (i * 23) % jobs[target].smp_count);
+      det_reset_begin(1'b1);
+      det_wait(1 + i % 5);
+      det_reset_end();
+      wait_done();
+    end
+
     csr_run(status_op(0));
     check_engine_registers();
   endtask
 
   task automatic run_reg_reset();
-    csr_op_t op;
-    int      first;
+    csr_op_t  op;
+    int       first;
+    bit [5:0] offset;
 
     load_case("workload");
     quiet_traffic();
@@ -1542,11 +1707,36 @@ module detector_tb;
     stage(first + 6, op);
     stage(first + 6, read_op(ADDR_ID, ID_VALUE));
 
-    // Request held during the reset is never taken
+    // Request held during the reset is never taken, also when it rises
+    // together with the reset
     op = make_op(OP_REQUEST_IN_RESET, addr_track(1), {31'b0, ~jobs[first + 7].settings[14]});
+    op.reset_after  = 1;
     op.reset_cycles = 4;
     stage(first + 8, op);
     stage(first + 8, read_op(addr_track(1), track_of(first + 7, 1)));
+    op = make_op(OP_REQUEST_IN_RESET, addr_offset(3), {26'b0, ~jobs[first + 7].settings[29:24]});
+    op.reset_cycles = 4;
+    stage(first + 8, op);
+    stage(first + 8, read_op(addr_offset(3), offset_of(first + 7, 3)));
+    op = make_op(OP_REQUEST_IN_RESET, ADDR_ID, 32'h0);
+    op.reset_cycles = 3;
+    stage(first + 8, op);
+    stage(first + 8, read_op(ADDR_ID, ID_VALUE));
+
+    // Reset during a write issued while the first beat of a sector waits
+    // for its a priori, then a read of another register before the beat
+    // moves on. The write lands at its own register or nowhere.
+    offset = ~jobs[first + 9].settings[13:8];
+    if (offset == jobs[first + 9].settings[21:16]) begin
+      offset ^= 6'h01;
+    end
+    apr_hold_job  = first + 9;
+    apr_hold_beat = 0;
+    op = make_op(OP_WRITE, addr_offset(1), {26'b0, offset});
+    op.reset_after  = 3;
+    op.reset_cycles = 4;
+    stage(first + 10, op);
+    stage(first + 10, make_op(OP_READ_MODEL, addr_offset(2), '0));
 
     // Reset right after a write request rises
     op = make_op(OP_WRITE, addr_offset(0), {26'b0, ~jobs[first + 9].settings[5:0]});
@@ -1555,6 +1745,9 @@ module detector_tb;
     stage(first + 10, op);
     stage(first + 10, make_op(OP_READ_MODEL, addr_offset(0), '0));
 
+    wait_samples(first + 9, 1);
+    det_wait(400);
+    apr_hold_job = -1;
     wait_done();
     csr_run(read_op(addr_offset(2), offset_of(job_count - 1, 2)));
     csr_run(read_op(addr_offset(0), offset_of(job_count - 1, 0)));
@@ -1739,6 +1932,20 @@ module detector_tb;
     void'(add_sectors(0, sector_total - 1));
     wait_done();
     check_engine_registers();
+
+    // Writes issued after the first beat of a sector is taken, while it
+    // waits for its a priori, apply from the next sector
+    first = job_count;
+    apr_hold_job  = first + 1;
+    apr_hold_beat = 0;
+    void'(add_sectors(0, 2));
+    stage(first + 2, make_op(OP_WRITE, ADDR_TRACK_ALL, ~track_of(first + 1, 0)));
+    stage(first + 2, make_op(OP_WRITE, ADDR_OFFSET_ALL, {26'b0, unused_offset(first + 1)}));
+    wait_samples(first + 1, 1);
+    det_wait(300);
+    apr_hold_job = -1;
+    wait_done();
+    check_engine_registers();
     csr_run(status_op(0));
   endtask
 
@@ -1827,6 +2034,16 @@ module detector_tb;
     busy_traffic();
     void'(add_sectors(0, sector_total - 1));
     void'(add_sectors(0, sector_total - 1));
+    wait_done();
+
+    // Equivalent encodings on the workload's second passes
+    load_case("workload");
+    quiet_traffic();
+    for (int s = 0; s < sector_total; s++) begin
+      if (sector_apr_first[s] >= 0) begin
+        add_encoding_pair(s);
+      end
+    end
     wait_done();
     csr_run(status_op(0));
   endtask

@@ -68,6 +68,7 @@ package detector_tb_pkg;
     int          reset_after;
     int          reset_cycles;
     int          ticket;
+    int          generation;
   } csr_op_t;
 
   // One sector as the sources send it
@@ -83,6 +84,8 @@ package detector_tb_pkg;
     int        pause_beat;
     int        pause_cycles;
     bit        dropped;
+    bit        record;
+    bit        replay;
   } job_t;
 
 endpackage
