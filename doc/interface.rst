@@ -45,7 +45,9 @@ det_clk ports are sampled and driven on the rising edge of det_clk, and the
 register port on the rising edge of reg_clk. A beat is transferred in a cycle
 in which valid and ready are both high. valid must stay high, with the data
 stable, until the beat is taken. ready may change in any cycle; it comes from
-a flop and never depends combinationally on valid.
+a flop and never depends combinationally on valid. ext_data and ext_step are
+undefined while ext_valid is low, and csr_rdata is undefined without
+csr_ack; they are not reset.
 
 2. Transfers
 ============
