@@ -1543,12 +1543,14 @@ module detector_tb;
   // backpressure   R2 drain under back-pressure, gaps and ext_ready low at
   //                every slot position and at random
   // det_reset      det_clk reset alone in mid traffic and in mid register
-  //                access, restart at a sector start, access right after
+  //                access, restart at a sector start, access right after,
+  //                short sectors first after a reset
   // reg_reset      reg_clk reset alone in mid traffic and in mid access, no
   //                write done twice, access right after, request rising
   //                with the reset
   // drain          R2 drain, deadlock between passes
-  // uneven         R9 uneven split, partial last window
+  // uneven         R9 uneven split, partial last window, extreme samples and
+  //                a priori, step indices above 1023
   // apr_error      R7 a priori pairing and framing, reset mid pass two, W1C
   // settings       R13 register write during traffic, read-back, broadcast,
   //                unmapped addresses, reserved bits, write while a first
@@ -1662,6 +1664,24 @@ module detector_tb;
       wait_samples(target, (i * 23) % jobs[target].smp_count);
       det_reset_begin(1'b1);
       det_wait(1 + i % 5);
+      det_reset_end();
+      wait_done();
+    end
+
+    // A sector of one to three windows first after a reset, then a long
+    // one restarted after a reset in the middle of a slot
+    load_case("stress");
+    for (int i = 0; i < 3; i++) begin
+      void'(add_job(1 + 3 * i));
+      void'(add_job(8 - 2 * i));
+      det_reset_begin(1'b1);
+      det_wait(5 + 17 * i);
+      det_reset_end();
+      wait_done();
+      void'(add_job(5));
+      wait_samples(job_count - 1, 23 + 19 * i);
+      det_reset_begin(1'b1);
+      det_wait(3);
       det_reset_end();
       wait_done();
     end
@@ -1804,6 +1824,15 @@ module detector_tb;
     busy_traffic();
     void'(add_sectors(0, sector_total - 1));
     void'(add_sectors(0, sector_total - 1));
+    wait_done();
+
+    // Extreme samples and a priori, sectors back to back in two orders
+    load_case("stress");
+    quiet_traffic();
+    void'(add_sectors(0, sector_total - 1));
+    for (int s = sector_total - 1; s >= 0; s--) begin
+      void'(add_job(s));
+    end
     wait_done();
     csr_run(status_op(0));
   endtask

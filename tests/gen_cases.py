@@ -19,8 +19,9 @@ import numpy as np
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "model"))
 
-from case_files import Settings, write_case  # noqa: E402
-from channel import Channel, ChannelConfig, build_sector  # noqa: E402
+from case_files import N_ENGINES, Sector, Settings, write_case  # noqa: E402
+from channel import (CTL_SHIFT, Channel, ChannelConfig, beat_control, build_sector,  # noqa: E402
+                     lane_apr_word, lane_sample_word, make_framing)
 from detector_model import DetectorModel  # noqa: E402
 
 CASES_DIR = os.path.join(HERE, "cases")
@@ -112,6 +113,129 @@ def short():
     return stimuli
 
 
+# Sample and a priori draws of the stress case, one kind per block of steps
+STRESS_BLOCK = 16
+EXTREME_SAMPLES = np.array([-64, -63, -62, -61, 60, 61, 62, 63])
+EXTREME_LLRS = np.array([-32, -31, -30, 29, 30, 31])
+
+
+def stress_samples(rng, n_steps):
+    """Samples of each step, shape (n, 4), drawn block by block.
+
+    Saturated samples drive the interpolated values to their ends, small ones
+    leave the decisions open and the extrinsic values unsaturated, and coarse
+    levels give equal candidate sums.
+    """
+    samples = np.zeros((n_steps, 4), dtype=int)
+    for start in range(0, n_steps, STRESS_BLOCK):
+        size = min(STRESS_BLOCK, n_steps - start)
+        kind = rng.randint(6)
+        if kind == 0:
+            block = rng.choice(EXTREME_SAMPLES, size=(size, 4))
+        elif kind == 1:
+            level = rng.choice(EXTREME_SAMPLES, size=(size, 2))
+            block = np.repeat(level, 2, axis=1)
+        elif kind == 2:
+            block = rng.randint(-64, 64, size=(size, 4))
+        elif kind == 3:
+            block = rng.randint(-6, 7, size=(size, 4))
+        elif kind == 4:
+            block = 8 * rng.randint(-3, 4, size=(size, 4))
+        else:
+            block = path_samples(rng, size)
+        samples[start:start + size] = block
+    return samples
+
+
+def path_samples(rng, size):
+    """Saturated samples of the target levels of random bits, shape (size, 4).
+
+    They favour one path by the most a step allows, so the metrics of a step
+    spread towards their bound.
+    """
+    flips = rng.uniform(size=(2, size + 2)) < 0.15
+    bits = (rng.randint(0, 2, size=(2, 1)) + np.cumsum(flips, axis=1)) % 2
+    x = 1 - 2 * bits
+    block = np.zeros((size, 4), dtype=int)
+    for track in range(2):
+        level = x[track, 2:] + 2 * x[track, 1:-1] + x[track, :-2]
+        value = np.where(level > 0, 63, np.where(level < 0, -64, 0))
+        block[:, 2 * track] = value
+        block[:, 2 * track + 1] = value
+    return block
+
+
+def stress_apriori(rng, n_steps):
+    """A priori LLRs, shape (2, n), and flags of each step."""
+    llr = np.zeros((2, n_steps), dtype=int)
+    for start in range(0, n_steps, STRESS_BLOCK):
+        size = min(STRESS_BLOCK, n_steps - start)
+        kind = rng.randint(5)
+        if kind == 0:
+            block = rng.choice(EXTREME_LLRS, size=(2, size))
+        elif kind == 1:
+            block = rng.randint(-32, 32, size=(2, size))
+        elif kind == 2:
+            block = rng.randint(-3, 4, size=(2, size))
+        elif kind == 3:
+            block = np.zeros((2, size), dtype=int)
+        else:
+            block = np.repeat(rng.choice([-32, 31], size=(2, 1)), size, axis=1)
+        llr[:, start:start + size] = block
+    flags = np.where(rng.uniform(size=n_steps) < 0.08, rng.randint(1, 16, size=n_steps), 0)
+    return llr, flags
+
+
+def stress_sector(rng, n_steps, noapr, terminated, config):
+    framing = make_framing(n_steps)
+    samples = stress_samples(rng, n_steps)
+    llr, flags = stress_apriori(rng, n_steps)
+    smp = []
+    apr = []
+    for i in range(framing.n_beats):
+        beat = beat_control(framing, i, noapr, terminated) << CTL_SHIFT
+        apr_data = 0
+        for k in range(N_ENGINES):
+            if i >= framing.share_steps[k]:
+                continue
+            position = framing.sector_step(k, i)
+            beat |= lane_sample_word(samples[position]) << (28 * k)
+            apr_data |= lane_apr_word(llr[0][position], llr[1][position], flags[position]) << (16 * k)
+        smp.append(beat)
+        if not noapr:
+            apr.append((i, apr_data))
+    return Sector(smp, apr, config)
+
+
+def stress():
+    """Extreme and random samples and a priori, sectors of unlike lengths.
+
+    The first sector has 17 windows in each share, so step indices pass 1023.
+    The lengths differ in their window count modulo four, so that sectors
+    start at every slot of the rotation and shares of one to 17 windows
+    follow one another.
+    """
+    rng = np.random.RandomState(1801)
+    plan = [
+        (68 * 64, False, True),
+        (64, True, False),
+        (5 * 64 + 30, False, True),
+        (11 * 64, True, False),
+        (2 * 64, False, True),
+        (13 * 64 + 1, False, False),
+        (9 * 64 + 63, False, True),
+        (3 * 64, True, True),
+        (16 * 64, False, False),
+    ]
+    sectors = []
+    for n_steps, noapr, terminated in plan:
+        track_en = [int(x) for x in rng.randint(0, 2, size=4)]
+        init_offset = [int(x) for x in rng.choice([0, 7, 8, 31, 32, 55, 56, 63], size=4)]
+        sectors.append(stress_sector(rng, n_steps, noapr, terminated,
+                                     settings(track_en, init_offset)))
+    return sectors
+
+
 CASES = {
     "workload": workload,
     "uneven": uneven,
@@ -120,6 +244,7 @@ CASES = {
     "settings": settings_case,
     "passes": passes,
     "short": short,
+    "stress": stress,
 }
 
 
@@ -130,7 +255,8 @@ CASES = {
 def generate(name, out_dir=CASES_DIR):
     """Write one case folder and return the model that produced it."""
     stimuli = CASES[name]()
-    sectors = [stimulus.sector for stimulus in stimuli]
+    sectors = [stimulus if isinstance(stimulus, Sector) else stimulus.sector
+               for stimulus in stimuli]
     model = DetectorModel()
     ext_beats = model.run(sectors)
     write_case(os.path.join(out_dir, name), sectors, ext_beats)
