@@ -125,18 +125,70 @@ report: place
 # fast view keeps its own clock-to-output times.
 define engine_view
 	$(STAGE) --name view_$(1) --folder $(ENGINE_DIR) \
-	  --inputs $(ENGINE_DIR)/8_place.odb flow/views.tcl $(LAYOUT_INPUTS) \
-	  --settings $(LAYOUT_SETTINGS) \
+	  --inputs $(VIEWS_DB) flow/views.tcl $(LAYOUT_INPUTS) \
+	  --settings $(LAYOUT_SETTINGS) VIEWS_FROM RCX_RULES \
 	  --outputs $(ENGINE_DIR)/engine_$(1).lib $(ENGINE_DIR)/engine.lef -- \
-	  env INPUT_DB=$(ENGINE_DIR)/8_place.odb CORNER=$(1) DET_SDC_VIEWS=1 $(LAYOUT) flow/views.tcl
+	  env INPUT_DB=$(VIEWS_DB) CORNER=$(1) DET_SDC_VIEWS=1 $(LAYOUT) flow/views.tcl
 endef
 
-engine_views:
-	$(MAKE) LEVEL=engine views
+# The views come from the placed engine, or from the finished one with
+# VIEWS_FROM=finish, which carries its clock tree and routed wires.
+export VIEWS_FROM ?= place
+VIEWS_DB = $(ENGINE_DIR)/$(if $(filter finish,$(VIEWS_FROM)),12_final,8_place).odb
 
-views: place
+engine_views:
+	$(MAKE) LEVEL=engine VIEWS_FROM=$(VIEWS_FROM) views
+
+views: $(VIEWS_FROM)
 	$(call engine_view,$(SLOW_CORNER))
 	$(call engine_view,$(FAST_CORNER))
 	$(call engine_view,$(TYPICAL_CORNER))
 
 .PHONY: synth floorplan macros pins grid scan global stitch place report views engine_views
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+
+CTS_SETTINGS    = CTS_WIRE_LAYER CTS_BUF_CELLS CTS_ROOT_BUF CTS_MAX_SKEW CTS_CLUSTER_SIZE \
+                  CTS_SETUP_MARGIN CTS_HOLD_MARGIN SCAN_ENABLE SCAN_OUT PORT_BUF_CELL REPAIR_CORNERS
+ROUTE_SETTINGS  = MIN_CLK_ROUTING_LAYER ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN \
+                  SCAN_ENABLE REPAIR_CORNERS RCX_RULES
+FINISH_SETTINGS = FILL_CELLS GDS_FILES GDS_LAYER_TECH BLOCK_GDS_FILES REPAIR_CORNERS
+
+ifeq ($(LEVEL),detector)
+export BLOCK_GDS_FILES = $(ENGINE_DIR)/engine.gds
+else
+export BLOCK_GDS_FILES =
+endif
+
+# routed_stage NAME, PREVIOUS DATABASE, SCRIPT, SETTINGS, MORE OUTPUTS, MORE INPUTS
+define routed_stage
+	$(STAGE) --name $(1) --folder $(RESULTS_DIR) \
+	  --inputs $(2) $(3) $(LAYOUT_INPUTS) $(6) \
+	  --settings $(LAYOUT_SETTINGS) $(4) \
+	  --outputs $(RESULTS_DIR)/$(1).odb $(RESULTS_DIR)/$(1).def $(5) -- \
+	  env INPUT_DB=$(2) DET_SDC_MODE=layout CORNERS="$(REPAIR_CORNERS)" $(LAYOUT) $(3)
+endef
+
+cts: place
+	$(call routed_stage,9_cts,$(RESULTS_DIR)/8_place.odb,flow/clock_tree.tcl,$(CTS_SETTINGS))
+
+global_route: cts
+	$(call routed_stage,10_global_route,$(RESULTS_DIR)/9_cts.odb,flow/global_route.tcl,$(ROUTE_SETTINGS))
+
+route: global_route
+	$(call routed_stage,11_route,$(RESULTS_DIR)/10_global_route.odb,flow/route.tcl,$(ROUTE_SETTINGS))
+
+finish: route
+	$(call routed_stage,12_final,$(RESULTS_DIR)/11_route.odb,flow/finish.tcl,$(FINISH_SETTINGS),$(RESULTS_DIR)/$(DESIGN_TOP).gds,$(BLOCK_GDS_FILES))
+
+gds: finish
+
+.PHONY: cts global_route route finish gds
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+
+SIMULATE        = poppy sim
