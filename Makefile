@@ -41,8 +41,9 @@ test:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Model and cases first, then the testbench and mutants through sign-off at
-# both levels, then both levels to placement with their early checks.
+# Model and cases first, then the testbench, coverage and mutants through
+# sign-off at both levels, then both levels to detailed routing with their
+# early and floorplan checks, and the own scan and reset simulations.
 CI_OUT = build/ci
 
 ci:
@@ -50,8 +51,12 @@ ci:
 	signoff run signoff/detector.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/detector_function
 	signoff run signoff/engine.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/engine_function
 	$(MAKE) LEVEL=engine place report check early
-	$(MAKE) LEVEL=detector place report check early
-	python3 -m pytest -q tests/test_check_floorplan.py
+	$(MAKE) LEVEL=engine route
+	$(MAKE) LEVEL=detector VIEWS_FROM=finish place report check early route
+	$(MAKE) reset-sim
+	$(MAKE) LEVEL=engine scan-shift
+	$(MAKE) LEVEL=detector VIEWS_FROM=finish scan-shift
+	python3 -m pytest -q tests/test_check_floorplan.py tests/test_scan_shift.py tests/test_reset_sim.py
 
 .PHONY: check early test ci
 
@@ -70,3 +75,36 @@ picture:
 	  openroad -no_init -exit flow/picture.tcl
 
 .PHONY: picture
+
+# ----------------------------------------------------------------------------
+# Scan shift and reset simulation
+# ----------------------------------------------------------------------------
+
+OWN_DIR = build/own
+
+SCAN_SHIFT_BLOCK =
+ifeq ($(LEVEL),detector)
+# With the four engine netlists linked in, Verilator wrote 178 C++ files
+# and had compiled 3 of them some six minutes later on three threads. The
+# engines stand in instead with the chain lengths and inversions of their
+# own netlist, which LEVEL=engine simulates in full.
+SCAN_SHIFT_BLOCK = --block-def $(ENGINE_DIR)/8_place.def --block-chains $(ENGINE_DIR)/scan_chains.txt \
+  --block-lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEF_FILES) --blocks stand-in
+endif
+
+# Reads the placed level as it stands and never rebuilds it.
+scan-shift:
+	python3 flow/scan_shift.py --level $(LEVEL) --def $(RESULTS_DIR)/8_place.def --chains $(RESULTS_DIR)/scan_chains.txt \
+	  --lef $(CHECK_LEFS) $(SCAN_SHIFT_BLOCK) --cells $(PLATFORM_DIR)/verilog/stdcell \
+	  --liberty $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib --macros $(wildcard macros/*.sv) \
+	  --threads $(THREADS) --out $(OWN_DIR)/scan_shift/$(LEVEL)
+
+# RESET_ROOT names another copy of rtl/, macros/ and design.json.
+RESET_ROOT ?= .
+RESET_OUT  ?= $(OWN_DIR)/reset_sim
+
+reset-sim:
+	python3 flow/reset_sim.py --simulate "$(SIMULATE)" --cells $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  --root $(RESET_ROOT) --out $(RESET_OUT)
+
+.PHONY: scan-shift reset-sim

@@ -513,19 +513,21 @@ narrow and the engine tiles run above it.
 =============================  ===========================
 Item                           Size
 =============================  ===========================
-Top die                        523.206 x 130.950 um (4:1)
+Top die                        522.882 x 130.950 um (4:1)
 Top core margin                2.16 um
 West column                    15.1 um
 North and south channels       about 5 um each
-Engine tile                    124.038 x 116.370 um
-Engine core                    121.878 x 114.210 um
-Gap between tiles              2.5 um
+Engine tile                    122.418 x 116.370 um
+Engine core                    120.258 x 114.210 um
+Gap between tiles              4.3 um
 Outline utilization (flat)     57.8% after placement
-Engine core utilization        65.9% after placement
+Engine core utilization        67.7% after routing
 =============================  ===========================
 
-The figures come from run 006 (runs/006-outline.rst). The outline is fixed
-at RTL freeze.
+The figures come from runs 006 and 009. The gap between tiles is 4.32 um,
+since 176 nets of the register port, resets and scan come down it beside
+engine 0 and a 2.16 um gap gave only 171 tracks. The outline is fixed at RTL
+freeze.
 
 10.2 Engine tile
 ----------------
@@ -534,10 +536,13 @@ The four sample macros sit along the tile's north edge, where the lane
 words arrive, and the four a priori macros along its south edge. The two
 forward-metric macros face each other across a central column that holds
 the forward array, the backward recursion and the bit-LLR stage, since the
-forward recursion writes both and the backward recursion reads both. Every
-macro is turned so that its pin edge faces that column, and keeps a halo
-with room for about five hold buffers per input (4.4 um on the sample
-macros). Samples and step control enter on the north edge, the a priori and
+forward recursion writes both and the backward recursion reads both. All
+macro pins lie on one edge of the view. The sample and a priori macros stand
+upright in their rows, the west half mirrored, so that every pin edge faces
+the middle of the tile. A macro turned by 90 degrees would bring its M4 pins
+onto its edge between its own M4 rails, where the router cannot reach them
+(runs/007). Each macro keeps a halo on its pin edge with room for about five
+hold buffers per input. Samples and step control enter on the north edge, the a priori and
 extrinsic lane words on the south edge, and clock, reset, configuration and
 scan inputs on the west edge. Scan outputs leave on the east edge, facing the
 next tile's scan inputs.

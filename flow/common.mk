@@ -58,7 +58,11 @@ export TOP_CORE_MARGIN   = 2.16
 export NORTH_CHANNEL     = 5
 export SOUTH_CHANNEL     = 5
 export WEST_COLUMN       = 15
-export TILE_GAP          = 2.16
+
+# Each engine's register, reset and scan pins face west, so their nets come
+# down the gap from the channels. At 2.16 um the gap beside engine 0 gave
+# 171 tracks for 176 nets, and global routing overflowed.
+export TILE_GAP          = 4.32
 
 # The top's own cells at its first placement (runs/005), 1,161 um2, with
 # room for its clock tree and hold repair
@@ -100,3 +104,35 @@ export SETUP_SLACK_MARGIN = 0
 export SLOW_CORNER       = SS
 export FAST_CORNER       = FF
 export TYPICAL_CORNER    = TT
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um, M5 has 19.
+export CTS_WIRE_LAYER    = M5
+export CTS_BUF_CELLS     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF      = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW      = 20
+export CTS_CLUSTER_SIZE  = 24
+export PORT_BUF_CELL     = BUFx2_ASAP7_75t_R
+
+# Hold at the top reads 4 to 6 ps worse inside a block than alone.
+export CTS_SETUP_MARGIN  = 10
+export CTS_HOLD_MARGIN   = 10
+
+# Stages from the tree on repair at both corners in one session.
+export REPAIR_CORNERS    = $(SLOW_CORNER) $(FAST_CORNER)
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+export MIN_CLK_ROUTING_LAYER = M4
+export ROUTE_ADJUSTMENT  = 0.25
+export ROUTE_SETUP_MARGIN = 5
+export ROUTE_HOLD_MARGIN = 5
+export FILL_CELLS        = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export GDS_FILES         = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_LAYER_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules

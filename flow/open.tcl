@@ -26,10 +26,23 @@ foreach lef [concat [setting SC_LEF] [setting MEMORY_LEF_FILES] [setting BLOCK_L
   read_lef $lef
 }
 
+set roles [dict create [setting SLOW_CORNER] SLOW [setting FAST_CORNER] FAST [setting TYPICAL_CORNER] TYPICAL]
 set corner [setting CORNER [setting SLOW_CORNER]]
-set role [dict get [dict create [setting SLOW_CORNER] SLOW [setting FAST_CORNER] FAST [setting TYPICAL_CORNER] TYPICAL] $corner]
-foreach lib [concat [setting ${role}_LIB_FILES] [setting MEMORY_LIB_FILES] [setting BLOCK_${role}_LIB_FILES]] {
-  read_liberty $lib
+set role [dict get $roles $corner]
+
+# Stages after the tree time several corners at once; the others one.
+if {[setting CORNERS] ne ""} {
+  define_corners {*}[setting CORNERS]
+  foreach name [setting CORNERS] {
+    set kind [dict get $roles $name]
+    foreach lib [concat [setting ${kind}_LIB_FILES] [setting MEMORY_LIB_FILES] [setting BLOCK_${kind}_LIB_FILES]] {
+      read_liberty -corner $name $lib
+    }
+  }
+} else {
+  foreach lib [concat [setting ${role}_LIB_FILES] [setting MEMORY_LIB_FILES] [setting BLOCK_${role}_LIB_FILES]] {
+    read_liberty $lib
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -6,9 +6,12 @@
 Runs
 ====
 
-WNS and TNS are setup in func mode at SS, and hold is the worst at FF, all
-with ideal clocks. Overflow is the global placer's last density overflow.
-No run has been routed yet, so no DRC count exists. Area is standard cells
+WNS and TNS are setup in func mode at SS, and hold is the worst at FF. Up
+to run 006 they are with ideal clocks. Routed rows are with the built tree
+on extracted wires: the flow's own figures at the route stage, and those of
+the whole sign-off run on the sign-off rows. Overflow is the global placer's
+last density overflow, or at a route the global router's. DRC counts the
+router's markers and those of the sign-off deck. Area is standard cells
 without macros, in um2.
 
 =====  ========  =========  =========  =========  ========  ========  =======  =======
@@ -31,6 +34,11 @@ Run    Level     Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC      A
 005    detector  placement  +78.1      0.0        +13.6     0.0995    not run  1,161
 006    engine    placement  +23.5      0.0        -9.7      0.0986    not run  5,411
 006    detector  placement  +70.0      0.0        +8.6      0.0983    not run  1,167
+007    engine    route      +30.0      0.0        +8.9      0         0        --
+008    engine    sign-off   +37.2      0.0        +8.7      --        0        5,595
+008    engine    sign-off   +37.5      0.0        +9.0      --        0        5,536
+009    detector  route      +23.5      0.0        +10.8     0         0        --
+009    detector  sign-off   +17.2      0.0        +11.4     --        0        1,469
 =====  ========  =========  =========  =========  ========  ========  =======  =======
 
 A dash marks a figure that the run's reports did not keep. Runs 003 and 005

@@ -7,7 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/detector/synth/synth.v"
-def   = "build/flow/detector/8_place.def"
+def   = "build/flow/detector/12_final.def"
+gds   = "build/flow/detector/detector.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -55,6 +56,55 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
 # ----------------------------------------------------------------------------
+# Supply bumps
+# ----------------------------------------------------------------------------
+
+# Bump sites every 43.2 um, two M9 strap pitches, in three rows, VDD and VSS
+# on alternate sites. Each 16 um pad feeds its net's one M9 strap under it at
+# five points along the pad.
+[power]
+sources.VDD = [
+  ["M9", 30.36, 14.775], ["M9", 30.36, 18.525], ["M9", 30.36, 22.275], ["M9", 30.36, 26.025], ["M9", 30.36, 29.775],
+  ["M9", 116.76, 14.775], ["M9", 116.76, 18.525], ["M9", 116.76, 22.275], ["M9", 116.76, 26.025], ["M9", 116.76, 29.775],
+  ["M9", 203.16, 14.775], ["M9", 203.16, 18.525], ["M9", 203.16, 22.275], ["M9", 203.16, 26.025], ["M9", 203.16, 29.775],
+  ["M9", 289.56, 14.775], ["M9", 289.56, 18.525], ["M9", 289.56, 22.275], ["M9", 289.56, 26.025], ["M9", 289.56, 29.775],
+  ["M9", 375.96, 14.775], ["M9", 375.96, 18.525], ["M9", 375.96, 22.275], ["M9", 375.96, 26.025], ["M9", 375.96, 29.775],
+  ["M9", 462.36, 14.775], ["M9", 462.36, 18.525], ["M9", 462.36, 22.275], ["M9", 462.36, 26.025], ["M9", 462.36, 29.775],
+  ["M9", 73.56, 57.975], ["M9", 73.56, 61.725], ["M9", 73.56, 65.475], ["M9", 73.56, 69.225], ["M9", 73.56, 72.975],
+  ["M9", 159.96, 57.975], ["M9", 159.96, 61.725], ["M9", 159.96, 65.475], ["M9", 159.96, 69.225], ["M9", 159.96, 72.975],
+  ["M9", 246.36, 57.975], ["M9", 246.36, 61.725], ["M9", 246.36, 65.475], ["M9", 246.36, 69.225], ["M9", 246.36, 72.975],
+  ["M9", 332.76, 57.975], ["M9", 332.76, 61.725], ["M9", 332.76, 65.475], ["M9", 332.76, 69.225], ["M9", 332.76, 72.975],
+  ["M9", 419.16, 57.975], ["M9", 419.16, 61.725], ["M9", 419.16, 65.475], ["M9", 419.16, 69.225], ["M9", 419.16, 72.975],
+  ["M9", 505.56, 57.975], ["M9", 505.56, 61.725], ["M9", 505.56, 65.475], ["M9", 505.56, 69.225], ["M9", 505.56, 72.975],
+  ["M9", 30.36, 101.175], ["M9", 30.36, 104.925], ["M9", 30.36, 108.675], ["M9", 30.36, 112.425], ["M9", 30.36, 116.175],
+  ["M9", 116.76, 101.175], ["M9", 116.76, 104.925], ["M9", 116.76, 108.675], ["M9", 116.76, 112.425], ["M9", 116.76, 116.175],
+  ["M9", 203.16, 101.175], ["M9", 203.16, 104.925], ["M9", 203.16, 108.675], ["M9", 203.16, 112.425], ["M9", 203.16, 116.175],
+  ["M9", 289.56, 101.175], ["M9", 289.56, 104.925], ["M9", 289.56, 108.675], ["M9", 289.56, 112.425], ["M9", 289.56, 116.175],
+  ["M9", 375.96, 101.175], ["M9", 375.96, 104.925], ["M9", 375.96, 108.675], ["M9", 375.96, 112.425], ["M9", 375.96, 116.175],
+  ["M9", 462.36, 101.175], ["M9", 462.36, 104.925], ["M9", 462.36, 108.675], ["M9", 462.36, 112.425], ["M9", 462.36, 116.175],
+]
+sources.VSS = [
+  ["M9", 70.96, 14.775], ["M9", 70.96, 18.525], ["M9", 70.96, 22.275], ["M9", 70.96, 26.025], ["M9", 70.96, 29.775],
+  ["M9", 157.36, 14.775], ["M9", 157.36, 18.525], ["M9", 157.36, 22.275], ["M9", 157.36, 26.025], ["M9", 157.36, 29.775],
+  ["M9", 243.76, 14.775], ["M9", 243.76, 18.525], ["M9", 243.76, 22.275], ["M9", 243.76, 26.025], ["M9", 243.76, 29.775],
+  ["M9", 330.16, 14.775], ["M9", 330.16, 18.525], ["M9", 330.16, 22.275], ["M9", 330.16, 26.025], ["M9", 330.16, 29.775],
+  ["M9", 416.56, 14.775], ["M9", 416.56, 18.525], ["M9", 416.56, 22.275], ["M9", 416.56, 26.025], ["M9", 416.56, 29.775],
+  ["M9", 502.96, 14.775], ["M9", 502.96, 18.525], ["M9", 502.96, 22.275], ["M9", 502.96, 26.025], ["M9", 502.96, 29.775],
+  ["M9", 27.76, 57.975], ["M9", 27.76, 61.725], ["M9", 27.76, 65.475], ["M9", 27.76, 69.225], ["M9", 27.76, 72.975],
+  ["M9", 114.16, 57.975], ["M9", 114.16, 61.725], ["M9", 114.16, 65.475], ["M9", 114.16, 69.225], ["M9", 114.16, 72.975],
+  ["M9", 200.56, 57.975], ["M9", 200.56, 61.725], ["M9", 200.56, 65.475], ["M9", 200.56, 69.225], ["M9", 200.56, 72.975],
+  ["M9", 286.96, 57.975], ["M9", 286.96, 61.725], ["M9", 286.96, 65.475], ["M9", 286.96, 69.225], ["M9", 286.96, 72.975],
+  ["M9", 373.36, 57.975], ["M9", 373.36, 61.725], ["M9", 373.36, 65.475], ["M9", 373.36, 69.225], ["M9", 373.36, 72.975],
+  ["M9", 459.76, 57.975], ["M9", 459.76, 61.725], ["M9", 459.76, 65.475], ["M9", 459.76, 69.225], ["M9", 459.76, 72.975],
+  ["M9", 70.96, 101.175], ["M9", 70.96, 104.925], ["M9", 70.96, 108.675], ["M9", 70.96, 112.425], ["M9", 70.96, 116.175],
+  ["M9", 157.36, 101.175], ["M9", 157.36, 104.925], ["M9", 157.36, 108.675], ["M9", 157.36, 112.425], ["M9", 157.36, 116.175],
+  ["M9", 243.76, 101.175], ["M9", 243.76, 104.925], ["M9", 243.76, 108.675], ["M9", 243.76, 112.425], ["M9", 243.76, 116.175],
+  ["M9", 330.16, 101.175], ["M9", 330.16, 104.925], ["M9", 330.16, 108.675], ["M9", 330.16, 112.425], ["M9", 330.16, 116.175],
+  ["M9", 416.56, 101.175], ["M9", 416.56, 104.925], ["M9", 416.56, 108.675], ["M9", 416.56, 112.425], ["M9", 416.56, 116.175],
+  ["M9", 502.96, 101.175], ["M9", 502.96, 104.925], ["M9", 502.96, 108.675], ["M9", 502.96, 112.425], ["M9", 502.96, 116.175],
+]
+
+# ----------------------------------------------------------------------------
 # Hardened engine and memories
 # ----------------------------------------------------------------------------
 
@@ -62,6 +112,8 @@ load_ff   = 4.0
 name = "engine"
 lef  = "build/flow/engine/engine.lef"
 lib  = { slow = "build/flow/engine/engine_SS.lib", fast = "build/flow/engine/engine_FF.lib", typical = "build/flow/engine/engine_TT.lib" }
+gds  = "build/flow/engine/engine.gds"
+report = "build/pd2/so_engine/report.json"
 
 [[macro]]
 name  = "fakeram7_64x28"
@@ -120,3 +172,12 @@ reason = "access held stable from before the request is raised until after the a
 scheme = "qualified"
 from   = ["u_csr_det_domain.cross_rdata*"]
 reason = "read data held stable from before the acknowledge is raised until the next request"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["smp_data[124]", "smp_data[125]", "smp_data[126]", "smp_data[127]"]
+reason = "bits 15 to 12 of the beat-control field are reserved and ignored"

@@ -63,9 +63,10 @@ def test_pin_on_wrong_side_fails(placed_text, tmp_path):
 
 
 def test_macro_facing_away_fails(placed_text, tmp_path):
-    found = re.search(r"(- window\\\[0\\\]\.u_smp\.u_macro fakeram7_64x28 \+ FIXED \( \d+ \d+ \) )W", placed_text)
+    found = re.search(r"(- window\\\[0\\\]\.u_smp\.u_macro fakeram7_64x28 \+ FIXED \( \d+ \d+ \) )(\w+)", placed_text)
     assert found, "the first sample macro not found in the DEF"
-    turned = placed_text[:found.end(1)] + "E" + placed_text[found.end():]
+    opposite = {"N": "FN", "FN": "N", "W": "E", "E": "W", "S": "FS", "FS": "S"}
+    turned = placed_text[:found.end(1)] + opposite[found[2]] + placed_text[found.end():]
     result = run_checker(spoiled(tmp_path, turned, "turned_macro.def"))
     assert result.returncode == 1
     assert "MISS  orientation window[0].u_smp.u_macro" in result.stdout, result.stdout
