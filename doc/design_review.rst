@@ -162,8 +162,8 @@ The table lists every finding with its failing case.
    * - S5
      - The top's static drop would count only the top's own cells if an
        engine's abstract drew no current.
-     - open
-     - At the top each engine draws the power of its own sign-off run,
-       which includes its 14 mW of macros; the summed-drop script adds the
-       engine's own drop.
-     - First sign-off run of the top (IR), summed-drop script.
+     - none
+     - Not a fault of this flow: at the top each engine draws the power of
+       its own sign-off run, its 14 mW of macros included (233 of the top's
+       238.6 mW in runs/009).
+     - Top sign-off run (IR, runs/009); the drop itself is still open.
