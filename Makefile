@@ -43,7 +43,8 @@ test:
 
 # Model and cases first, then the testbench, coverage and mutants through
 # sign-off at both levels, then both levels to detailed routing with their
-# early and floorplan checks, and the own scan and reset simulations.
+# early and floorplan checks, the own scan and reset simulations and the
+# testbench in the four-state simulator.
 CI_OUT = build/ci
 
 ci:
@@ -54,6 +55,7 @@ ci:
 	$(MAKE) LEVEL=engine route
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish place report check early route
 	$(MAKE) reset-sim
+	$(MAKE) bench-sim
 	$(MAKE) LEVEL=engine scan-shift
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish scan-shift
 	python3 -m pytest -q tests/test_check_floorplan.py tests/test_scan_shift.py tests/test_reset_sim.py
@@ -108,3 +110,29 @@ reset-sim:
 	  --root $(RESET_ROOT) --out $(RESET_OUT)
 
 .PHONY: scan-shift reset-sim
+
+# ----------------------------------------------------------------------------
+# Testbench in the four-state simulator
+# ----------------------------------------------------------------------------
+
+# Every run of design.json's bench, on the RTL, with the kit's clock gate
+# model where it lies; sign-off runs the same bench in Verilator.
+BENCH_OUT = build/own/bench_sim
+
+bench-sim:
+	mkdir -p $(BENCH_OUT)
+	python3 -c 'import json; d = json.load(open("design.json")); \
+	  print("\n".join([d["bench"]["files"][0]] + [f for f in d["files"] if "det_pkg" in f] \
+	  + [f for f in d["files"] if "det_pkg" not in f] + ["macros/*.sv"] + d["bench"]["files"][1:]))' \
+	  | while read pattern; do ls $$pattern; done > $(BENCH_OUT)/files.f
+	echo $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $(BENCH_OUT)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  | while read plusargs; do \
+	    name=$$(echo $$plusargs | tr -d '+=' | tr ' ' '_'); \
+	    $(SIMULATE) -f $(BENCH_OUT)/files.f --top detector_tb --seed 1 $$plusargs +period_ns=0.952 \
+	      > $(BENCH_OUT)/$$name.log 2>&1 || { echo "$$plusargs: simulator failed, see $(BENCH_OUT)/$$name.log"; exit 1; }; \
+	    tail -1 $(BENCH_OUT)/$$name.log | grep -qx 'BENCH PASS' || { echo "$$plusargs: no BENCH PASS"; exit 1; }; \
+	    echo "$$plusargs: BENCH PASS"; \
+	  done
+
+.PHONY: bench-sim

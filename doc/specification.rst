@@ -567,9 +567,9 @@ drop is shared as 0.5% inside the engine and 1.5% at the top, counting 3 mW
 for each 64x256 macro and 1 mW for each smaller one. At the top each engine
 draws the power of its own sign-off run, its 14 mW of macros included, so
 the top's analysis carries the engines' current through M8 and M9. The
-feed points are the SoC's bumps on M9, VDD and VSS on alternate sites
-about 40 um apart, each a 16 um pad on the straps under it, never the whole
-strap.
+feed points are the SoC's bumps on M9, VDD and VSS on alternate sites of a
+43.2 um grid (two M9 strap pitches) in three rows, each a 16 um pad on the
+strap of its net, never the whole strap.
 
 10.5 Scan
 ---------
