@@ -102,15 +102,15 @@ Read of a register written during a         returns the pending (last written) v
 sector
 Access to a det-domain register while       waits without csr_ack until the det domain is out
 det_clk is in reset                         of reset, then completes
-det_clk reset during a det-domain access    the access completes after the reset ends; a write
-                                            done just before the reset is lost with the other
-                                            det-domain registers, so the value after the access
-                                            is the written one or the reset one
+det_clk reset during a det-domain access    the access is acknowledged after the reset ends
+                                            without being done: a read returns zero and a
+                                            written register keeps its reset value
 Access to ID or PORT_STATUS while           completes normally
 det_clk is in reset
 Access while reg_clk is in reset            not taken; csr_ack stays low
 reg_clk reset with an access in flight      the access is completed or not done at all in the
-                                            det domain; it is never done twice
+                                            det domain; it is never done twice, provided the
+                                            host lowers csr_req while reg_rst_n is low
 A priori beat offered before its sector     waits in the a priori skid buffer
 A priori beat with a wrong step index       taken and used; APR_STEP_ERR and the window's
                                             status bit are set
@@ -128,7 +128,14 @@ step
 ============
 
 Registers are 32 bits at byte addresses. Unmapped addresses read as zero,
-ignore writes and are acknowledged. Reserved bits read as zero.
+ignore writes and are acknowledged by the reg domain, also while det_clk is
+in reset. Reserved bits read as zero.
+
+A write to an engine register waits while a sector's first beat is in the
+sample skid buffer and for 8 det_clk cycles after it is taken, so that the
+sector keeps the settings it was offered under. The host must therefore
+never make the a priori beats of a sector wait for the acknowledge of a
+register write, or the two wait for each other.
 
 ================  ============  ======  ======  =============================================
 Address           Name          Domain  Access  Description

@@ -354,7 +354,9 @@ is the sector's window count. A sector whose length is not a multiple of 64
 ends in a partial window, padded with invalid steps. Every beat carries step
 i of every share, so a sector takes 64 x ceil(W / N_ENGINES) beats. A lane
 whose share has ended carries invalid steps. The sample buffer makes this
-split; the detector only follows the control bits.
+split; the detector only follows the control bits and does not check that
+a sector is a whole number of windows. A sector of another length would
+start the next one off a slot boundary.
 
 5.2 Slots
 ---------
