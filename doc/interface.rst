@@ -176,9 +176,9 @@ The sources must restart at the same sector after a det_clk reset.
 =========================
 
 Every engine input is captured by a flop inside the engine, and every output
-comes straight from a flop. The exceptions are the scan ports, cfg_wdata
-bits 31 to 6 (unused) and cfg_rdata bits 31 to 6 (tied low). All ports are on
-det_clk.
+comes straight from a flop. The exceptions are the scan ports. All ports are
+on det_clk. The register bus is 6 bits wide, as wide as the engine's widest
+register, and the top zero-extends read data to 32 bits.
 
 ===========  =====  =====  ===========================================================
 Port         Dir    Width  Description
@@ -199,8 +199,8 @@ cfg_valid    in     1      one-cycle register access strobe
 cfg_write    in     1      1 for a write
 cfg_sel      in     1      the access is for this engine (own address or broadcast)
 cfg_addr     in     2      register index: 0 TRACK_CTRL, 1 INIT_OFFSET
-cfg_wdata    in     32     write data
-cfg_rdata    out    32     read data, two cycles after cfg_valid, held until the next
+cfg_wdata    in     6      write data, bits 5 to 0 of the register write
+cfg_rdata    out    6      read data, two cycles after cfg_valid, held until the next
                            access
 scan_en      in     1      scan shift enable
 scan_in      in     4      scan chain inputs

@@ -160,8 +160,8 @@ reason = "request level of the four-phase register handshake into det_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_csr_det_domain.cross_ack*", "u_csr_det_domain.cross_idle*", "top_rst_n"]
-reason = "acknowledge and idle levels of the handshake, and the det domain's reset state for PORT_STATUS, into reg_clk"
+from   = ["u_csr_det_domain.cross_ack*", "u_csr_det_domain.cross_idle*", "u_reset_tree.leaf*"]
+reason = "acknowledge and idle levels of the handshake, and the det domain's released reset (a reset-tree leaf) for PORT_STATUS, into reg_clk"
 
 [[crossing]]
 scheme = "qualified"

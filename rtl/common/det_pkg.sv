@@ -26,6 +26,9 @@ package det_pkg;
   localparam int FWD_WORD_W = STATES * (METRIC_W + OFFSET_W);
   localparam int STEP_W     = 16;
 
+  // engine register bus, as wide as its widest register
+  localparam int CFG_W      = OFFSET_W;
+
   // step-control bits in the a priori macro word
   localparam int CTL_VALID  = 16;
   localparam int CTL_FIRST  = 17;

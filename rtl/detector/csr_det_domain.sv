@@ -2,35 +2,37 @@
 // csr_det_domain.sv -- register port, det_clk side and status
 // ============================================================================
 
-module csr_det_domain #(
+module csr_det_domain
+  import det_pkg::*;
+#(
   parameter int N_ENGINES = 4
 ) (
-  input  logic                       clk,
-  input  logic                       rst_n,
+  input  logic                            clk,
+  input  logic                            rst_n,
 
   // crossing from reg_clk
-  input  logic                       cross_req,
-  input  logic                       cross_write,
-  input  logic [15:0]                cross_addr,
-  input  logic [31:0]                cross_wdata,
-  output logic                       cross_ack,
-  output logic                       cross_idle,
-  output logic [31:0]                cross_rdata,
+  input  logic                            cross_req,
+  input  logic                            cross_write,
+  input  logic [15:0]                     cross_addr,
+  input  logic [31:0]                     cross_wdata,
+  output logic                            cross_ack,
+  output logic                            cross_idle,
+  output logic [31:0]                     cross_rdata,
 
   // advance control
-  input  logic                       settings_busy,
-  input  logic                       sample_dropped,
-  input  logic                       apriori_dropped,
-  input  logic                       apriori_error_seen,
-  input  logic                       sector_started,
+  input  logic                            settings_busy,
+  input  logic                            sample_dropped,
+  input  logic                            apriori_dropped,
+  input  logic                            apriori_error_seen,
+  input  logic                            sector_started,
 
   // engine configuration bus
-  output logic                       cfg_valid,
-  output logic                       cfg_write,
-  output logic [N_ENGINES-1:0]       cfg_sel,
-  output logic [1:0]                 cfg_addr,
-  output logic [31:0]                cfg_wdata,
-  input  logic [N_ENGINES-1:0][31:0] cfg_rdata
+  output logic                            cfg_valid,
+  output logic                            cfg_write,
+  output logic [N_ENGINES-1:0]            cfg_sel,
+  output logic [1:0]                      cfg_addr,
+  output logic [CFG_W-1:0]                cfg_wdata,
+  input  logic [N_ENGINES-1:0][CFG_W-1:0] cfg_rdata
 );
 
   // cfg_rdata is held until the next access, so it is sampled one cycle
@@ -98,7 +100,7 @@ module csr_det_domain #(
     for (int k = 0; k < N_ENGINES; k++) begin
       if (engine_index == 2'(k)) begin
         engine_select[k] = 1'b1;
-        engine_rdata     = cfg_rdata[k];
+        engine_rdata     = 32'(cfg_rdata[k]);
       end
     end
   end
@@ -197,7 +199,7 @@ module csr_det_domain #(
 
   always_ff @(posedge clk) begin
     if (state == WRITE_WAIT) begin
-      cfg_wdata <= access_wdata;
+      cfg_wdata <= access_wdata[CFG_W-1:0];
     end
   end
 

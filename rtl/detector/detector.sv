@@ -96,8 +96,8 @@ module detector
   logic                                 cfg_write;
   logic [N_ENGINES-1:0]                 cfg_sel;
   logic [1:0]                           cfg_addr;
-  logic [31:0]                          cfg_wdata;
-  logic [N_ENGINES-1:0][31:0]           cfg_rdata;
+  logic [CFG_W-1:0]                     cfg_wdata;
+  logic [N_ENGINES-1:0][CFG_W-1:0]      cfg_rdata;
   logic [N_ENGINES:0][3:0]              scan_link;
 
   // extrinsic beats

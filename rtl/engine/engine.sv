@@ -19,8 +19,8 @@ module engine
   input  logic                  cfg_write,
   input  logic                  cfg_sel,
   input  logic [1:0]            cfg_addr,
-  input  logic [31:0]           cfg_wdata,
-  output logic [31:0]           cfg_rdata,
+  input  logic [CFG_W-1:0]      cfg_wdata,
+  output logic [CFG_W-1:0]      cfg_rdata,
   input  logic                  scan_en,
   input  logic [3:0]            scan_in,
   output logic [3:0]            scan_out
@@ -91,7 +91,7 @@ module engine
     .cfg_write   (cfg_write),
     .cfg_sel     (cfg_sel),
     .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata[OFFSET_W-1:0]),
+    .cfg_wdata   (cfg_wdata),
     .cfg_rdata   (cfg_rdata),
     .track_en    (track_en),
     .init_offset (init_offset)

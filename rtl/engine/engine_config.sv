@@ -11,8 +11,8 @@ module engine_config
   input  logic                cfg_write,
   input  logic                cfg_sel,
   input  logic [1:0]          cfg_addr,
-  input  logic [OFFSET_W-1:0] cfg_wdata,
-  output logic [31:0]         cfg_rdata,
+  input  logic [CFG_W-1:0]    cfg_wdata,
+  output logic [CFG_W-1:0]    cfg_rdata,
   output logic                track_en,
   output logic [OFFSET_W-1:0] init_offset
 );
@@ -70,6 +70,6 @@ module engine_config
     end
   end
 
-  assign cfg_rdata = {{(32 - OFFSET_W){1'b0}}, rdata};
+  assign cfg_rdata = rdata;
 
 endmodule
