@@ -272,9 +272,18 @@ proc port_net {name} {
 }
 
 # Input pin onto a net
+#
+# Timing repair may already have buffered the synthesized chain between
+# the engines. The old net is pruned, or those buffers stay behind with
+# neither driver nor load.
 proc attach {iterm net} {
-  if {[$iterm getNet] ne "NULL"} {
+  set old [$iterm getNet]
+  if {$old eq $net} {
+    return
+  }
+  if {$old ne "NULL"} {
     $iterm disconnect
+    prune $old
   }
   $iterm connect $net
 }
@@ -319,10 +328,7 @@ proc finish_chain {net index} {
     }
   }
   if {$driver ne "" && [is_buffer $driver]} {
-    set input [$driver findITerm A]
-    set behind [$input getNet]
-    attach $input $net
-    prune $behind
+    attach [$driver findITerm A] $net
     return
   }
   if {$old ne "NULL"} {
