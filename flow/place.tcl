@@ -20,6 +20,11 @@ unset_case_analysis $enable
 # untimed, so a second design repair restores its slews.
 repair_design
 
+# Spare gates for a later ECO
+if {[setting SPARE_UNITS] ne ""} {
+  source flow/spares.tcl
+}
+
 # Legal placement
 detailed_placement
 check_placement -verbose
