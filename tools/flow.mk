@@ -67,7 +67,7 @@ GRID_SETTINGS      =
 SCAN_SETTINGS      = SCAN_ENABLE
 GLOBAL_SETTINGS    = PLACE_DENSITY GPL_TIMING_DRIVEN
 STITCH_SETTINGS    = SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CHAINS
-PLACE_SETTINGS     = SETUP_SLACK_MARGIN SCAN_ENABLE
+PLACE_SETTINGS     = SETUP_SLACK_MARGIN SCAN_ENABLE SPARE_UNITS SPARE_CELLS SPARE_TIE_CELL SPARE_CELLS_PER_TIE
 
 # layout_stage NAME, PREVIOUS DATABASE OR NETLIST, SCRIPTS, SETTINGS, MODE
 define layout_stage
@@ -101,7 +101,7 @@ stitch: global
 	$(call layout_stage,7_stitch,$(RESULTS_DIR)/6_global.odb,flow/scan_stitch.tcl,$(STITCH_SETTINGS))
 
 place: stitch
-	$(call layout_stage,8_place,$(RESULTS_DIR)/7_stitch.odb,flow/place.tcl,$(PLACE_SETTINGS))
+	$(call layout_stage,8_place,$(RESULTS_DIR)/7_stitch.odb,flow/place.tcl flow/spares.tcl,$(PLACE_SETTINGS))
 
 # ----------------------------------------------------------------------------
 # Timing reports and the engine's views
