@@ -597,8 +597,12 @@ the change stays inside the engine and adds no pin:
 - the tracking-control register decoded in each engine, with bits 3 to 1
   captured from the configuration bus and ignored.
 
-Spare gates next to the controller and the forward array are placed with the
-first full layout.
+Two groups of 24 spare gates stand in each engine, one at the centre of the
+register unit and one at the centre of the forward unit's branch-term
+pipeline, where the field and its update gate will go. Each group holds four
+each of INV, NAND2 and NOR2 and two each of AND2, OR2, XOR2, AO21, OAI22 and
+AO221, in RVT, with their inputs tied low by one tie cell for every six
+gates. They are added at placement, before legalization.
 
 11. Size
 ========
