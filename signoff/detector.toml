@@ -181,3 +181,14 @@ reason = "read data held stable from before the acknowledge is raised until the 
 what   = "unread_input"
 names  = ["smp_data[124]", "smp_data[125]", "smp_data[126]", "smp_data[127]"]
 reason = "bits 15 to 12 of the beat-control field are reserved and ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]",
+  "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]",
+  "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]",
+  "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]",
+  "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]",
+]
+reason = "no register of the map has a writable bit above bit 5"
