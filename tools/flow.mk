@@ -188,6 +188,26 @@ gds: finish
 .PHONY: cts global_route route finish gds
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Netlists without fillers and taps, parasitics at each corner and the SDC
+# of each mode, for flat timing and the equivalence check
+HANDOFF_DIR     = $(RESULTS_DIR)/handoff
+HANDOFF_VIEWS   = $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP)_power.v \
+                  $(foreach corner,$(SLOW_CORNER) $(FAST_CORNER) $(TYPICAL_CORNER),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef) \
+                  $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
+
+handoff: finish
+	$(STAGE) --name 13_handoff --folder $(RESULTS_DIR) \
+	  --inputs $(RESULTS_DIR)/12_final.odb flow/handoff.tcl $(LAYOUT_INPUTS) \
+	  --settings $(LAYOUT_SETTINGS) RCX_RULES \
+	  --outputs $(HANDOFF_VIEWS) -- \
+	  env INPUT_DB=$(RESULTS_DIR)/12_final.odb DET_SDC_MODE=func $(LAYOUT) flow/handoff.tcl
+
+.PHONY: handoff
+
+# ----------------------------------------------------------------------------
 # Four-state simulation
 # ----------------------------------------------------------------------------
 

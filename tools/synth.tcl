@@ -82,7 +82,9 @@ if {[llength $gates]} {
 # Build and write
 # ----------------------------------------------------------------------------
 
-synthesize -effort [setting SYNTH_EFFORT medium]
+# The stages guide the equivalence check and leave the netlist as it is.
+file delete -force $out/stages
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
 
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt
