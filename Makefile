@@ -9,6 +9,9 @@ BUILD   ?= build/flow
 include flow/common.mk
 include flow/$(LEVEL).mk
 include tools/flow.mk
+include tools/equiv.mk
+include flow/own.mk
+include flow/gate.mk
 
 .DEFAULT_GOAL := place
 
@@ -43,24 +46,51 @@ test:
 
 # Model and cases first, then the testbench, coverage and mutants through
 # sign-off at both levels, then both levels to detailed routing with their
-# early and floorplan checks, the own scan and reset simulations and the
-# testbench in the four-state simulator.
+# early and floorplan checks and the gate on router violations and slack,
+# the equivalence check and flat timing on the hand-off views, the own scan
+# and reset simulations and the testbench in the four-state simulator.
 CI_OUT = build/ci
 
 ci:
 	python3 -m pytest -q tests/test_model.py
 	signoff run signoff/detector.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/detector_function
-	signoff run signoff/engine.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/engine_function
+	signoff run signoff/engine.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/engine_function
 	$(MAKE) LEVEL=engine place report check early
-	$(MAKE) LEVEL=engine route
-	$(MAKE) LEVEL=detector VIEWS_FROM=finish place report check early route
+	$(MAKE) LEVEL=engine route route-gate
+	$(MAKE) LEVEL=detector VIEWS_FROM=finish place report check early route route-gate
+	$(MAKE) LEVEL=engine handoff equiv
+	$(MAKE) LEVEL=detector VIEWS_FROM=finish handoff equiv
+	$(MAKE) flat-timing
 	$(MAKE) reset-sim
 	$(MAKE) bench-sim
 	$(MAKE) LEVEL=engine scan-shift
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish scan-shift
-	python3 -m pytest -q tests/test_check_floorplan.py tests/test_scan_shift.py tests/test_reset_sim.py
+	python3 -m pytest -q tests/test_check_floorplan.py tests/test_scan_shift.py tests/test_reset_sim.py \
+	  tests/test_route_gate.py tests/test_flat_timing.py tests/test_summed_drop.py
 
 .PHONY: check early test ci
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS and hand-off views, a whole sign-off run of each, and
+# the own scripts. SIGNOFF_OPTIONS can add --record or --release.
+SIGNOFF_OUT     = build/signoff
+SIGNOFF_OPTIONS ?=
+
+signoff:
+	$(MAKE) LEVEL=engine VIEWS_FROM=finish views handoff
+	$(MAKE) LEVEL=detector VIEWS_FROM=finish handoff
+	signoff run signoff/engine.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/engine
+	signoff run signoff/detector.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/detector
+	$(MAKE) LEVEL=engine check route-gate scan-shift
+	$(MAKE) LEVEL=detector VIEWS_FROM=finish check route-gate scan-shift
+	$(MAKE) flat-timing
+	$(MAKE) summed-drop ENGINE_SIGNOFF=$(SIGNOFF_OUT)/engine DETECTOR_SIGNOFF=$(SIGNOFF_OUT)/detector
+	$(MAKE) reset-sim
+
+.PHONY: signoff
 
 # ----------------------------------------------------------------------------
 # Pictures
