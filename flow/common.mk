@@ -47,6 +47,10 @@ export SYNTH_LATE_DERATE = 1.10
 export CORE_UTILIZATION  = 57
 export TAP_CELL_NAME     = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE      = 25
+
+# Engine core in sites and rows, as 57% gave it at RTL freeze (specification
+# section 10.1). It fixes the top's outline too.
+export ENGINE_CORE_SITES = 2233 424
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 

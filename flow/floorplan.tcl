@@ -78,6 +78,14 @@ if {[setting DESIGN_TOP] eq "engine"} {
 
   set rows [steps [expr {$tile_height - 2 * $margin}] $row_height]
   set sites [steps [expr {$tile_width - 2 * $margin}] $site_width]
+
+  # The outline is fixed since RTL freeze. The derived size stays in the log
+  # beside it.
+  set frozen [setting ENGINE_CORE_SITES]
+  if {$frozen ne ""} {
+    puts "tile: derived $sites sites by $rows rows, frozen [lindex $frozen 0] by [lindex $frozen 1]"
+    lassign $frozen sites rows
+  }
   set core_width [expr {$sites * $site_width}]
   set core_height [expr {$rows * $row_height}]
   set die [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
