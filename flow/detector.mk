@@ -20,3 +20,14 @@ export SYNTH_BLACKBOXES  = engine
 # Four det_clk chains through the top's flops and every engine in lane order,
 # and one reg_clk chain on index 4.
 export SCAN_CHAINS       = det_clk:0,1,2,3 reg_clk:4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Spare gates stand in the engines alone. The empty value also keeps the
+# engine's settings out when a make for the engine calls this level.
+export SPARE_UNITS         =
+export SPARE_CELLS         =
+export SPARE_TIE_CELL      =
+export SPARE_CELLS_PER_TIE =
