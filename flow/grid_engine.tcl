@@ -28,7 +28,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name small_memories -voltage_domains CORE -macro \
   -cells {fakeram7_64x28 fakeram7_64x21} -orient {R0 R180 MX MY} \
   -halo {0.54 0.54 0.54 0.54}
-add_pdn_stripe -grid small_memories -layer M5 -width 0.408 -pitch 0.96 -offset 0.2 -spacing 0.072
+
+# Narrow M5 straps, densely. Over wider ones pdngen draws an M4 pad as tall
+# as the 96 nm memory rail, which the deck flags as M4.W.3 since the GDS
+# holds no memory layout to merge it with.
+add_pdn_stripe -grid small_memories -layer M5 -width 0.12  -pitch 0.48 -offset 0.2 -spacing 0.072
 add_pdn_stripe -grid small_memories -layer M6 -width 0.288 -pitch 1.62 -offset 0.2 -spacing 0.096
 add_pdn_connect -grid small_memories -layers {M4 M5}
 add_pdn_connect -grid small_memories -layers {M5 M6}
