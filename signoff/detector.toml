@@ -185,7 +185,7 @@ name = "engine"
 lef  = "build/flow/engine/engine.lef"
 lib  = { slow = "build/flow/engine/engine_SS.lib", fast = "build/flow/engine/engine_FF.lib", typical = "build/flow/engine/engine_TT.lib" }
 gds  = "build/flow/engine/engine.gds"
-report = "build/pd2/so_engine/report.json"
+report = "build/signoff/engine/report.json"
 
 [[macro]]
 name  = "fakeram7_64x28"
