@@ -11,6 +11,10 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
+
+# A make that runs these tests must not pass its level and flags on.
+ALONE = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MAKELEVEL", "MFLAGS")}
+
 BUILD = ROOT / os.environ.get("FLAT_BUILD", "build/flow")
 SESSIONS = {"func_SS": ("func", "SS", "setup"), "shift_SS": ("shift", "SS", "setup"),
             "func_FF": ("func", "FF", "hold"), "shift_FF": ("shift", "FF", "hold")}
@@ -22,8 +26,8 @@ SUMMARY = ("mode={} corner={} check={} wns_ps=13.9 tns_ps=0.0 failing=0 unconstr
 
 def make(*arguments, timeout=600):
     included = "include flow/own.mk" in (ROOT / "Makefile").read_text()
-    command = ["make", "-f", "Makefile", *([] if included else ["-f", "flow/own.mk"]), "THREADS=4", *arguments]
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+    command = ["make", "--no-print-directory", "-f", "Makefile", *([] if included else ["-f", "flow/own.mk"]), "THREADS=4", *arguments]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=ALONE, timeout=timeout)
     print(result.stdout, result.stderr)
     return result
 

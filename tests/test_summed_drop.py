@@ -3,12 +3,17 @@
 # ============================================================================
 
 import json
+import os
 import subprocess
 from pathlib import Path
 
 import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
+
+# A make that runs these tests must not pass its level and flags on.
+ALONE = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MAKELEVEL", "MFLAGS")}
+
 SUPPLY = 0.7
 ENGINES = [f"g_engine[{index}].u_engine" for index in range(4)]
 HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage\n"
@@ -44,9 +49,9 @@ def results(tmp_path):
 
 def summed_drop(folder):
     included = "include flow/own.mk" in (ROOT / "Makefile").read_text()
-    command = ["make", "-f", "Makefile", *([] if included else ["-f", "flow/own.mk"]), f"BUILD={folder}",
+    command = ["make", "--no-print-directory", "-f", "Makefile", *([] if included else ["-f", "flow/own.mk"]), f"BUILD={folder}",
                f"ENGINE_SIGNOFF={folder}/engine", f"DETECTOR_SIGNOFF={folder}/detector", "summed-drop"]
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=ALONE, timeout=300)
     print(result.stdout, result.stderr)
     return result
 
