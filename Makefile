@@ -84,8 +84,8 @@ signoff:
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish handoff
 	signoff run signoff/engine.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/engine
 	signoff run signoff/detector.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/detector
-	$(MAKE) LEVEL=engine check route-gate scan-shift
-	$(MAKE) LEVEL=detector VIEWS_FROM=finish check route-gate scan-shift
+	$(MAKE) LEVEL=engine check route-gate equiv scan-shift
+	$(MAKE) LEVEL=detector VIEWS_FROM=finish check route-gate equiv scan-shift
 	$(MAKE) flat-timing
 	$(MAKE) summed-drop ENGINE_SIGNOFF=$(SIGNOFF_OUT)/engine DETECTOR_SIGNOFF=$(SIGNOFF_OUT)/detector
 	$(MAKE) reset-sim
