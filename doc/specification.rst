@@ -507,29 +507,33 @@ decodes the register in each engine and ignores the field.
 ------------
 
 The outline is the 4:1 rectangle whose core holds every level's cells,
-taps and macros at 57% at the start (flow/floorplan.tcl derives it from the
-engine's synthesized area, each flop counted at the size of its scan flop).
+taps and macros at 57% at the start. flow/floorplan.tcl derives it from the
+engine's synthesized area, each flop counted at the size of its scan flop.
 The channels and the west column count against the 57%, so they are kept
-narrow and the engine tiles run above it.
+narrow and the engine tiles run above it. The outline was fixed at RTL
+freeze (section 12) at the engine core below, which flow/common.mk sets as
+2,233 sites by 424 rows (ENGINE_CORE_SITES), so the top's die follows from
+it.
 
 =============================  ===========================
 Item                           Size
 =============================  ===========================
-Top die                        522.882 x 130.950 um (4:1)
+Top die                        524.502 x 131.220 um (4:1)
 Top core margin                2.16 um
 West column                    15.1 um
 North and south channels       about 5 um each
-Engine tile                    122.418 x 116.370 um
-Engine core                    120.258 x 114.210 um
+Engine tile                    122.742 x 116.640 um
+Engine core                    120.582 x 114.480 um
 Gap between tiles              4.3 um
-Outline utilization (flat)     57.8% after placement
-Engine core utilization        67.7% after routing
+Engine cells at the start      5,277 um2, with 3,710 um2 of macros
+Engine core utilization        68.0% after routing
+Outline utilization (flat)     57.7% after placement
 =============================  ===========================
 
-The figures come from runs 006 and 009. The gap between tiles is 4.32 um,
-since 176 nets of the register port, resets and scan come down it beside
-engine 0 and a 2.16 um gap gave only 171 tracks. The outline is fixed at RTL
-freeze.
+The utilization figures come from the engine's whole sign-off run and the
+floorplan check at RTL freeze (runs/013). The gap between tiles is 4.32 um, since 176 nets of the
+register port, resets and scan come down it beside engine 0 and a 2.16 um
+gap gave only 171 tracks.
 
 10.2 Engine tile
 ----------------
@@ -562,16 +566,19 @@ north edge above its engine and its LLR pins on the south edge below it.
 10.4 Power grid and static drop
 -------------------------------
 
-The engine's grid has M1 and M2 rails, M5 and M6 straps at 5.4 um pitch and
-M7 straps at 10.8 um pitch, with its supply pins on M7. The top adds M8
-straps at 10.8 um and M9 straps at 21.6 um over the whole strip. The static
-drop is shared as 0.5% inside the engine and 1.5% at the top, counting 3 mW
-for each 64x256 macro and 1 mW for each smaller one. At the top each engine
-draws the power of its own sign-off run, its 14 mW of macros included, so
-the top's analysis carries the engines' current through M8 and M9. The
-feed points are the SoC's bumps on M9, VDD and VSS on alternate sites of a
-43.2 um grid (two M9 strap pitches) in three rows, each a 16 um pad on the
-strap of its net, never the whole strap.
+The engine's grid has M1 and M2 rails, M5 straps at 2.7 um pitch, and M6 and
+M7 straps at 5.4 um pitch, with its supply pins on M7. The sample and a
+priori memories have M5 and M6 straps of their own over their M4 rails. The
+top adds M8 straps 2 um wide at 6 um, the widest that the deck allows, and
+M9 straps 1.7 um wide at 5.4 um over the whole strip. The static drop is
+shared as 0.5% inside the engine and 1.5% at the top, counting 3 mW for each
+64x256 macro and 1 mW for each smaller one. At the top each engine draws the
+power of its own sign-off run (58.6 mW, 38.3 mW of it in its memories), so
+the top's analysis carries the engines' current through M8 and M9. The feed points are
+the SoC's bumps on M9, VDD and VSS on alternate sites of a 43.2 um grid
+(eight M9 strap pitches) in three rows. Each is a 16 um pad over three M9
+straps of its net and feeds them at five points along the pad, never along
+the whole strap.
 
 10.5 Scan
 ---------
@@ -628,3 +635,12 @@ the estimate of 80,000. Two engines would come nearest to that estimate, but
 they would give 4,200 Mb/s against the 8,400 Mb/s that three passes of a
 2.8 Gb/s stream need. N_ENGINES is therefore 4, which gives 2,100 Mb/s per
 engine and 8,403 Mb/s in all at 0.952 ns.
+
+12. RTL freeze
+==============
+
+The RTL of both levels was frozen at commit de94877, which narrowed the
+engine register bus to 6 bits. The outline of section 10.1 was fixed with
+it. A later change to rtl/ needs a reason from a sign-off report, a review
+finding or a failing test, named in its commit. The functional change of
+section 10.6 is made as an ECO on the routed database, not in rtl/.

@@ -39,6 +39,11 @@ Run    Level     Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC      A
 008    engine    sign-off   +37.5      0.0        +9.0      --        0        5,536
 009    detector  route      +23.5      0.0        +10.8     0         0        --
 009    detector  sign-off   +17.2      0.0        +11.4     --        0        1,469
+012    engine    sign-off   +41.5      0.0        +9.0      --        0        5,608
+013    engine    route      +24.9      0.0        +4.5      0         0        --
+013    detector  route      +29.1      0.0        +10.4     0         0        --
+013    engine    sign-off   +39.0      0.0        +8.9      --        0        5,616
+013    detector  sign-off   +36.8      0.0        +10.2     --        0        1,328
 =====  ========  =========  =========  =========  ========  ========  =======  =======
 
 A dash marks a figure that the run's reports did not keep. Runs 003 and 005
