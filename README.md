@@ -53,8 +53,9 @@ Open items are listed in `signoff/pending`, each with its figure:
 - The ECO revision (specification, section 10.6) is not started. The base
   design carries its tracking-enable flop, its step count, the reserved
   field and two groups of spare gates in each engine.
-- CI took 32 minutes in a local run on a clean clone, against the 30
-  aimed at, with a whole sign-off run on the same machine.
+- CI took 32 and 39 minutes in two local runs on a clean clone, each with
+  a whole sign-off run beside it on the machine, against the 30 aimed at.
+  The failure cases of flat timing take about 4 of them.
 
 ## Use
 
