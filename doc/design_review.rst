@@ -163,7 +163,10 @@ The table lists every finding with its failing case.
      - The top's static drop would count only the top's own cells if an
        engine's abstract drew no current.
      - none
-     - Not a fault of this flow: at the top each engine draws the power of
-       its own sign-off run, its 14 mW of macros included (233 of the top's
-       238.6 mW in runs/009).
-     - Top sign-off run (IR, runs/009); the drop itself is still open.
+     - Not a fault of this flow while the engine's [[macro]] entry names
+       the report of the engine's own run of the same GDS: each engine then
+       draws that run's power, 58.5 mW with 38.3 mW in its memories (234
+       of the top's 239.2 mW in runs/013). Pointed at a report of an
+       earlier layout, the top's analysis read 0.30% with the worst points
+       in the channels, so the entry follows make signoff's output folder.
+     - Top sign-off run (IR 0.93%, runs/013) and the summed-drop script.

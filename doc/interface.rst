@@ -137,20 +137,20 @@ sector keeps the settings it was offered under. The host must therefore
 never make the a priori beats of a sector wait for the acknowledge of a
 register write, or the two wait for each other.
 
-================  ============  ======  ======  =============================================
-Address           Name          Domain  Access  Description
-================  ============  ======  ======  =============================================
-0x0000            ID            reg     R       0x4454_01NN, NN = N_ENGINES
-0x0004            PORT_STATUS   reg     R       bit 0: det domain in reset
-0x0010            DET_STATUS    det     R/W1C   bit 0 APR_STEP_ERR, bit 1 APR_DROPPED,
-                                                bit 2 SMP_DROPPED; bits 31:16 sector count (R)
-0x0100 + 0x10 k   TRACK_CTRL k  det     R/W     bit 0 TRACK_EN (reset 1); bits 3:1 reserved
-0x0104 + 0x10 k   INIT_OFFSET k det     R/W     bits 5:0 initial offset (reset 28)
-0x01F0            TRACK_CTRL    det     W       writes TRACK_CTRL of every engine
+================  =============  ======  ======  =============================================
+Address           Name           Domain  Access  Description
+================  =============  ======  ======  =============================================
+0x0000            ID             reg     R       0x4454_01NN, NN = N_ENGINES
+0x0004            PORT_STATUS    reg     R       bit 0: det domain in reset
+0x0010            DET_STATUS     det     R/W1C   bit 0 APR_STEP_ERR, bit 1 APR_DROPPED,
+                                                 bit 2 SMP_DROPPED; bits 31:16 sector count (R)
+0x0100 + 0x10 k   TRACK_CTRL k   det     R/W     bit 0 TRACK_EN (reset 1); bits 3:1 reserved
+0x0104 + 0x10 k   INIT_OFFSET k  det     R/W     bits 5:0 initial offset (reset 28)
+0x01F0            TRACK_CTRL     det     W       writes TRACK_CTRL of every engine
                   broadcast
-0x01F4            INIT_OFFSET   det     W       writes INIT_OFFSET of every engine
+0x01F4            INIT_OFFSET    det     W       writes INIT_OFFSET of every engine
                   broadcast
-================  ============  ======  ======  =============================================
+================  =============  ======  ======  =============================================
 
 APR_DROPPED and SMP_DROPPED are set when a beat is dropped after a det_clk
 reset. The sector count counts first beats taken, modulo 65,536. Engine

@@ -205,19 +205,19 @@ candidate and resolves only the signs of the six pair compares, while the
 candidate sums and updated offsets are formed beside them. The budget of the
 worst path, read at synthesis at the slow corner in LVT, is as follows.
 
-=========================================  ======  =======
-Stage                                      ps      Arrival
-=========================================  ======  =======
-Phase flop, clock to output                88      88
-Phase fan-out to the selects               32      120
-One-hot 8:1 select of z                    100     220
-Candidate carry-save row and compressor    185     405
-10-bit sign network                        157     562
-Winner decode with the tie rule            46      608
-Select-line fan-out                        44      652
-Next-state select into the flop            112     764
-Setup and uncertainty (30 ps + 18 ps scan) 67      831
-=========================================  ======  =======
+==========================================  ======  =======
+Stage                                       ps      Arrival
+==========================================  ======  =======
+Phase flop, clock to output                 88      88
+Phase fan-out to the selects                32      120
+One-hot 8:1 select of z                     100     220
+Candidate carry-save row and compressor     185     405
+10-bit sign network                         157     562
+Winner decode with the tie rule             46      608
+Select-line fan-out                         44      652
+Next-state select into the flop             112     764
+Setup and uncertainty (30 ps + 18 ps scan)  67      831
+==========================================  ======  =======
 
 The 121 ps left is for the wires of the placed array. The macro write word
 comes from a copy register loaded beside the loop's own flops, so the 256-bit

@@ -57,17 +57,17 @@ section 10.6).
 Results
 =======
 
-=====================  =================  ==================
-Check                  Run 009            This run
-=====================  =================  ==================
-top crossings          FAIL, 105 unlisted PASS, 8 of 8
-top structure          FAIL, 12 undriven  PASS, 7 of 7
-engine setup, SS       +37.5 ps           +41.5 ps
-engine hold, FF        +9.0 ps            +9.0 ps
-engine power           58.3 mW            58.3 mW
-engine static drop     2.69%              2.65%
-engine instances       40,126             41,083
-=====================  =================  ==================
+=====================  ==================  ==================
+Check                  Run 009             This run
+=====================  ==================  ==================
+top crossings          FAIL, 105 unlisted  PASS, 8 of 8
+top structure          FAIL, 12 undriven   PASS, 7 of 7
+engine setup, SS       +37.5 ps            +41.5 ps
+engine hold, FF        +9.0 ps             +9.0 ps
+engine power           58.3 mW             58.3 mW
+engine static drop     2.69%               2.65%
+engine instances       40,126              41,083
+=====================  ==================  ==================
 
 The engine's whole run passed 28 checks and left only the static drop open,
 which runs/013 takes up. Its bench, coverage (99.8% of lines, 99.3% of

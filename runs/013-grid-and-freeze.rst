@@ -35,18 +35,18 @@ Each candidate grid was judged first on a copy of the routed database of
 runs/008 or runs/009, with the grid rebuilt and sign-off's own drop script
 run on it (VDD unless noted).
 
-=====  =====================================  ==============
-Level  Grid                                   Drop
-=====  =====================================  ==============
-engine grid of run 008 rebuilt                2.69%
-engine own M5 and M6 over the small memories  1.08%
-engine and M7 pins every 5.4 um               0.86%
-engine and M6 under the top row               0.67%
-engine and core M5 every 2.7 um               0.31%, VSS 0.38%
-top    grid of run 009 rebuilt                4.52%
-top    wide M8 and M9, halo of one row        1.37%, VSS 1.42%
-top    and engine pins every 5.4 um           0.87%, VSS 0.91%
-=====  =====================================  ==============
+======  =====================================  ==============
+Level   Grid                                   Drop
+======  =====================================  ==============
+engine  grid of run 008 rebuilt                2.69%
+engine  own M5 and M6 over the small memories  1.08%
+engine  and M7 pins every 5.4 um               0.86%
+engine  and M6 under the top row               0.67%
+engine  and core M5 every 2.7 um               0.31%, VSS 0.38%
+top     grid of run 009 rebuilt                4.52%
+top     wide M8 and M9, halo of one row        1.37%, VSS 1.42%
+top     and engine pins every 5.4 um           0.87%, VSS 0.91%
+======  =====================================  ==============
 
 Fix
 ===
