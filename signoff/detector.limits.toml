@@ -67,3 +67,8 @@ min = 8400
 [[goal]]
 figure = "bench_latency_cycles"    # last sample of a window to its last extrinsic LLR
 max = 210
+
+[[goal]]
+figure = "die_area_um2"            # 4:1 outline fixed at RTL freeze, 524.502 x 131.220 um
+min = 68825
+max = 68826

@@ -1,7 +1,7 @@
 # Window engine partition: limits from the specification
 kind = "block"
 kit  = "asap7"
-cells = 36000                  # one engine; twice its estimate of 18,000
+cells = 36000                  # one engine; its first synthesis gave 37,031
 
 [limits]
 ir_drop_pct = 0.5              # the engine's share of the 2% static drop; the top keeps 1.5%
@@ -30,3 +30,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "macro_area_um2"      # two 64x256, four 64x28 and four 64x21 macros
 min = 3710
+
+[[goal]]
+figure = "die_area_um2"        # tile outline fixed at RTL freeze, 122.742 x 116.640 um
+min = 14316
+max = 14317
