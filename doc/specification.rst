@@ -165,16 +165,41 @@ slopes. With sigma_r = (x_r[k] - x_r[k-2]) / 2 (in {-1, 0, 1}):
 
     e_r = sigma_r * (z_r(p) - 6 * x_r[k-1])        if tracking is enabled
     e_r = 0                                         otherwise
-    delta = (e_0 + e_1 + 8) >> 4                    (delta in -3 to 3)
+    delta = (e_0 + e_1 + 4) >> 3                    (delta in -5 to 6)
     o'   = min(63, max(0, o - delta))
 
 o is the offset of the start state, p its phase, and o' the offset that the
-branch carries into state n. Note that a timing error of 0.15 bit gives a
-mean e_r of about 1, so delta moves the offset mostly through noise. The
-reference model shows a small gain from tracking at a drift of 0.2 bit
-(tests/test_model.py), and the loop gain is an open item. Each state takes the metric and the offset o' of
-its winning candidate. The tracking enable is the sector's tracking-enable
-setting (section 9), applied where e_r is formed.
+branch carries into state n. Each state takes the metric and the offset o'
+of its winning candidate. The tracking enable is the sector's
+tracking-enable setting (section 9), applied where e_r is formed.
+
+The gain of 1/8 offset step per unit of summed error follows from the error
+detector and the drift to be followed (runs/014-timing-error-gain.rst):
+
+- Slope. On the correct branch, the mean of e_0 + e_1 rises by 0.51 for each
+  phase (1/16 bit) around the bit centre, that is S = 0.064 per offset step,
+  both without noise and at noise 10 (the model's drift test). Its spread
+  there is 1.84 per step.
+- Loop. An update of K offset steps per unit of error closes a first-order
+  loop with a gain of K S per step. A 0.2-bit sinusoidal drift over 4,000
+  bits moves at most 0.040 offset steps per bit, so the loop lags by
+  0.040 / (K S) offset steps, and the noise moves the offset by about
+  sqrt(K x 1.84^2 / (2 S)) steps (one standard deviation).
+- Choice. K = 1/8 lags by 5 offset steps (0.6 of a phase) and wanders by
+  about 2 steps; it takes some 125 bits to close a start error (time
+  constant 1 / (K S)). The former K = 1/16, with its rounding, left the
+  update at zero unless the summed error reached 8, about four times its
+  spread, so the offset hardly moved. Larger gains follow faster, but each
+  state's offset then adapts to its own survivor's bits, which makes wrong
+  survivors more competitive: in the model K = 1/4 and above lose bit
+  errors against K = 1/8 with and without drift.
+- Range. The 6-bit offset spans half a bit: phase p interpolates at
+  (p + 1/2) / 16 - 1/4 bit from the bit centre, from -0.22 to +0.22 bit.
+  A 0.2-bit drift needs offsets from about 6 to 58. Beyond the range the
+  offset stays at its rail (0 or 63) and the interpolator sits at its
+  outermost phase; the residual timing error then costs bit errors, and the
+  offset never wraps. delta is at most 6 in size, so a state moves by at
+  most 6 offset steps a step.
 
 3. Recursions
 =============
@@ -604,9 +629,11 @@ the change stays inside the engine and adds no pin:
 - the tracking-control register decoded in each engine, with bits 3 to 1
   captured from the configuration bus and ignored.
 
-Two groups of 24 spare gates stand in each engine, one at the centre of the
-register unit and one at the centre of the forward unit's branch-term
-pipeline, where the field and its update gate will go. Each group holds four
+Three groups of 24 spare gates stand in each engine: spare_1 at the centre
+of the register unit, where the field is captured; spare_2 at the centre of
+the window controller, where the field travels with the sector through the
+window table; and spare_3 at the centre of the forward unit's branch-term
+pipeline, where the update gate will go. Each group holds four
 each of INV, NAND2 and NOR2 and two each of AND2, OR2, XOR2, AO21, OAI22 and
 AO221, in RVT, with their inputs tied low by one tie cell for every six
 gates. They are added at placement, before legalization.

@@ -200,7 +200,7 @@ class StepMetrics:
                      + BRANCH_SLOPE[:, 1] * (self.z[1][:, None] - 6 * BRANCH_CENTRE[:, 1]))
         else:
             error = np.zeros((PHASES, 4 * STATES), dtype=np.int64)
-        self.delta = (error + 8) >> 4
+        self.delta = (error + 4) >> 3
 
 
 # ============================================================================

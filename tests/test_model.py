@@ -34,8 +34,8 @@ def regenerated(tmp_path_factory):
     return out_dir, stats
 
 
-def drift_errors(track_en, noise=10.0, n_steps=4096, seed=7):
-    config = ChannelConfig(noise=noise, drift_amplitude=0.2, drift_period=4000.0)
+def drift_errors(track_en, noise=10.0, n_steps=4096, seed=7, drift=0.2):
+    config = ChannelConfig(noise=noise, drift_amplitude=drift, drift_period=4000.0)
     channel = Channel(seed, config)
     stimulus = build_sector(channel, n_steps, True, False, Settings((track_en,) * 4))
     beats = DetectorModel().run_sector(stimulus.sector)
@@ -82,13 +82,18 @@ def test_low_error_rate_at_moderate_noise():
         assert errors <= 0.005 * decisions.size
 
 
-@pytest.mark.xfail(strict=True, reason="the offset update rounds away timing errors "
-                                       "below about half a bit")
 def test_tracking_beats_fixed_offset_under_drift():
     errors_on, n_bits = drift_errors(1)
     errors_off, _ = drift_errors(0)
     print(f"bit errors in {n_bits}: tracking {errors_on}, fixed offset {errors_off}")
     assert errors_on < 0.8 * errors_off
+
+
+def test_tracking_loses_nothing_without_drift():
+    errors_on, n_bits = drift_errors(1, drift=0.0)
+    errors_off, _ = drift_errors(0, drift=0.0)
+    print(f"bit errors in {n_bits}: tracking {errors_on}, fixed offset {errors_off}")
+    assert errors_on <= errors_off
 
 
 # ============================================================================

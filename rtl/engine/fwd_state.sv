@@ -109,14 +109,14 @@ module fwd_state
     logic signed [7:0]    moved;
     logic [OFFSET_W-1:0]  limited;
 
-    // The update o - ((e + 8) >> 4) is formed as (16 o - e + 7) >> 4, which
+    // The update o - ((e + 4) >> 3) is formed as (8 o - e + 3) >> 3, which
     // needs one carry chain instead of two.
-    assign scaled_offset = {2'b00, offset, 4'b0000};
+    assign scaled_offset = {3'b000, offset, 3'b000};
     assign moved_scaled  = scaled_offset
                            - 12'(SLOPE_0) * 12'(state_error_0)
                            - 12'(SLOPE_1) * 12'(state_error_1)
-                           + 12'sd7;
-    assign moved         = moved_scaled[11:4];
+                           + 12'sd3;
+    assign moved         = moved_scaled[10:3];
 
     always_comb begin
       if (moved < 0) begin
