@@ -166,3 +166,18 @@ bench-sim:
 	  done
 
 .PHONY: bench-sim
+
+# ----------------------------------------------------------------------------
+# Forward loop budget
+# ----------------------------------------------------------------------------
+
+# The loop's worst metric and offset paths at the slow corner, from the
+# synthesized engine without wires (specification, section 3.1)
+LOOP_BUDGET_DIR = build/own/loop_budget
+
+loop-budget:
+	mkdir -p $(LOOP_BUDGET_DIR)
+	SYNTH_NETLIST=$(BUILD)/engine/synth/synth.v sta -no_init -exit flow/loop_budget.tcl > $(LOOP_BUDGET_DIR)/paths.txt
+	grep -E '^(state flops|=== |.*slack)' $(LOOP_BUDGET_DIR)/paths.txt
+
+.PHONY: loop-budget

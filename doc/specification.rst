@@ -227,26 +227,30 @@ add-compare-select. The interpolated samples of all eight phases and the
 gated timing-error terms are registered one step ahead. In the loop each
 state selects its terms by its one-hot phase, forms one carry-save row per
 candidate and resolves only the signs of the six pair compares, while the
-candidate sums and updated offsets are formed beside them. The budget of the
-worst path, read at synthesis at the slow corner in LVT, is as follows.
+candidate sums and updated offsets are formed beside them. The worst loop
+paths, read from the synthesized engine at the slow corner without wires
+(make loop-budget, at the timing-error gain of section 2.7), run from a
+phase flop through the winner select into the next state's offset and
+metric flops. Their stages are as follows.
 
 ==========================================  ======  =======
 Stage                                       ps      Arrival
 ==========================================  ======  =======
-Phase flop, clock to output                 88      88
-Phase fan-out to the selects                32      120
-One-hot 8:1 select of z                     100     220
-Candidate carry-save row and compressor     185     405
-10-bit sign network                         157     562
-Winner decode with the tie rule             46      608
-Select-line fan-out                         44      652
-Next-state select into the flop             112     764
-Setup and uncertainty (30 ps + 18 ps scan)  67      831
+Phase flop, clock to output                 64      64
+Phase fan-out to the selects                29      93
+One-hot 8:1 select of z                     48      141
+Candidate carry-save row and compressor     208     350
+10-bit sign network                         235     585
+Winner decode with the tie rule             82      667
+Select-line fan-out                         38      705
+Next-state select into the offset flop      73      779
+Setup and uncertainty (30 ps)               60      839
 ==========================================  ======  =======
 
-The 121 ps left is for the wires of the placed array. The macro write word
-comes from a copy register loaded beside the loop's own flops, so the 256-bit
-write bus does not load the loop. The pre-loop stage needs the macro read
+The path into a metric flop is 14 ps shorter. The 113 ps left is for the
+scan flop, which costs about 18 ps, and the wires of the placed array. The
+macro write word comes from a copy register loaded beside the loop's own
+flops, so the 256-bit write bus does not load the loop. The pre-loop stage needs the macro read
 data by about 330 ps after the clock.
 
 3.2 Backward warm-up
