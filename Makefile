@@ -10,6 +10,7 @@ include flow/common.mk
 include flow/$(LEVEL).mk
 include tools/flow.mk
 include tools/equiv.mk
+include tools/eco.mk
 include flow/own.mk
 include flow/gate.mk
 
