@@ -16,15 +16,15 @@ detector,timed_endpoints,7570
 detector,wire_length_um,86714
 engine,bench_latency_cycles,208
 engine,bench_throughput_mbps,8403.4
-engine,cell_area_um2,5615.62
+engine,cell_area_um2,5687.98
 engine,core_area_um2,13804.2
 engine,die_area_um2,14316.6
 engine,excepted_endpoints,0
 engine,exceptions,2
-engine,hold_slack_ns,0.008883
+engine,hold_slack_ns,0.008954
 engine,period_ns,0.952
-engine,power_mw,58.5064
-engine,setup_slack_ns,0.038988
-engine,synth_cells,37368
+engine,power_mw,58.4747
+engine,setup_slack_ns,0.033089
+engine,synth_cells,37893
 engine,timed_endpoints,17668
-engine,wire_length_um,302136
+engine,wire_length_um,305999

@@ -13,7 +13,8 @@ module engine_forward
   input  logic                  set_track,
   output logic [FWD_WORD_W-1:0] fwd_word,
   output logic [2:0]            fwd_phase0,
-  output logic [5:0]            fwd_step
+  // Nothing reads the step count in this revision; keep holds it for the ECO.
+  (* keep *) output logic [5:0] fwd_step
 );
 
   logic                                  step_valid;
