@@ -230,28 +230,27 @@ candidate and resolves only the signs of the six pair compares, while the
 candidate sums and updated offsets are formed beside them. The worst loop
 paths, read from the synthesized engine at the slow corner without wires
 (make loop-budget, at the timing-error gain of section 2.7), run from a
-phase flop through the winner select into the next state's offset and
+phase flop through the winner select into the next state's phase and
 metric flops. Their stages are as follows.
 
 ==========================================  ======  =======
 Stage                                       ps      Arrival
 ==========================================  ======  =======
-Phase flop, clock to output                 64      64
-Phase fan-out to the selects                29      93
-One-hot 8:1 select of z                     48      141
-Candidate carry-save row and compressor     208     350
-10-bit sign network                         235     585
-Winner decode with the tie rule             82      667
-Select-line fan-out                         38      705
-Next-state select into the offset flop      73      779
-Setup and uncertainty (30 ps)               60      839
+Phase flop, clock to output                 57      57
+Phase fan-out to the selects                70      127
+One-hot 8:1 select of z                     83      210
+Candidate carry-save row and compressor     160     370
+10-bit sign network                         244     614
+Winner decode with the tie rule             81      695
+Next-state select into the phase flop       101     796
+Setup and uncertainty (30 ps)               50      846
 ==========================================  ======  =======
 
-The path into a metric flop is 14 ps shorter. The 113 ps left is for the
+The path into a metric flop is 13 ps shorter. The 106 ps left is for the
 scan flop, which costs about 18 ps, and the wires of the placed array. The
 macro write word comes from a copy register loaded beside the loop's own
-flops, so the 256-bit write bus does not load the loop. The pre-loop stage needs the macro read
-data by about 330 ps after the clock.
+flops, so the 256-bit write bus does not load the loop. The pre-loop stage
+needs the macro read data by about 330 ps after the clock.
 
 3.2 Backward warm-up
 --------------------
