@@ -13,6 +13,7 @@ include tools/equiv.mk
 include tools/eco.mk
 include flow/own.mk
 include flow/gate.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := place
 

@@ -145,6 +145,8 @@ Address           Name           Domain  Access  Description
 0x0010            DET_STATUS     det     R/W1C   bit 0 APR_STEP_ERR, bit 1 APR_DROPPED,
                                                  bit 2 SMP_DROPPED; bits 31:16 sector count (R)
 0x0100 + 0x10 k   TRACK_CTRL k   det     R/W     bit 0 TRACK_EN (reset 1); bits 3:1 reserved
+0x0100 + 0x10 k   TRACK_CTRL k   det     R/W     bit 0 TRACK_EN (reset 1); bits 3:1 SUSPEND
+                  ECO revision                   (reset 0)
 0x0104 + 0x10 k   INIT_OFFSET k  det     R/W     bits 5:0 initial offset (reset 28)
 0x01F0            TRACK_CTRL     det     W       writes TRACK_CTRL of every engine
                   broadcast
@@ -156,6 +158,16 @@ APR_DROPPED and SMP_DROPPED are set when a beat is dropped after a det_clk
 reset. The sector count counts first beats taken, modulo 65,536. Engine
 registers for k of N_ENGINES or more are unmapped. The broadcast addresses
 read as zero.
+
+SUSPEND exists only in the ECO revision, where it suspends the engine's
+offset updates for the first 8 x SUSPEND steps of each share (specification,
+section 13). It is a sector setting like TRACK_EN and INIT_OFFSET. ID reads
+the same in both revisions. Software tells them apart by writing a nonzero
+SUSPEND to a TRACK_CTRL register and reading it back. The base revision
+returns zero in bits 3:1, since they are reserved there, and the ECO revision
+returns the value written. The probe must be undone by writing the intended
+value before the next sector's first beat is offered, because the ECO
+revision would apply it to that sector.
 
 5. Reset of one domain
 ======================

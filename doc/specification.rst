@@ -526,7 +526,8 @@ the sector and keeps the previous sector's values until then.
 
 The tracking-control register reserves a 3-bit field (bits 3 to 1) for the
 suspension of offset updates at the start of each share. The base revision
-decodes the register in each engine and ignores the field.
+decodes the register in each engine and ignores the field, which the ECO
+revision uses (section 13).
 
 10. Floorplan, power and test
 =============================
@@ -674,3 +675,169 @@ engine register bus to 6 bits. The outline of section 10.1 was fixed with
 it. A later change to rtl/ needs a reason from a sign-off report, a review
 finding or a failing test, named in its commit. The functional change of
 section 10.6 is made as an ECO on the routed database, not in rtl/.
+
+13. Functional ECO revision
+===========================
+
+The ECO revision lets each engine suspend its offset updates at the start of
+every share of a sector. It is delivered beside the base revision, which ships
+without it. Its RTL, reference model and testbench are those of the base with
+the patches in eco/, which ``make eco-source`` applies to a copy under
+build/eco/source. The change stays inside the engine partition, so the top
+level, the macros, the pins and the forward word are those of the base
+revision.
+
+13.1 Suspension field
+---------------------
+
+In the ECO revision, bits 3 to 1 of each engine's TRACK_CTRL register hold
+the suspension field N (SUSPEND). The register is laid out as follows.
+
+======  ========  =====  ====================================================
+Bits    Name      Reset  Meaning
+======  ========  =====  ====================================================
+0       TRACK_EN  1      timing-error terms enabled (section 2.7)
+3:1     SUSPEND   0      offset updates suspended for the first 8 N steps of
+                         each share
+31:4    reserved  0      read as zero
+======  ========  =====  ====================================================
+
+SUSPEND reads back as written. It is a sector setting like TRACK_EN
+(section 9). The write unit takes it with the sector's first beat, so a write
+during a sector acts from the next sector, and a read during the sector
+returns the pending value. The broadcast address writes the field of every
+engine.
+
+13.2 Step rule
+--------------
+
+The steps of a share are counted from the share's first step in every
+sector, starting at 0. At steps 0 to 8N - 1 the timing errors e_0 and e_1 of
+section 2.7 are zero, so delta is zero on every branch and each state carries
+its offset unchanged. Every state therefore enters steps 0 to 8N with the
+sector's initial offset, and step 8N is the first to update it. Branch
+metrics, compare-select and forward metrics are formed as in the base
+revision. N = 0 suspends nothing, and the ECO revision then gives the base
+revision's output bit for bit.
+
+The forward unit clears the gated timing-error terms in its pre-loop stage,
+where TRACK_EN acts, so no gate is added inside the loop. A step k of 1 or
+more is suspended when bits 5 to 3 of fwd_step, the unit's count of steps
+since the share's first step, are below N. At a share's first step fwd_step
+still holds the previous share's count, which is 63 after a share of 63 steps
+or more, the share's length after a shorter one and 0 after reset. That step
+is therefore suspended by the first-step flag whenever N is not zero, and not
+by the count, so a sector's output never depends on the sector before it.
+
+13.3 Travel of the field
+------------------------
+
+The field matters only in the first window of a share, since 8N - 1 is at
+most 55. The forward unit reads that window two slots after the write unit
+takes the field. A sector of up to four windows takes one slot, so up to two
+later sectors can start in between, and three fields are in flight at once.
+The window controller holds exactly these three copies, which shift at the
+first step of every window: the field as the write unit takes it, the field
+of the window before, and the copy that the forward unit uses for its own
+window. A copy taken for a window that opens no sector is never used,
+because fwd_step has reached 63 in every later window of a share. No copy is
+kept per table slot or per sector. The copies are not reset. After a det_clk
+reset the first sector starts at slot position 0, and its field reaches the
+forward unit before that sector's first step.
+
+13.4 Outcomes at the limits
+---------------------------
+
+The outcome of each limit case is given in the table below.
+
+=====================================  ==========================================================
+Case                                   Outcome
+=====================================  ==========================================================
+N = 1                                  Steps 0 to 7 are suspended, and step 8 is the first update.
+N = 7                                  Steps 0 to 55 are suspended. The first update is that of
+                                       step 56, still in the share's first window.
+Share shorter than 8N steps            Every step of the share is suspended, and each state keeps
+                                       the initial offset to the end of the share, as with
+                                       TRACK_EN clear.
+Idle-padded windows                    Invalid steps neither update nor count. The next valid step
+                                       is the first step of the next sector, which restarts the
+                                       count.
+TRACK_EN clear                         No step updates, whatever N is.
+Drain                                  Drain slots carry invalid steps alone. The field copies
+                                       taken in them are never used.
+Back-to-back sector                    Steps 0 to 8N - 1 are suspended, as after reset.
+Sector after a short partial share     Steps 0 to 8N - 1 are suspended, as after reset.
+det_clk reset in mid-sector            The sector in flight is dropped and SUSPEND takes its reset
+                                       value 0. The restarted sector uses the value written after
+                                       the reset, or 0.
+reg_clk reset                          SUSPEND keeps its value, and the engines run on.
+Write during a sector                  The value is pending and applies from the next sector whose
+                                       first beat is taken after csr_ack.
+Write while det_clk is in reset        The access waits without csr_ack until the det domain
+                                       leaves reset, and is then done.
+det_clk reset during a write           The write is acknowledged after the reset without being
+                                       done, so SUSPEND keeps its reset value 0.
+Write while reg_clk is in reset        The request is not taken, and SUSPEND keeps its value.
+reg_clk reset during a write           The write is done once or not at all.
+=====================================  ==========================================================
+
+13.5 Size
+---------
+
+Both revisions of the engine were synthesized with the same script and
+settings on the same commit, the ECO revision from eco/designs/engine.json.
+The figures per engine are given below.
+
+=========================================  ========  ========  ======
+Figure                                     Base      ECO       Change
+=========================================  ========  ========  ======
+Registers                                  4,039     4,051     +12
+Cells of the register unit                 57        64        +7
+Cells of the window controller             649       679       +30
+Cells of the forward term stage            1,609     1,617     +8
+Cells at the new registers and the gate    193       224       +31
+Cells of the whole engine                  37,538    37,203    -335
+=========================================  ========  ========  ======
+
+The whole engine's count moves by some hundreds of cells, because synthesis
+restructures the forward loop afresh after any change, which the layout ECO
+does not do. The change itself is therefore counted over the cells that the
+new registers feed or are fed by, together with the tracking gate and the
+read-back logic that they join. These grow by 31 cells an engine, 12 of them
+flops (DFFHQNx1), so the four engines add 124 cells against the limit of 300
+instances, before hold buffers. The other 19 are a net count of gates, since
+synthesis maps the compare, the load enables of the copies and the gate
+together with the logic they join. Chiefly there are 14 more OAI22, 9 more
+AO21 and 5 more each of NOR2 and OA21, against 11 fewer AO32.
+
+13.6 Verification
+-----------------
+
+The ECO revision is tested where it stands, by the top-level testbench of
+the patched tree with all four engines, against the patched reference model.
+Every run of the base testbench is repeated on the committed cases with
+SUSPEND at zero, where the output must equal the base revision's bit for bit.
+Two pairs of base runs share a simulation, so that the testbench keeps twelve
+runs (tb/README.rst). Two more runs use case suspend. They cover N = 1 and
+N = 7 in every engine in a sector after reset, a back-to-back sector and a
+sector after a 10-step share, shares shorter than the suspension, sectors of
+one slot back to back with three fields in flight, writes during a sector,
+the read-back, and resets of both domains with the field set.
+tests/test_suspend.py checks the step rule in the reference model on the same
+kinds of sector, and shows that a model which takes the suspension from the
+step count alone fails it.
+
+The function checks of sign-off (lock, design, bench, coverage and mutants)
+pass for engine_eco and detector_eco with the figures below. The surviving
+mutants are those of the base revision, which tb/README.rst explains. The
+four-state reset simulation also passes on the ECO revision's RTL
+(``make reset-sim RESET_ROOT=build/eco/source``).
+
+=================  ==========  ============
+Figure             engine_eco  detector_eco
+=================  ==========  ============
+Line coverage      99.8%       99.9%
+Branch coverage    99.3%       99.7%
+Mutants caught     29 of 30    29 of 30
+Control mutants    19 of 20    17 of 20
+=================  ==========  ============
