@@ -8,8 +8,26 @@ design  = "eco/design.json"
 
 [files]
 synth = "build/flow/detector/synth/synth.v"
-def   = "build/flow/detector/12_final.def"
-gds   = "build/flow/detector/detector.gds"
+def   = "build/eco/flow/detector/12_final.def"
+gds   = "build/eco/flow/detector/detector.gds"
+
+# ----------------------------------------------------------------------------
+# Against the base revision
+# ----------------------------------------------------------------------------
+
+# The top's netlist and layout are the base's; only the engine's views and
+# GDS differ.
+[frozen]
+start  = "build/flow/detector/12_final.def"
+keep   = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the ECO changes only the engine partition"
+
+# Four engines of the ECO revision and the top's own changes: engine_eco
+# holds each engine to 75 added or moved instances, and the top adds none.
+[[goal]]
+figure = "eco_top_instances"
+value  = "cells_added + cells_moved"
+max    = 0
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -183,10 +201,10 @@ sources.VSS = [
 
 [[macro]]
 name = "engine"
-lef  = "build/flow/engine/engine.lef"
-lib  = { slow = "build/flow/engine/engine_SS.lib", fast = "build/flow/engine/engine_FF.lib", typical = "build/flow/engine/engine_TT.lib" }
-gds  = "build/flow/engine/engine.gds"
-report = "build/signoff/engine/report.json"
+lef  = "build/eco/flow/engine/engine.lef"
+lib  = { slow = "build/eco/flow/engine/engine_SS.lib", fast = "build/eco/flow/engine/engine_FF.lib", typical = "build/eco/flow/engine/engine_TT.lib" }
+gds  = "build/eco/flow/engine/engine.gds"
+report = "build/signoff/engine_eco/report.json"
 
 [[macro]]
 name  = "fakeram7_64x28"

@@ -7,9 +7,29 @@ name    = "engine_eco"
 design  = "eco/designs/engine.json"
 
 [files]
-synth = "build/flow/engine/synth/synth.v"
-def   = "build/flow/engine/12_final.def"
-gds   = "build/flow/engine/engine.gds"
+synth = "build/eco/flow/engine/synth/synth.v"
+def   = "build/eco/flow/engine/12_final.def"
+gds   = "build/eco/flow/engine/engine.gds"
+
+# ----------------------------------------------------------------------------
+# Against the base revision
+# ----------------------------------------------------------------------------
+
+# The patch adds its cells in free sites and takes over spare gates, so no
+# cell of the base moves. Its twelve flops are new sinks of existing clock
+# leaves.
+[frozen]
+start  = "build/flow/engine/12_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_config.suspend*", "u_control.window_suspend*", "u_control.forward_suspend*"]
+reason = "the field's twelve flops join existing clock leaves of det_clk"
+
+# The ECO's own bound: four engines of at most 75 added or moved instances
+# stay within the detector's 300.
+[[goal]]
+figure = "eco_instances"
+value  = "cells_added + cells_moved"
+max    = 75
 
 # ----------------------------------------------------------------------------
 # Modes
