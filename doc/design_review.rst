@@ -13,7 +13,8 @@ The implementation plan was reviewed against the requirements before design
 work started, by working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across the partition boundary and the
 corners, the clock and power plans, and the design's own hazards. A second
-round of cases on the plan followed (S1 to S5). Each finding that held is
+round of cases on the plan followed (S1 to S5), and a third on the closure
+and the functional ECO (T1, C1 and E1 to E4). Each finding that held is
 listed below with its fix and the test or run that covers it. No requirement
 was eased.
 
@@ -170,3 +171,53 @@ The table lists every finding with its failing case.
        earlier layout, the top's analysis read 0.30% with the worst points
        in the channels, so the entry follows make signoff's output folder.
      - Top sign-off run (IR 0.93%, runs/013) and the summed-drop script.
+   * - T1
+     - The offset update (e_0 + e_1 + 8) >> 4 rounds most timing errors to
+       zero. In the reference model, tracking gave 57 bit errors against 61
+       with a fixed offset at a 0.2-bit drift and noise 10.
+     - serious
+     - Gain of 1/8 offset step per unit of summed error, derived from the
+       error detector's slope and the drift (section 2.7), in the
+       specification, the model and the RTL. Netlist freeze followed.
+     - tests/test_model.py: tracking 39 against 61 under drift, 25 against
+       27 without (runs/014, which also lists the loss over other seeds).
+   * - C1
+     - Synthesis removed the forward unit's step count, which nothing reads
+       in the base revision, so the ECO would have had to rebuild it.
+     - serious
+     - A keep attribute on fwd_step holds its six flops and increment in
+       the base netlist (section 12).
+     - The ECO patch reads the kept flops, and the patched engine is
+       equivalent to the ECO RTL (engine_eco sign-off, make eco-equiv).
+   * - E1
+     - The forward step count holds the previous share's count at a share's
+       first step, so with N = 1 step 0 of a back-to-back sector was not
+       suspended, and after a short partial share the outcome depended on N.
+     - serious
+     - Step 0 is suspended by the first-step flag, steps 1 to 8N - 1 by the
+       count (sections 10.6 and 13.2).
+     - ECO bench run ``suspend``: N = 1 and N = 7 in a sector after reset, a
+       back-to-back sector and a sector after a 10-step share, against the
+       patched model. tests/test_suspend.py fails a model that reads the
+       stale count.
+   * - E2
+     - The 300-instance limit checked per engine would accept 1,200 in the
+       detector, since the engine is placed four times.
+     - serious
+     - The limit counts four times the engine's added and moved instances
+       plus the top's own. The patch adds 26 cells an engine in free sites
+       and takes over 26 spare gates, so no cell moves.
+     - make eco-count on the frozen figures of both ECO sign-off runs, with
+       engine_eco's goal of 75 and detector_eco's goal of 0 (runs/016).
+   * - E3
+     - No spare gates stood beside the window controller, where the field's
+       copies go.
+     - minor
+     - A third group of 24 spare gates at the window controller (section
+       10.6), added before netlist freeze.
+     - runs/016 lists the spare gates used in each group.
+   * - E4
+     - The plan's size table and its text gave different counts.
+     - minor
+     - The specification's size section quotes one run.
+     - Specification, section 11 (runs/015).
