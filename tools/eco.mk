@@ -35,7 +35,7 @@ eco-stage:
 eco-engine: eco-synth
 	$(MAKE) --no-print-directory LEVEL=engine BUILD=$(BASE_BUILD) finish
 	$(ECO_ENGINE) eco-stage
-	$(ECO_ENGINE) VIEWS_FROM=finish -o finish views handoff
+	$(ECO_ENGINE) VIEWS_FROM=finish -o finish views handoff-views
 
 # ----------------------------------------------------------------------------
 # Top
@@ -52,7 +52,7 @@ eco-merge:
 eco-detector: eco-engine
 	$(MAKE) --no-print-directory LEVEL=detector BUILD=$(BASE_BUILD) VIEWS_FROM=finish finish
 	$(ECO_DETECTOR) eco-merge
-	$(ECO_DETECTOR) VIEWS_FROM=finish -o finish handoff
+	$(ECO_DETECTOR) VIEWS_FROM=finish -o finish handoff-views
 
 eco: eco-detector
 

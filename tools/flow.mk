@@ -123,12 +123,13 @@ report: place
 
 # One session a corner, from constraints without driving cells, so that the
 # fast view keeps its own clock-to-output times.
-define engine_view
-	$(STAGE) --name view_$(1) --folder $(ENGINE_DIR) \
-	  --inputs $(VIEWS_DB) flow/views.tcl $(LAYOUT_INPUTS) \
+# level_view FOLDER, DATABASE, CORNER
+define level_view
+	$(STAGE) --name view_$(3) --folder $(1) \
+	  --inputs $(2) flow/views.tcl $(LAYOUT_INPUTS) \
 	  --settings $(LAYOUT_SETTINGS) VIEWS_FROM RCX_RULES \
-	  --outputs $(ENGINE_DIR)/engine_$(1).lib $(ENGINE_DIR)/engine.lef -- \
-	  env INPUT_DB=$(VIEWS_DB) CORNER=$(1) DET_SDC_VIEWS=1 $(LAYOUT) flow/views.tcl
+	  --outputs $(1)/$(DESIGN_TOP)_$(3).lib $(1)/$(DESIGN_TOP).lef -- \
+	  env INPUT_DB=$(2) CORNER=$(3) DET_SDC_VIEWS=1 $(LAYOUT) flow/views.tcl
 endef
 
 # The views come from the placed engine, or from the finished one with
@@ -140,9 +141,9 @@ engine_views:
 	$(MAKE) LEVEL=engine VIEWS_FROM=$(VIEWS_FROM) views
 
 views: $(VIEWS_FROM)
-	$(call engine_view,$(SLOW_CORNER))
-	$(call engine_view,$(FAST_CORNER))
-	$(call engine_view,$(TYPICAL_CORNER))
+	$(call level_view,$(ENGINE_DIR),$(VIEWS_DB),$(SLOW_CORNER))
+	$(call level_view,$(ENGINE_DIR),$(VIEWS_DB),$(FAST_CORNER))
+	$(call level_view,$(ENGINE_DIR),$(VIEWS_DB),$(TYPICAL_CORNER))
 
 .PHONY: synth floorplan macros pins grid scan global stitch place report views engine_views
 
@@ -198,14 +199,18 @@ HANDOFF_VIEWS   = $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP)_po
                   $(foreach corner,$(SLOW_CORNER) $(FAST_CORNER) $(TYPICAL_CORNER),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef) \
                   $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
 
-handoff: finish
+define level_handoff
 	$(STAGE) --name 13_handoff --folder $(RESULTS_DIR) \
 	  --inputs $(RESULTS_DIR)/12_final.odb flow/handoff.tcl $(LAYOUT_INPUTS) \
 	  --settings $(LAYOUT_SETTINGS) RCX_RULES \
 	  --outputs $(HANDOFF_VIEWS) -- \
 	  env INPUT_DB=$(RESULTS_DIR)/12_final.odb DET_SDC_MODE=func $(LAYOUT) flow/handoff.tcl
+endef
 
-.PHONY: handoff
+handoff-views: finish
+	$(level_handoff)
+
+.PHONY: handoff-views
 
 # ----------------------------------------------------------------------------
 # Four-state simulation

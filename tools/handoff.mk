@@ -1,0 +1,62 @@
+# ============================================================================
+# handoff.mk -- hand-off folders of both revisions by laypnr
+# ============================================================================
+
+REVISIONS      ?= base eco
+HANDOFF_OUT    ?= build/handoff
+HANDOFF_LEVELS  = engine detector
+
+# Layout folder of a level in each revision, % standing for the level
+BASE_FOLDERS   ?= $(BUILD)/%
+ECO_FOLDERS    ?= $(BUILD)/%_eco
+revision_folder = $(subst %,$(1),$(if $(filter eco,$(2)),$(ECO_FOLDERS),$(BASE_FOLDERS)))
+
+# handoff_level LEVEL, REVISION
+define handoff_level
+	$(MAKE) --no-print-directory handoff-level LEVEL=$(1) REVISION=$(2) VIEWS_FROM=finish \
+	  RESULTS_DIR=$(call revision_folder,$(1),$(2)) ENGINE_DIR=$(call revision_folder,engine,$(2))
+
+endef
+
+# Each revision's engine first, since its top reads the engine's views.
+handoff:
+	@test -n "$(strip $(REVISIONS))" || { echo "handoff: REVISIONS names no revision"; exit 1; }
+	@test -z "$(filter-out base eco,$(REVISIONS))" || \
+	  { echo "handoff: no revision $(filter-out base eco,$(REVISIONS)), only base and eco"; exit 1; }
+	$(foreach revision,$(REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level),$(revision))))
+
+# ----------------------------------------------------------------------------
+# One level of one revision
+# ----------------------------------------------------------------------------
+
+# Called by handoff with the revision's folders. It reads the finished
+# layout, the engine's views and the sign-off report as they stand, and
+# never builds them.
+REVISION       ?= base
+HANDOFF_FOLDER  = $(HANDOFF_OUT)/$(REVISION)/$(LEVEL)
+SIGNOFF_NAME    = $(LEVEL)$(if $(filter eco,$(REVISION)),_eco)
+SIGNOFF_REPORT  = $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/report.json
+HANDOFF_CORNERS = $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
+HANDOFF_GDS     = $(RESULTS_DIR)/$(DESIGN_TOP).gds
+HANDOFF_INPUTS  = $(RESULTS_DIR)/12_final.odb $(HANDOFF_GDS) $(BLOCK_VIEWS) $(BLOCK_GDS_FILES) $(SIGNOFF_REPORT)
+HANDOFF_FILES   = $(HANDOFF_GDS) $(RESULTS_DIR)/$(DESIGN_TOP).lef \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(RESULTS_DIR)/$(DESIGN_TOP)_$(corner).lib) $(HANDOFF_VIEWS)
+
+handoff-level:
+	@rm -rf $(HANDOFF_FOLDER)
+	@missing=0; for file in $(HANDOFF_INPUTS); do \
+	  test -s $$file || { echo "handoff $(REVISION) $(LEVEL): missing $$file"; missing=1; }; \
+	done; \
+	test $$missing -eq 0 || { echo "handoff $(REVISION) $(LEVEL): FAIL, inputs missing, nothing handed off"; exit 1; }
+	$(level_handoff)
+	$(call level_view,$(RESULTS_DIR),$(RESULTS_DIR)/12_final.odb,$(SLOW_CORNER))
+	$(call level_view,$(RESULTS_DIR),$(RESULTS_DIR)/12_final.odb,$(FAST_CORNER))
+	$(call level_view,$(RESULTS_DIR),$(RESULTS_DIR)/12_final.odb,$(TYPICAL_CORNER))
+	mkdir -p $(HANDOFF_FOLDER)
+	cp $(HANDOFF_FILES) $(HANDOFF_FOLDER)/
+	cp $(SIGNOFF_REPORT) $(HANDOFF_FOLDER)/signoff.json
+	python3 flow/check_handoff.py --level $(DESIGN_TOP) --folder $(HANDOFF_FOLDER) --corners $(HANDOFF_CORNERS) \
+	  --report $(HANDOFF_FOLDER)/signoff.json --signed $(HANDOFF_GDS) $(BLOCK_GDS_FILES)
+	cd $(HANDOFF_FOLDER) && sha256sum $(notdir $(HANDOFF_FILES)) signoff.json > SHA256SUMS
+
+.PHONY: handoff handoff-level
