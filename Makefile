@@ -11,6 +11,7 @@ include flow/$(LEVEL).mk
 include tools/flow.mk
 include tools/equiv.mk
 include tools/eco.mk
+include tools/handoff.mk
 include flow/own.mk
 include flow/gate.mk
 include eco/eco.mk
@@ -60,15 +61,15 @@ ci:
 	$(MAKE) LEVEL=engine place report check early
 	$(MAKE) LEVEL=engine route route-gate
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish place report check early route route-gate
-	$(MAKE) LEVEL=engine handoff equiv
-	$(MAKE) LEVEL=detector VIEWS_FROM=finish handoff equiv
+	$(MAKE) LEVEL=engine handoff-views equiv
+	$(MAKE) LEVEL=detector VIEWS_FROM=finish handoff-views equiv
 	$(MAKE) flat-timing
 	$(MAKE) reset-sim
 	$(MAKE) bench-sim
 	$(MAKE) LEVEL=engine scan-shift
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish scan-shift
 	python3 -m pytest -q tests/test_check_floorplan.py tests/test_scan_shift.py tests/test_reset_sim.py \
-	  tests/test_route_gate.py tests/test_flat_timing.py tests/test_summed_drop.py
+	  tests/test_route_gate.py tests/test_flat_timing.py tests/test_summed_drop.py tests/test_check_handoff.py
 
 .PHONY: check early test ci
 
@@ -82,8 +83,8 @@ SIGNOFF_OUT     = build/signoff
 SIGNOFF_OPTIONS ?=
 
 signoff:
-	$(MAKE) LEVEL=engine VIEWS_FROM=finish views handoff
-	$(MAKE) LEVEL=detector VIEWS_FROM=finish handoff
+	$(MAKE) LEVEL=engine VIEWS_FROM=finish views handoff-views
+	$(MAKE) LEVEL=detector VIEWS_FROM=finish handoff-views
 	signoff run signoff/engine.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/engine
 	signoff run signoff/detector.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/detector
 	$(MAKE) LEVEL=engine check route-gate equiv scan-shift

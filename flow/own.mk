@@ -9,7 +9,8 @@ ENGINE_INSTANCES = $(foreach index,$(shell seq 0 $$(($(N_ENGINES) - 1))),g_engin
 # ----------------------------------------------------------------------------
 
 # Reads the hand-off views as they stand and never rebuilds them, so run
-# 'make LEVEL=engine handoff' and 'make LEVEL=detector handoff' first.
+# 'make LEVEL=engine handoff-views' and 'make LEVEL=detector handoff-views'
+# first.
 FLAT_DIR         = $(BUILD)/flat_timing
 FLAT_TOP_VIEWS   = $(BUILD)/detector/handoff
 FLAT_ENGINE_VIEWS = $(ENGINE_DIR)/handoff

@@ -116,7 +116,7 @@ def views(tmp_path):
                for corner in ("SS", "FF")]
     missing = [str(path) for path in wanted if not path.exists()]
     if missing:
-        pytest.fail(f"no hand-off views in {BUILD}: run make handoff at both levels first ({missing[0]})")
+        pytest.fail(f"no hand-off views in {BUILD}: run make handoff-views at both levels first ({missing[0]})")
     copies = {}
     for name, folder in (("detector", top), ("engine", engine)):
         copies[name] = tmp_path / name

@@ -1,0 +1,378 @@
+.. ==========================================================================
+.. integration.rst -- placing the detector in the SoC
+.. ==========================================================================
+
+=======================================================
+Two-Track Detector: Integration
+=======================================================
+
+1. Overview
+===========
+
+The detector is handed to the SoC as one hard block, ``detector``, of
+524.502 x 131.220 um in ASAP7. It holds four hardened ``engine`` tiles in
+lane order, lane 0 at the west end, between the sample buffer to the north
+and the LDPC decoder to the south. Signals use M1 to M7, and M8 and M9
+carry the power grid over the whole block. The abstract obstructs M1 to M9
+over the whole die, so no SoC wire crosses it.
+
+The block comes in two revisions, base and ECO, which share the top's
+netlist, layout and pins and differ inside the engines (section 8). The
+interface document gives the ports, transfers and registers, and the
+specification the function. This document adds what placing and timing
+the block in the SoC needs.
+
+2. Pins
+=======
+
+2.1 Signal pins
+---------------
+
+Every signal pin lies on the die's edge. The west pins are 84 x 24 nm on
+M4, and the north and south pins 24 x 84 nm on M5. The table gives each
+group's edge and its stretch along it, with x measured from the west edge.
+The exact positions are in the abstract.
+
+================================================  =====  =====  ==============================
+Pins                                              Edge   Layer  Stretch
+================================================  =====  =====  ==============================
+det_clk, det_rst_n, reg_clk, reg_rst_n            west   M4     anywhere along the edge
+csr_req, csr_write, csr_addr, csr_wdata,          west   M4     anywhere along the edge
+csr_ack, csr_rdata
+scan_en, scan_in[4:0], scan_out[4:0]              west   M4     anywhere along the edge
+smp_data[28k+27:28k], lane k                      north  M5     above engine k
+smp_data[127:112], smp_valid, smp_ready           north  M5     256.251 to 268.251 um
+apr_data[16k+15:16k], ext_data[16k+15:16k],       south  M5     below engine k
+lane k
+apr_valid, apr_ready, apr_step, ext_valid,        south  M5     256.251 to 268.251 um
+ext_ready, ext_step
+================================================  =====  =====  ==============================
+
+The middle 12 um of the north and south edges hold the handshakes, the
+beat-control field and the step indices, and a lane that spans the middle
+keeps its pins outside it. The engines stand at the x spans below.
+
+======  ====================
+Engine  Span
+======  ====================
+0       17.280 to 140.022 um
+1       144.720 to 267.462 um
+2       272.160 to 394.902 um
+3       399.600 to 522.342 um
+======  ====================
+
+2.2 Supply pins
+---------------
+
+VDD and VSS are pins on M9 only. Each net has 96 straps, 1.7 um wide,
+running north to south from y = 2.151 to 129.069 um. The straps of the two
+nets alternate 2.7 um apart, so each net repeats every 5.4 um. Section 6
+gives the sites where the SoC's bumps feed them.
+
+3. Clocks and modes
+===================
+
+The block has two clocks, asynchronous to each other, each on its own pin.
+The SoC needs no relation between them. The table gives the clocks as the
+constraints set them.
+
+=======  ===========================  ==============  ===================
+Clock    Function mode                Shift mode      Domain
+=======  ===========================  ==============  ===================
+det_clk  1.05 GHz (0.952 ns)          100 MHz         engines, streams,
+                                                      det side of the
+                                                      register port
+reg_clk  125 MHz (8 ns)               100 MHz         reg side of the
+                                                      register port
+=======  ===========================  ==============  ===================
+
+Both clocks carry 30 ps of setup and 8 ps of hold uncertainty, with cell
+and net delays derated by 5% early and late. In the function mode
+``scan_en`` is held at 0, and in the shift mode at 1 with both clocks at
+100 MHz. Both modes are signed off at SS, TT and FF.
+
+The timing views count from the clock pins, without source latency. Each
+carries the insertion delay of the block's clock tree as its clock tree
+path arcs, so that the SoC's tree builder can balance the detector's clock
+pins against its own registers.
+
+4. Port budgets
+===============
+
+Each budget is the share of the clock period that the SoC takes outside the
+block, as an input or output delay on the port. It counts from the mean
+arrival of the clock edge at the detector's registers, at each corner.
+Sign-off holds every register on a port path within 30 ps of that mean, so
+the budget also holds as counted from the edge at the port registers, to
+within that skew. The flat timing of runs/013 found the top's port
+registers within 15.3 ps of their mean at SS.
+
+The table gives the budgets of the function mode. The earliest input and
+output delay is 0 on every port.
+
+===============================================  =======  ===========  ===========
+Ports                                            Clock    Input, ps    Output, ps
+===============================================  =======  ===========  ===========
+smp_valid, smp_data, smp_ready                   det_clk  400          400
+apr_valid, apr_data, apr_step, apr_ready         det_clk  450          450
+ext_ready, ext_valid, ext_data, ext_step         det_clk  450          450
+scan_en, scan_in[3:0], scan_out[3:0]             det_clk  476          476
+csr_req, csr_write, csr_addr, csr_wdata,         reg_clk  4,000        4,000
+csr_ack, csr_rdata
+scan_in[4], scan_out[4]                          reg_clk  4,000        4,000
+===============================================  =======  ===========  ===========
+
+In the shift mode the stream and register ports keep these budgets, and
+the scan ports take half the 10 ns period. The constraints drive every
+input from a BUFx4_ASAP7_75t_L and load every output with 4 fF. det_rst_n
+and reg_rst_n are bounded to one period of their own clock from the pin.
+
+5. Resets
+=========
+
+Each clock has its own reset pin, asynchronous and active low. The pin
+clears its domain's two-stage synchronizer at once, and the synchronizer
+releases the reset in step with the clock. det_clk's reset then reaches the
+four engines and the top's own registers through a registered tree, so
+every engine leaves reset in the same cycle. Every other flop resets
+synchronously at the edges that follow, and every clock gate is held open
+while its domain's reset is low, so both clocks must run while a reset is
+low. The testbench holds det_rst_n low for 16 det_clk cycles.
+
+The table gives the effect of each reset alone.
+
+=========  ==========================================================
+Reset      Effect
+=========  ==========================================================
+det_rst_n  Sectors in flight are dropped, smp_ready, apr_ready and
+           ext_valid are low from the second det_clk edge, and the
+           det-domain registers take their reset values. After the
+           release, sample beats are dropped up to the next beat with
+           ``first`` set and a priori beats up to apr_step 0.
+reg_rst_n  csr_ack stays low and the detector runs on with its
+           configuration. The host lowers csr_req while reg_rst_n is
+           low.
+=========  ==========================================================
+
+The two resets need no order. Bring the block up as follows.
+
+1. Start both clocks and hold both resets low.
+2. Release both resets, in either order.
+3. Read PORT_STATUS until bit 0 is clear. The reg side answers ID and
+   PORT_STATUS while the det side is still in reset, and holds an access
+   to a det-domain register until the det side is out of it.
+4. Write TRACK_CTRL and INIT_OFFSET of each engine.
+5. Start the sample and a priori sources at a sector's first beat.
+
+After a det_clk reset alone, both sources restart at the same sector.
+
+6. Power grid
+=============
+
+6.1 Straps
+----------
+
+Each engine's grid ends in M7 supply pins every 5.4 um. The top joins them
+from M8 straps 2 um wide at a 6 um pitch, which run east to west, and ties
+the M8 straps to the M9 straps of section 2.2. The channels and the west
+column have their own M1 and M2 rails and M5 to M7 straps under M8. The
+supply is 0.7 V.
+
+6.2 Bumps and feed points
+-------------------------
+
+The drop analysis feeds the grid at the SoC's bumps, as the sign-off
+configuration ``signoff/detector.toml`` lists them. The bumps lie in three
+rows on a 43.2 um grid, eight M9 strap pitches, with VDD and VSS on
+alternate sites. Each bump is a 16 um pad over three M9 straps of its net
+and feeds each of them at five points along the pad, 3.75 um apart. The
+table gives the x of each pad's middle strap. The five points on each
+strap span 15 um in y around the row's centre.
+
+=========  ========  ==================================================
+Row        Centre y  Net and pad centres x, um
+=========  ========  ==================================================
+south      22.275    VDD 30.36 + 86.4 n, VSS 70.86 + 86.4 n, n = 0 to 5
+middle     65.475    VSS 27.66 + 86.4 n, VDD 73.56 + 86.4 n, n = 0 to 5
+north      108.675   VDD 30.36 + 86.4 n, VSS 70.86 + 86.4 n, n = 0 to 5
+=========  ========  ==================================================
+
+An SoC whose bumps lie elsewhere, or feed the straps along their whole
+length, needs the drop analysed again with its own sites.
+
+6.3 Static drop
+---------------
+
+The static drop may take 2% of the supply, 14 mV, summed from the bump to
+a cell inside an engine. The engine keeps 0.5% of it and the top 1.5%. The
+top's analysis draws each engine's current from the engine's own sign-off
+run. The table gives the budgets and the drop of runs/013, where the whole
+block drew 239.2 mW in the workload, estimated with typical-only memory
+views.
+
+============  ======  ============================
+Share         Limit   runs/013, worst net
+============  ======  ============================
+Engine        0.5%    0.35%
+Top           1.5%    0.93%
+Summed        2.0%    1.28% (VSS, 8.95 mV)
+============  ======  ============================
+
+7. Host rules
+=============
+
+7.1 Register writes during traffic
+----------------------------------
+
+A write to an engine register, TRACK_CTRL or INIT_OFFSET of one engine or
+of all by broadcast, is held without csr_ack while a sector's first beat
+waits in the sample skid buffer, and for 8 det_clk cycles after the
+detector takes it. The sector thus keeps the settings it was offered
+under. A write that is acknowledged before a sector's first beat is offered
+applies from that sector. One acknowledged while the beat is offered and
+not yet taken applies from that sector or the next, which is free. Each
+access takes about seven reg_clk cycles, so a sector of 256 beats leaves
+room for four writes (interface, sections 2.3, 3 and 4).
+
+7.2 Order of the streams
+------------------------
+
+A sector that takes a priori input moves only when both its sample beat
+and its a priori beat are there. A host that holds back a sector's a
+priori beats until a register write is acknowledged therefore waits on
+itself, since the write waits for that sector's first beat to be taken.
+The order below avoids every such wait.
+
+1. The a priori source offers each sector's beats without waiting for
+   csr_ack.
+2. A sector's a priori beats may wait for the extrinsic beats of the
+   sectors before it. After a sector's last beat the detector starts a
+   drain slot at each slot boundary where it cannot advance normally, also
+   while the next sector's first sample beat waits for its a priori beat,
+   so the earlier sector's extrinsic beats always leave (specification,
+   section 5.4).
+3. The extrinsic sink does not make ext_ready wait for the detector to
+   take more input, since the detector advances only while its extrinsic
+   skid FIFO has room (specification, section 5.3).
+4. Settings for a sector are written before its first sample beat is
+   offered.
+
+8. Revisions
+============
+
+The ECO revision adds the 3-bit field N in bits 3 to 1 of each engine's
+TRACK_CTRL. The engine then suspends its offset updates for the first 8N
+steps of each share, as the specification, section 13, describes. The
+change stays inside the engines and adds no pin. The table compares the
+two revisions.
+
+==========================  ==============================  ==============================
+Item                        Base                            ECO
+==========================  ==============================  ==============================
+TRACK_CTRL bits 3:1         reserved, read as zero          N, read back as written
+Engine layout               routed from the RTL             the base engine, patched in
+                                                            its routed layout
+Top netlist and layout      the top's own                   the base top's
+Top GDS                     merged with the base engine     merged with the ECO engine
+Top timing views            on the base engine's views      on the ECO engine's views
+Sign-off runs               engine, detector                engine_eco, detector_eco
+Hand-off folder             build/handoff/base              build/handoff/eco
+==========================  ==============================  ==============================
+
+ID reads the same in both, since the register port lies in the top.
+Software tells the revisions apart by TRACK_CTRL. It writes 0x3 to
+TRACK_CTRL of engine 0 at 0x0100, which sets TRACK_EN and, in the ECO
+revision, N = 1, and reads it back. The base revision returns 0x1 and the ECO revision 0x3. The probe
+is made after reset and before the first sector, so that the write is not
+held, and is followed by the value wanted, so that no share of the ECO
+revision starts with updates suspended by mistake. The broadcast address
+reads as zero and cannot serve. The hand-off folders of the two revisions
+carry the same file names, and each is told apart by its path and by the
+run that its signoff.json names.
+
+9. Hand-off
+===========
+
+9.1 Folders
+-----------
+
+``make handoff`` writes one folder for each revision and level from the
+finished layouts and the sign-off runs, and ``make handoff REVISIONS=base``
+writes one revision alone. A level whose layout, engine views or sign-off
+report is missing fails and writes no folder, and a folder without
+SHA256SUMS is incomplete. The folders are built in ``build/handoff/`` and
+are never committed. Their layout is as follows::
+
+    build/handoff/
+      base/
+        engine/      engine.gds, engine.lef, engine_SS.lib, ...
+        detector/    detector.gds, detector.lef, detector_SS.lib, ...
+      eco/
+        engine/
+        detector/
+
+Each level's folder holds the files below, named after the level.
+
+==========================  ========================================================
+File                        Contents
+==========================  ========================================================
+LEVEL.gds                   layout, at the top merged with the engine's GDS
+LEVEL.lef                   abstract with pins, supply pins and obstructions
+LEVEL_SS.lib                timing view at the slow corner
+LEVEL_TT.lib                timing view at the typical corner
+LEVEL_FF.lib                timing view at the fast corner
+LEVEL.v                     netlist without fillers, taps and decaps
+LEVEL_power.v               the same netlist with supply pins
+LEVEL_SS.spef, _TT, _FF     parasitics for each corner
+LEVEL_func.sdc              constraints of the function mode
+LEVEL_shift.sdc             constraints of the shift mode
+signoff.json                the level's sign-off report
+SHA256SUMS                  checksums of the files above, written after the checks
+==========================  ========================================================
+
+The SoC takes the detector's folder. The top's abstract and timing views
+are of the whole block, and read each engine as a hardened block from the
+engine's own views of the same revision. The engine's folder serves the
+flat timing of the block with its four engines.
+
+9.2 Corners
+-----------
+
+The views are written in one layout session a corner, from the routed
+database with extracted wires and the built clock tree. The table gives the
+corners.
+
+======  ===========  ======  ============
+Corner  Cells        Supply  Temperature
+======  ===========  ======  ============
+SS      ASAP7 SS     0.63 V  100 C
+TT      ASAP7 TT     0.70 V  25 C
+FF      ASAP7 FF     0.77 V  0 C
+======  ===========  ======  ============
+
+``make handoff`` checks each level's views before it writes the
+checksums. The abstract and the three views must name the same signal
+pins, every output must have a clock-to-output arc at each corner, and at
+every output that arc must be faster at FF than at TT and at TT than at
+SS. A view written with several corners loaded would carry the slow
+clock-to-output into the fast view and hide hold misses in the SoC. The
+check also requires that the sign-off report names the GDS of the folder,
+and at the top the engine's GDS, with their present content.
+
+9.3 Caveats
+-----------
+
+The memories in the engines have typical timing views only. Every corner
+times them from that view, derated by 10% early and late in place of the
+5% of the cells, and the power figures are estimates on that view.
+
+The extraction rules hold a single model, so the three SPEF files of a
+level carry the same parasitics.
+
+The timing views are written in the flow's own mode, which leaves scan_en
+free and untimed at the function mode's clocks. They have no arcs on
+scan_en, and the shift mode is timed from the netlist, the SPEF and its
+own constraints.
+
+The views are written from constraints without driving cells, so the SoC's
+own drivers set the input slews.

@@ -80,7 +80,8 @@ flat timing, and the scan shift and four-state reset simulations.
 | `make place LEVEL=engine` | engine from synthesis to placement |
 | `make gds LEVEL=engine` | engine through clock tree and routing to GDS |
 | `make gds LEVEL=detector VIEWS_FROM=finish` | top level to GDS, on the routed engine's views |
-| `make handoff LEVEL=...` | netlist, SPEF and SDC of a finished level |
+| `make handoff-views LEVEL=...` | netlist, SPEF and SDC of a finished level |
+| `make handoff` | hand-off folders of both revisions in build/handoff, `REVISIONS=base` for one |
 | `make equiv LEVEL=...` | proves the hand-off netlist equal to the RTL |
 | `make flat-timing` | setup and hold of the top with the four engines, flat |
 | `make summed-drop` | engine and top static drop added, from the sign-off runs |
@@ -94,7 +95,7 @@ flat timing, and the scan shift and four-state reset simulations.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, integration, design review |
 | model/ | bit-exact reference model and channel generator |
 | rtl/ | engine, top level and common wrappers |
 | macros/ | simulation models of the SRAM macros |
