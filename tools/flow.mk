@@ -123,13 +123,12 @@ report: place
 
 # One session a corner, from constraints without driving cells, so that the
 # fast view keeps its own clock-to-output times.
-# level_view FOLDER, DATABASE, CORNER
-define level_view
-	$(STAGE) --name view_$(3) --folder $(1) \
-	  --inputs $(2) flow/views.tcl $(LAYOUT_INPUTS) \
+define engine_view
+	$(STAGE) --name view_$(1) --folder $(ENGINE_DIR) \
+	  --inputs $(VIEWS_DB) flow/views.tcl $(LAYOUT_INPUTS) \
 	  --settings $(LAYOUT_SETTINGS) VIEWS_FROM RCX_RULES \
-	  --outputs $(1)/$(DESIGN_TOP)_$(3).lib $(1)/$(DESIGN_TOP).lef -- \
-	  env INPUT_DB=$(2) CORNER=$(3) DET_SDC_VIEWS=1 $(LAYOUT) flow/views.tcl
+	  --outputs $(ENGINE_DIR)/engine_$(1).lib $(ENGINE_DIR)/engine.lef -- \
+	  env INPUT_DB=$(VIEWS_DB) CORNER=$(1) DET_SDC_VIEWS=1 $(LAYOUT) flow/views.tcl
 endef
 
 # The views come from the placed engine, or from the finished one with
@@ -141,9 +140,19 @@ engine_views:
 	$(MAKE) LEVEL=engine VIEWS_FROM=$(VIEWS_FROM) views
 
 views: $(VIEWS_FROM)
-	$(call level_view,$(ENGINE_DIR),$(VIEWS_DB),$(SLOW_CORNER))
-	$(call level_view,$(ENGINE_DIR),$(VIEWS_DB),$(FAST_CORNER))
-	$(call level_view,$(ENGINE_DIR),$(VIEWS_DB),$(TYPICAL_CORNER))
+	$(call engine_view,$(SLOW_CORNER))
+	$(call engine_view,$(FAST_CORNER))
+	$(call engine_view,$(TYPICAL_CORNER))
+
+# The whole top's views for its hand-off, in the same way
+# top_view FOLDER, DATABASE, CORNER
+define top_view
+	$(STAGE) --name view_$(3) --folder $(1) \
+	  --inputs $(2) flow/top_views.tcl $(LAYOUT_INPUTS) \
+	  --settings $(LAYOUT_SETTINGS) VIEWS_FROM RCX_RULES \
+	  --outputs $(1)/$(DESIGN_TOP)_$(3).lib $(1)/$(DESIGN_TOP).lef -- \
+	  env INPUT_DB=$(2) CORNER=$(3) DET_SDC_VIEWS=1 $(LAYOUT) flow/top_views.tcl
+endef
 
 .PHONY: synth floorplan macros pins grid scan global stitch place report views engine_views
 

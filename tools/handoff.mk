@@ -8,7 +8,7 @@ HANDOFF_LEVELS  = engine detector
 
 # Layout folder of a level in each revision, % standing for the level
 BASE_FOLDERS   ?= $(BUILD)/%
-ECO_FOLDERS    ?= $(BUILD)/%_eco
+ECO_FOLDERS    ?= build/eco/flow/%
 revision_folder = $(subst %,$(1),$(if $(filter eco,$(2)),$(ECO_FOLDERS),$(BASE_FOLDERS)))
 
 # handoff_level LEVEL, REVISION
@@ -49,9 +49,11 @@ handoff-level:
 	done; \
 	test $$missing -eq 0 || { echo "handoff $(REVISION) $(LEVEL): FAIL, inputs missing, nothing handed off"; exit 1; }
 	$(level_handoff)
-	$(call level_view,$(RESULTS_DIR),$(RESULTS_DIR)/12_final.odb,$(SLOW_CORNER))
-	$(call level_view,$(RESULTS_DIR),$(RESULTS_DIR)/12_final.odb,$(FAST_CORNER))
-	$(call level_view,$(RESULTS_DIR),$(RESULTS_DIR)/12_final.odb,$(TYPICAL_CORNER))
+ifeq ($(LEVEL),detector)
+	$(call top_view,$(RESULTS_DIR),$(RESULTS_DIR)/12_final.odb,$(SLOW_CORNER))
+	$(call top_view,$(RESULTS_DIR),$(RESULTS_DIR)/12_final.odb,$(FAST_CORNER))
+	$(call top_view,$(RESULTS_DIR),$(RESULTS_DIR)/12_final.odb,$(TYPICAL_CORNER))
+endif
 	mkdir -p $(HANDOFF_FOLDER)
 	cp $(HANDOFF_FILES) $(HANDOFF_FOLDER)/
 	cp $(SIGNOFF_REPORT) $(HANDOFF_FOLDER)/signoff.json
