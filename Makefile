@@ -14,6 +14,7 @@ include tools/eco.mk
 include tools/handoff.mk
 include flow/own.mk
 include flow/gate.mk
+include flow/eco_checks.mk
 include eco/eco.mk
 
 .DEFAULT_GOAL := place

@@ -1,14 +1,13 @@
 # ============================================================================
-# views.tcl -- abstract and timing view of a level for one corner
+# views.tcl -- engine abstract and timing view for one corner
 # ============================================================================
 
-# A routed level carries its tree into the view.
+# A routed engine carries its tree into the view.
 set routed [expr {[info exists ::env(VIEWS_FROM)] && $::env(VIEWS_FROM) eq "finish"}]
 set ::clock_tree_built $routed
 source flow/open.tcl
 
 set folder [setting RESULTS_DIR]
-set top [[ord::get_db_block] getName]
 
 if {$routed} {
   set_propagated_clock [all_clocks]
@@ -21,5 +20,5 @@ if {$routed} {
 set_clock_latency -source 0 [all_clocks]
 
 # Timing view and abstract
-write_timing_model $folder/${top}_$corner.lib
-write_abstract_lef -bloat_occupied_layers $folder/$top.lef
+write_timing_model $folder/engine_$corner.lib
+write_abstract_lef -bloat_occupied_layers $folder/engine.lef
