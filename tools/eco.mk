@@ -17,7 +17,8 @@ ECO_SETTINGS  = $(ROUTE_SETTINGS) FILL_CELLS GDS_FILES GDS_LAYER_TECH
 # Engine
 # ----------------------------------------------------------------------------
 
-eco-synth: eco-source
+# Reads the ECO sources as they stand: make eco-source first.
+eco-synth:
 	$(ECO_ENGINE) synth
 
 # The patch on the base's routed engine, fill and GDS
@@ -54,6 +55,7 @@ eco-detector: eco-engine
 	$(ECO_DETECTOR) eco-merge
 	$(ECO_DETECTOR) VIEWS_FROM=finish -o finish handoff-views
 
-eco: eco-detector
+eco: eco-source
+	$(MAKE) --no-print-directory eco-detector
 
 .PHONY: eco-synth eco-stage eco-engine eco-merge eco-detector eco
