@@ -48,53 +48,78 @@ test:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Model and cases first, then the testbench, coverage and mutants through
-# sign-off at both levels, then both levels to detailed routing with their
-# early and floorplan checks and the gate on router violations and slack,
-# the equivalence check and flat timing on the hand-off views, the own scan
-# and reset simulations and the testbench in the four-state simulator.
-CI_OUT = build/ci
+# Two streams side by side after the ECO sources are made. The function
+# stream runs the model's tests and, through sign-off, the testbench,
+# coverage and mutants of both levels and the ECO revision's bench, then the
+# four-state reset and testbench simulations. The layout stream takes both
+# levels to detailed routing with their early and floorplan checks and the
+# gate on router violations and slack, checks both routed netlists for
+# equivalence, runs flat timing and scan shift, and builds and checks the
+# ECO stage on the routed engine. The checkers' own tests come last.
+CI_OUT           = build/ci
+FUNCTION_THREADS = 4
 
 ci:
-	python3 -m pytest -q tests/test_model.py
-	signoff run signoff/detector.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/detector_function
-	signoff run signoff/engine.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/engine_function
+	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory -j 2 -O ci-function ci-layout
+	python3 -m pytest -q tests/test_check_floorplan.py tests/test_scan_shift.py tests/test_reset_sim.py \
+	  tests/test_route_gate.py tests/test_flat_timing.py tests/test_summed_drop.py tests/test_check_handoff.py
+
+ci-function:
+	python3 -m pytest -q tests/test_model.py tests/test_eco_count.py
+	signoff run signoff/detector.toml -j $(FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/detector_function
+	signoff run signoff/engine.toml -j $(FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/engine_function
+	signoff run signoff/detector_eco.toml -j $(FUNCTION_THREADS) --only lock,design,bench --out $(CI_OUT)/detector_eco_function
+	$(MAKE) --no-print-directory reset-sim
+	$(MAKE) --no-print-directory bench-sim
+
+ci-layout:
 	$(MAKE) LEVEL=engine place report check early
 	$(MAKE) LEVEL=engine route route-gate
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish place report check early route route-gate
 	$(MAKE) LEVEL=engine handoff-views equiv
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish handoff-views equiv
 	$(MAKE) flat-timing
-	$(MAKE) reset-sim
-	$(MAKE) bench-sim
 	$(MAKE) LEVEL=engine scan-shift
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish scan-shift
-	python3 -m pytest -q tests/test_check_floorplan.py tests/test_scan_shift.py tests/test_reset_sim.py \
-	  tests/test_route_gate.py tests/test_flat_timing.py tests/test_summed_drop.py tests/test_check_handoff.py
+	$(MAKE) eco-engine eco-equiv
 
-.PHONY: check early test ci
+.PHONY: check early test ci ci-function ci-layout
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS and hand-off views, a whole sign-off run of each, and
-# the own scripts. SIGNOFF_OPTIONS can add --record or --release.
-SIGNOFF_OUT     = build/signoff
+# Both revisions of both levels to GDS and hand-off views, the four whole
+# sign-off runs, base and ECO side by side, every own script and the
+# hand-off folders. SIGNOFF_OPTIONS can add --record or --release.
+SIGNOFF_OUT      = build/signoff
 SIGNOFF_OPTIONS ?=
+SIGNOFF_THREADS ?= 7
 
 signoff:
 	$(MAKE) LEVEL=engine VIEWS_FROM=finish views handoff-views
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish handoff-views
-	signoff run signoff/engine.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/engine
-	signoff run signoff/detector.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/detector
+	$(MAKE) eco
+	$(MAKE) --no-print-directory -j 2 -O signoff-base signoff-eco
 	$(MAKE) LEVEL=engine check route-gate equiv scan-shift
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish check route-gate equiv scan-shift
 	$(MAKE) flat-timing
 	$(MAKE) summed-drop ENGINE_SIGNOFF=$(SIGNOFF_OUT)/engine DETECTOR_SIGNOFF=$(SIGNOFF_OUT)/detector
 	$(MAKE) reset-sim
+	$(MAKE) eco-equiv eco-scan-shift eco-flat-timing eco-reset-sim
+	$(MAKE) eco-summed-drop eco-count ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)
+	$(MAKE) handoff SIGNOFF_OUT=$(SIGNOFF_OUT)
 
-.PHONY: signoff
+signoff-base:
+	signoff run signoff/engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/engine
+	signoff run signoff/detector.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/detector
+
+signoff-eco:
+	signoff run signoff/engine_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/engine_eco
+	signoff run signoff/detector_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/detector_eco
+
+.PHONY: signoff signoff-base signoff-eco
 
 # ----------------------------------------------------------------------------
 # Pictures
