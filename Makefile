@@ -125,15 +125,17 @@ signoff-eco:
 # Pictures
 # ----------------------------------------------------------------------------
 
-# The README's picture of the placed top, with the engine tiles as blocks
+# Pictures of both routed levels for the documents, from the base build
+PICTURE_LEFS = $(TECH_LEF) $(SC_LEF) $(MEMORY_LEF_FILES)
+
 picture:
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=build/flow/detector/8_place.def \
-	  BLOCK_LEF=build/flow/engine/engine.lef PICTURE_FILE=doc/images/detector_place.png PICTURE_RESOLUTION=0.6 \
-	  openroad -no_init -exit flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=build/flow/engine/8_place.def \
-	  PICTURE_FILE=doc/images/engine_place.png PICTURE_RESOLUTION=0.25 \
-	  openroad -no_init -exit flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/detector/12_final.def PICTURE_LEFS="$(PICTURE_LEFS) $(BUILD)/engine/engine.lef" \
+	  PICTURE_FILE=doc/images/detector.svg PICTURE_STRAPS=M9 PICTURE_BIN=1 PICTURE_SCALE=2 \
+	  PICTURE_TITLE="detector, routed, M9 straps:" openroad -python -exit flow/layout_svg.py
+	PICTURE_DEF=$(BUILD)/engine/12_final.def PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  PICTURE_FILE=doc/images/engine.svg PICTURE_STRAPS=M7 PICTURE_BIN=2 PICTURE_SCALE=5 \
+	  PICTURE_TITLE="engine, routed, M7 straps:" openroad -python -exit flow/layout_svg.py
 
 .PHONY: picture
 
