@@ -555,12 +555,12 @@ Engine tile                    122.742 x 116.640 um
 Engine core                    120.582 x 114.480 um
 Gap between tiles              4.3 um
 Engine cells at the start      5,277 um2, with 3,710 um2 of macros
-Engine core utilization        68.0% after routing
+Engine core utilization        67.9% after routing
 Outline utilization (flat)     57.7% after placement
 =============================  ===========================
 
 The utilization figures come from the engine's whole sign-off run and the
-floorplan check at RTL freeze (runs/013). The gap between tiles is 4.32 um, since 176 nets of the
+floorplan check at netlist freeze (runs/015). The gap between tiles is 4.32 um, since 176 nets of the
 register port, resets and scan come down it beside engine 0 and a 2.16 um
 gap gave only 171 tracks.
 
@@ -654,13 +654,15 @@ made before synthesis, and the planned size is the measured count below.
 The counts of the closing run (runs/015, make signoff on commit f7562f4) are
 as follows.
 
-=================================  ===========  =============
-Item                               Engine       Detector
-=================================  ===========  =============
-Synthesized cells                  37,528       TOP_SYNTH of the top's own
-Registers                          4,039        TOP_REGS of the top's own
-Placed instances                   41,019       TOTAL_PLACED
-=================================  ===========  =============
+=================================  ===========  ====================
+Item                               Engine       Top's own logic
+=================================  ===========  ====================
+Synthesized cells                  37,528       5,224
+Registers                          4,039        1,699
+Placed instances                   41,019       8,825
+=================================  ===========  ====================
+
+Four engines and the top come to 172,901 placed instances.
 
 The first synthesis counted the units as follows (runs/001), before the
 spare gates, the raised timing-error gain and the kept step count.

@@ -44,6 +44,10 @@ Run    Level     Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC      A
 013    detector  route      +29.1      0.0        +10.4     0         0        --
 013    engine    sign-off   +39.0      0.0        +8.9      --        0        5,616
 013    detector  sign-off   +36.8      0.0        +10.2     --        0        1,328
+015    engine    route      +28.6      0.0        +8.2      0         0        --
+015    detector  route      +51.7      0.0        +10.3     0         0        --
+015    engine    sign-off   +34.8      0.0        +8.3      --        0        5,599
+015    detector  sign-off   +50.4      0.0        +10.3     --        0        1,290
 =====  ========  =========  =========  =========  ========  ========  =======  =======
 
 A dash marks a figure that the run's reports did not keep. Runs 003 and 005
