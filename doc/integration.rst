@@ -104,8 +104,8 @@ block, as an input or output delay on the port. It counts from the mean
 arrival of the clock edge at the detector's registers, at each corner.
 Sign-off holds every register on a port path within 30 ps of that mean, so
 the budget also holds as counted from the edge at the port registers, to
-within that skew. The flat timing of runs/013 found the top's port
-registers within 15.3 ps of their mean at SS.
+within that skew. The flat timing of runs/015 found the top's port
+registers within 11.0 ps of their mean at SS.
 
 The table gives the budgets of the function mode. The earliest input and
 output delay is 0 on every port.
@@ -206,16 +206,16 @@ length, needs the drop analysed again with its own sites.
 The static drop may take 2% of the supply, 14 mV, summed from the bump to
 a cell inside an engine. The engine keeps 0.5% of it and the top 1.5%. The
 top's analysis draws each engine's current from the engine's own sign-off
-run. The table gives the budgets and the drop of runs/013, where the whole
-block drew 239.2 mW in the workload, estimated with typical-only memory
+run. The table gives the budgets and the drop of runs/015, where the whole
+block drew 237.5 mW in the workload, estimated with typical-only memory
 views.
 
 ============  ======  ============================
-Share         Limit   runs/013, worst net
+Share         Limit   runs/015, worst net
 ============  ======  ============================
 Engine        0.5%    0.35%
 Top           1.5%    0.93%
-Summed        2.0%    1.28% (VSS, 8.95 mV)
+Summed        2.0%    1.27% (VSS, 8.90 mV)
 ============  ======  ============================
 
 7. Host rules
