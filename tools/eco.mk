@@ -55,7 +55,11 @@ eco-detector: eco-engine
 	$(ECO_DETECTOR) eco-merge
 	$(ECO_DETECTOR) VIEWS_FROM=finish -o finish handoff-views
 
+# The ECO engine's log lines, into tools/logs/engine_eco.txt
+eco-log-excerpts:
+	$(ECO_ENGINE) EXCERPT_NAME=engine_eco log-excerpts
+
 eco: eco-source
 	$(MAKE) --no-print-directory eco-detector
 
-.PHONY: eco-synth eco-stage eco-engine eco-merge eco-detector eco
+.PHONY: eco-synth eco-stage eco-engine eco-merge eco-detector eco eco-log-excerpts

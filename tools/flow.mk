@@ -231,17 +231,18 @@ SIMULATE        = poppy sim
 # Log excerpts
 # ----------------------------------------------------------------------------
 
-# Key lines of each stage's log, in stage order, into tools/logs/LEVEL.txt
-EXCERPT_PATTERN = tile:|top:|^macro |FLOW-04[05]|GPL-1019|CTS-09(01|28)|insertion|RCX-09|GRT-0(096|1285)|DRT-0199|ANT-0002|setup_wns|hold_wns
+# Key lines of each stage's log, in stage order, into tools/logs/NAME.txt
+EXCERPT_PATTERN = tile:|top:|^macro |FLOW-04[05]|GPL-1019|CTS-09(01|28)|insertion|RCX-09|GRT-0(096|1285)|DRT-0199|ANT-0002|setup_wns|hold_wns|DPL-9537|wiring faults
+EXCERPT_NAME   ?= $(LEVEL)
 
 log-excerpts:
 	{ printf '# %s\n# %s -- gatesyn and laypnr log lines of the %s'"'"'s last run\n# %s\n' \
 	    "============================================================================" \
-	    "$(LEVEL).txt" "$(LEVEL)" \
+	    "$(EXCERPT_NAME).txt" "$(EXCERPT_NAME)" \
 	    "============================================================================"; \
 	  for log in $$(ls $(RESULTS_DIR)/*.log | sort -t/ -k4 -V); do \
 	    lines=$$(grep -E '$(EXCERPT_PATTERN)' $$log | head -12); \
 	    if [ -n "$$lines" ]; then printf '\n%s\n%s\n' "$$(basename $$log)" "$$lines"; fi; \
-	  done; } > tools/logs/$(LEVEL).txt
+	  done; } > tools/logs/$(EXCERPT_NAME).txt
 
 .PHONY: log-excerpts
