@@ -70,19 +70,19 @@ ci-function:
 	signoff run signoff/detector.toml -j $(FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/detector_function
 	signoff run signoff/engine.toml -j $(FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/engine_function
 	signoff run signoff/detector_eco.toml -j $(FUNCTION_THREADS) --only lock,design,bench --out $(CI_OUT)/detector_eco_function
-	$(MAKE) --no-print-directory reset-sim
-	$(MAKE) --no-print-directory bench-sim
+	$(MAKE) -j1 --no-print-directory reset-sim
+	$(MAKE) -j1 --no-print-directory bench-sim
 
 ci-layout:
-	$(MAKE) LEVEL=engine place report check early
-	$(MAKE) LEVEL=engine route route-gate
-	$(MAKE) LEVEL=detector VIEWS_FROM=finish place report check early route route-gate
-	$(MAKE) LEVEL=engine handoff-views equiv
-	$(MAKE) LEVEL=detector VIEWS_FROM=finish handoff-views equiv
-	$(MAKE) flat-timing
-	$(MAKE) LEVEL=engine scan-shift
-	$(MAKE) LEVEL=detector VIEWS_FROM=finish scan-shift
-	$(MAKE) eco-engine eco-equiv
+	$(MAKE) -j1 LEVEL=engine place report check early
+	$(MAKE) -j1 LEVEL=engine route route-gate
+	$(MAKE) -j1 LEVEL=detector VIEWS_FROM=finish place report check early route route-gate
+	$(MAKE) -j1 LEVEL=engine handoff-views equiv
+	$(MAKE) -j1 LEVEL=detector VIEWS_FROM=finish handoff-views equiv
+	$(MAKE) -j1 flat-timing
+	$(MAKE) -j1 LEVEL=engine scan-shift
+	$(MAKE) -j1 LEVEL=detector VIEWS_FROM=finish scan-shift
+	$(MAKE) -j1 eco-engine eco-equiv
 
 .PHONY: check early test ci ci-function ci-layout
 
