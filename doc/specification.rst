@@ -834,6 +834,12 @@ synthesis maps the compare, the load enables of the copies and the gate
 together with the logic they join. Chiefly there are 14 more OAI22, 9 more
 AO21 and 5 more each of NOR2 and OA21, against 11 fewer AO32.
 
+The layout patch on the routed engine is leaner than a synthesis of the
+change, since it reuses the base's decodes and takes over spare gates. It
+adds 26 cells an engine, 12 scan flops and 14 gates, takes over 26 of the
+72 spare gates, and moves no cell, so the detector gains 104 instances
+against the limit of 300 (runs/016).
+
 13.6 Verification
 -----------------
 
