@@ -14,6 +14,21 @@ detector,setup_slack_ns,0.050432
 detector,synth_cells,5224
 detector,timed_endpoints,7570
 detector,wire_length_um,82698.9
+detector_eco,bench_latency_cycles,208
+detector_eco,bench_throughput_mbps,8403.4
+detector_eco,cell_area_um2,1289.89
+detector_eco,core_area_um2,66011.1
+detector_eco,die_area_um2,68825.2
+detector_eco,excepted_endpoints,252
+detector_eco,exceptions,10
+detector_eco,hold_slack_ns,0.010294
+detector_eco,max_delays_ns,18.952
+detector_eco,period_ns,0.952
+detector_eco,power_mw,237.606
+detector_eco,setup_slack_ns,0.050432
+detector_eco,synth_cells,5224
+detector_eco,timed_endpoints,7570
+detector_eco,wire_length_um,82698.9
 engine,bench_latency_cycles,208
 engine,bench_throughput_mbps,8403.4
 engine,cell_area_um2,5598.53
@@ -28,3 +43,18 @@ engine,setup_slack_ns,0.03481
 engine,synth_cells,37528
 engine,timed_endpoints,17692
 engine,wire_length_um,298335
+engine_eco,bench_latency_cycles,208
+engine_eco,bench_throughput_mbps,8403.4
+engine_eco,cell_area_um2,5604.67
+engine_eco,core_area_um2,13804.2
+engine_eco,die_area_um2,14316.6
+engine_eco,eco_instances,26
+engine_eco,excepted_endpoints,0
+engine_eco,exceptions,2
+engine_eco,hold_slack_ns,0.00828
+engine_eco,period_ns,0.952
+engine_eco,power_mw,58.1467
+engine_eco,setup_slack_ns,0.035268
+engine_eco,synth_cells,37193
+engine_eco,timed_endpoints,17740
+engine_eco,wire_length_um,299260
