@@ -8,7 +8,7 @@ HANDOFF_LEVELS  = engine detector
 
 # Layout folder of a level in each revision, % standing for the level
 BASE_FOLDERS   ?= $(BUILD)/%
-ECO_FOLDERS    ?= build/eco/flow/%
+ECO_FOLDERS    ?= $(ECO_BUILD)/%
 revision_folder = $(subst %,$(1),$(if $(filter eco,$(2)),$(ECO_FOLDERS),$(BASE_FOLDERS)))
 
 # handoff_level LEVEL, REVISION
