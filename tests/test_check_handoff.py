@@ -115,7 +115,7 @@ def test_unreadable_report_fails(folder):
 
 def handoff(tmp_path, revisions):
     command = ["make", "--no-print-directory", "handoff", f"REVISIONS={revisions}", f"BUILD={tmp_path}/flow",
-               f"HANDOFF_OUT={tmp_path}/handoff", f"SIGNOFF_OUT={tmp_path}/signoff"]
+               f"ECO_BUILD={tmp_path}/eco/flow", f"HANDOFF_OUT={tmp_path}/handoff", f"SIGNOFF_OUT={tmp_path}/signoff"]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=ALONE, timeout=300)
     print(result.stdout, result.stderr)
     return result
@@ -127,7 +127,7 @@ def test_missing_revision_fails_and_names_inputs(tmp_path):
     (stale / "engine.gds").write_bytes(b"old")
     result = handoff(tmp_path, "eco")
     assert result.returncode != 0
-    for name in ("flow/engine_eco/12_final.odb", "flow/engine_eco/engine.gds", "signoff/engine_eco/report.json"):
+    for name in ("eco/flow/engine/12_final.odb", "eco/flow/engine/engine.gds", "signoff/engine_eco/report.json"):
         assert f"handoff eco engine: missing {tmp_path}/{name}" in result.stdout
     assert "handoff eco engine: FAIL, inputs missing" in result.stdout
     assert not stale.exists()
