@@ -55,15 +55,15 @@ test:
 # levels to detailed routing with their early and floorplan checks and the
 # gate on router violations and slack, checks both routed netlists for
 # equivalence, runs flat timing and scan shift, and builds and checks the
-# ECO stage on the routed engine. The checkers' own tests come last.
+# ECO stage on the routed engine, then the checkers' own tests. Each
+# stream's makes run one goal at a time, since a goal such as route-gate
+# reads what the one before it builds.
 CI_OUT           = build/ci
 FUNCTION_THREADS = 4
 
 ci:
 	$(MAKE) --no-print-directory eco-source
 	$(MAKE) --no-print-directory -j 2 -O ci-function ci-layout
-	python3 -m pytest -q tests/test_check_floorplan.py tests/test_scan_shift.py tests/test_reset_sim.py \
-	  tests/test_route_gate.py tests/test_flat_timing.py tests/test_summed_drop.py tests/test_check_handoff.py
 
 ci-function:
 	python3 -m pytest -q tests/test_model.py tests/test_eco_count.py
@@ -83,6 +83,8 @@ ci-layout:
 	$(MAKE) -j1 LEVEL=engine scan-shift
 	$(MAKE) -j1 LEVEL=detector VIEWS_FROM=finish scan-shift
 	$(MAKE) -j1 eco-engine eco-equiv
+	python3 -m pytest -q tests/test_check_floorplan.py tests/test_scan_shift.py tests/test_reset_sim.py \
+	  tests/test_route_gate.py tests/test_flat_timing.py tests/test_summed_drop.py tests/test_check_handoff.py
 
 .PHONY: check early test ci ci-function ci-layout
 
