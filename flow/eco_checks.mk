@@ -50,6 +50,7 @@ eco-count:
 	mkdir -p $(ECO_OWN_DIR)
 	python3 flow/eco_count.py --engine $(ECO_SIGNOFF_OUT)/engine_eco/report.json \
 	  --top $(ECO_SIGNOFF_OUT)/detector_eco/report.json --engines $(N_ENGINES) \
+	  --top-def $(ECO_BUILD)/detector/12_final.def --base-top-def $(BASE_BUILD)/detector/12_final.def \
 	  --limit $(ECO_INSTANCE_LIMIT) > $(ECO_OWN_DIR)/count.txt; \
 	  status=$$?; cat $(ECO_OWN_DIR)/count.txt; exit $$status
 
