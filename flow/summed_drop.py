@@ -53,8 +53,8 @@ def reported(path, level):
         items = {item["name"]: item for item in report["checks"]["ir"]["items"]}
     except (ValueError, KeyError, TypeError):
         raise Unreadable(f"{path}: no ir check with items")
-    if report.get("name") != level:
-        raise Unreadable(f"{path}: a report of {report.get('name')}, not {level}")
+    if report.get("top") != level:
+        raise Unreadable(f"{path}: a report of {report.get('top')}, not {level}")
     found = {}
     for net in NETS:
         item = items.get(f"drop/{net}")

@@ -33,7 +33,7 @@ def write_level(folder, level, drops, limit):
         percent = 100 * rows[worst] / SUPPLY
         items.append({"name": f"drop/{net}", "status": "fail" if percent > limit else "pass",
                       "text": f"{percent:.4f} % (at most {limit}), {1000 * rows[worst]:.1f} mV at {worst} (10.0, 20.0)"})
-    report = {"name": level, "checks": {"ir": {"status": "fail", "items": items}}}
+    report = {"name": level, "top": level, "checks": {"ir": {"status": "fail", "items": items}}}
     (folder / "report.json").write_text(json.dumps(report))
 
 
