@@ -19,6 +19,7 @@ detector_eco,bench_throughput_mbps,8403.4
 detector_eco,cell_area_um2,1289.89
 detector_eco,core_area_um2,66011.1
 detector_eco,die_area_um2,68825.2
+detector_eco,eco_top_instances,0
 detector_eco,excepted_endpoints,252
 detector_eco,exceptions,10
 detector_eco,hold_slack_ns,0.010294
