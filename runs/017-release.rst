@@ -52,6 +52,8 @@ Every other check passed, frozen (ports, netlist and clock tree with no
 change) and the goals included. A run of the frozen and goals checks with
 --record then wrote eco_top_instances = 0. The release run of detector_eco
 was not repeated, so its release verdict stays open in signoff/pending.
+runs/018 then repeated the whole make signoff from an empty build folder,
+and every run passed.
 
 Own scripts
 ===========

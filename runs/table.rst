@@ -9,7 +9,8 @@ Runs
 WNS and TNS are setup in func mode at SS, and hold is the worst at FF. Up
 to run 006 they are with ideal clocks. Routed rows are with the built tree
 on extracted wires: the flow's own figures at the route stage, and those of
-the whole sign-off run on the sign-off rows. Overflow is the global placer's
+the whole sign-off run on the sign-off, ECO and release rows (ECO rows
+are the ECO revision's). Overflow is the global placer's
 last density overflow, or at a route the global router's. DRC counts the
 router's markers and those of the sign-off deck. Area is standard cells
 without macros, in um2.
@@ -48,6 +49,11 @@ Run    Level     Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC      A
 015    detector  route      +51.7      0.0        +10.3     0         0        --
 015    engine    sign-off   +34.8      0.0        +8.3      --        0        5,599
 015    detector  sign-off   +50.4      0.0        +10.3     --        0        1,290
+016    engine    ECO        +35.3      0.0        +8.3      --        0        5,605
+018    engine    release    +34.8      0.0        +8.3      --        0        5,599
+018    detector  release    +50.4      0.0        +10.3     --        0        1,290
+018    engine    ECO rel.   +35.3      0.0        +8.3      --        0        5,605
+018    detector  ECO rel.   +50.4      0.0        +10.3     --        0        1,290
 =====  ========  =========  =========  =========  ========  ========  =======  =======
 
 A dash marks a figure that the run's reports did not keep. Runs 003 and 005

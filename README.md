@@ -22,31 +22,23 @@ scripted patch on the base's routed engine.
 
 ## Status
 
-Release 1.0 is made, with one point open. `make signoff
-SIGNOFF_OPTIONS=--release` on commit 41da478 built both revisions of both
-levels to GDS and ran the four whole sign-off runs with the release bars;
-the own scripts of both revisions, the detector_eco run and the hand-off
-folders ran on commit 7a42cb5 in the same clone (runs/017). Every own
-script and every hand-off check passes:
+Release 1.0 is signed off. `make signoff THREADS=8
+SIGNOFF_OPTIONS=--release` on commit eaf71df, in a fresh clone with an
+empty build folder, built both revisions of both levels to GDS and
+hand-off views, ran the four sign-off runs with the release bars and every
+own script of both revisions, built the hand-off folders and ended with
+exit 0 after 99 minutes (runs/018). Nothing is open in `signoff/pending`.
 
 | Run | Verdict |
 |---|---|
-| engine, release | SIGNOFF PASS, 29 checks, record within 2% |
+| engine, release | SIGNOFF PASS, 29 checks |
 | detector, release | SIGNOFF PASS, 30 checks |
 | engine_eco, release | SIGNOFF PASS, 30 checks, frozen and goals included |
-| detector_eco, release | SIGNOFF FAIL on record alone: 30 checks pass; the figure eco_top_instances was not yet recorded |
+| detector_eco, release | SIGNOFF PASS, 31 checks, frozen and goals included |
 
-The detector_eco run is the one open point of the release. Its first run in
-`make signoff` failed frozen, since the ECO top's DEF is the base's own and
-sign-off refuses a start equal to the final layout; the frozen table now
-compares the top's netlist with the base's, and that release run of
-detector_eco on commit 7a42cb5 passed every check but record, which lacked
-the new goal's figure. The figure (0) is now recorded in runs/signoff.csv;
-the release run of detector_eco was not repeated in this session.
-`signoff/pending` lists that point. The figures below come from those runs
-(runs/015 closes the base revision, runs/016 the ECO revision, runs/017
-records the release). A rebuild of both levels in a fresh checkout gave
-GDS files equal byte for byte to those of runs/015 and runs/016.
+The figures below come from that run unless a row names another; runs/015
+closes the base revision and runs/016 the ECO revision. The GDS files built
+from empty there equal those of runs/015 and runs/016 byte for byte.
 
 ### Base revision
 
@@ -54,19 +46,19 @@ GDS files equal byte for byte to those of runs/015 and runs/016.
 |---|---|---|---|
 | Sustained throughput | at least 8,400 Mb/s | 8,403.4 Mb/s | sign-off bench, workload |
 | Latency, last sample to last LLR | at most 210 cycles | 208 cycles | sign-off bench, workload |
-| Engine setup and hold, routed | not negative, every mode and corner | +34.8 ps and +8.3 ps | runs/017 |
-| Top setup and hold, routed | not negative, every mode and corner | +50.4 ps and +10.3 ps | runs/017 |
-| Router and DRC violations | none | 0 and 0 engine, 0 and 0 top | runs/017 |
-| Static drop, engine and top | at most 0.5% and 1.5% | 0.35% and 0.93% | runs/017 |
-| Port register skew | within 30 ps of the mean | 7.0 ps engine, 12.6 ps top | runs/017 |
+| Engine setup and hold, routed | not negative, every mode and corner | +34.8 ps and +8.3 ps | runs/018 |
+| Top setup and hold, routed | not negative, every mode and corner | +50.4 ps and +10.3 ps | runs/018 |
+| Router and DRC violations | none | 0 and 0 engine, 0 and 0 top | runs/018 |
+| Static drop, engine and top | at most 0.5% and 1.5% | 0.35% and 0.93% | runs/018 |
+| Port register skew | within 30 ps of the mean | 7.0 ps engine, 12.6 ps top | runs/018 |
 | Line and branch coverage | at least 90% | engine 99.8% and 99.3%, top 99.9% and 99.7% | sign-off coverage |
 | Mutants caught, all and control | 85% and 70% | engine 97% and 90%, top 97% and 85% | sign-off mutants |
-| Outline | 524.502 x 131.220 um, tile 122.742 x 116.640 um | 524.502 x 131.220 um, tile 122.742 x 116.640 um | runs/017 |
-| Placed instances |  | 41,019 an engine, 172,901 in all | runs/017 |
-| Power, workload at 0.952 ns |  | 237.5 mW, estimate (typical-only memory views) | runs/017 |
-| Flat setup and hold, both levels | not negative, func and shift | +30.9 ps and +8.2 ps, port registers within 11.0 ps | runs/015, make flat-timing |
-| Static drop, summed | at most 2% | 1.27% (VSS) | runs/015, make summed-drop |
-| SLVT share | at most 32% of instances | 15.9% engine, 6.6% top | runs/015, make check |
+| Outline | 524.502 x 131.220 um, tile 122.742 x 116.640 um | 524.502 x 131.220 um, tile 122.742 x 116.640 um | runs/018 |
+| Placed instances |  | 41,019 an engine, 172,901 in all | runs/018 |
+| Power, workload at 0.952 ns |  | 237.5 mW, estimate (typical-only memory views) | runs/018 |
+| Flat setup and hold, both levels | not negative, func and shift | +30.9 ps and +8.2 ps, port registers within 11.0 ps | runs/018, make flat-timing |
+| Static drop, summed | at most 2% | 1.27% (VSS) | runs/018, make summed-drop |
+| SLVT share | at most 32% of instances | 15.9% engine, 6.6% top | runs/018, make check |
 | Equivalence, routed netlist to RTL | proven | both levels | sign-off equiv, make equiv |
 
 ### ECO revision
@@ -74,17 +66,17 @@ GDS files equal byte for byte to those of runs/015 and runs/016.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput and latency | 8,400 Mb/s and 210 cycles | 8,403.4 Mb/s and 208 cycles | sign-off bench of the ECO revision |
-| Engine setup and hold, routed | not negative, every mode and corner | +35.3 ps and +8.3 ps | runs/017 |
-| Top setup and hold, routed | not negative, every mode and corner | +50.4 ps and +10.3 ps | runs/017 |
-| Router and DRC violations | none | 0 and 0 engine, 0 and 0 top | runs/017 |
-| Static drop, engine and top | at most 0.5% and 1.5% | 0.35% and 0.93% | runs/017 |
-| Instances added or moved | at most 300 in the detector | 4 x 26 + 0 = 104; 0 moved, 0 removed, 0 resized | runs/017, make eco-count |
+| Engine setup and hold, routed | not negative, every mode and corner | +35.3 ps and +8.3 ps | runs/018 |
+| Top setup and hold, routed | not negative, every mode and corner | +50.4 ps and +10.3 ps | runs/018 |
+| Router and DRC violations | none | 0 and 0 engine, 0 and 0 top | runs/018 |
+| Static drop, engine and top | at most 0.5% and 1.5% | 0.35% and 0.93% | runs/018 |
+| Instances added or moved | at most 300 in the detector | 4 x 26 + 0 = 104; 0 moved, 0 removed, 0 resized | runs/018, make eco-count |
 | Floorplan, macros, pins, clock tree | as frozen | placement, pins, pin order, outline and clock tree unchanged; 12 new flops on existing clock leaves | sign-off frozen |
 | Equivalence | the routed netlist equal to the ECO RTL | proven | sign-off equiv, make eco-equiv |
 | Line and branch coverage | at least 90% | engine 99.8% and 99.3%, top 99.9% and 99.7% | sign-off coverage |
 | Mutants caught, all and control | 85% and 70% | engine 97% and 95%, top 97% and 85% | sign-off mutants |
-| Power, workload at 0.952 ns |  | 237.6 mW, estimate | runs/017 |
-| Flat setup and hold, scan shift, reset, summed drop | as the base | +30.4 ps and +8.2 ps; every chain; pass; 1.27% | runs/016, runs/017 |
+| Power, workload at 0.952 ns |  | 237.6 mW, estimate | runs/018 |
+| Flat setup and hold, scan shift, reset, summed drop | as the base | +30.4 ps and +8.2 ps; every chain; pass; 1.27% | runs/018 |
 
 ### Weaknesses and limits
 
@@ -102,12 +94,10 @@ GDS files equal byte for byte to those of runs/015 and runs/016.
   power and drop are estimates.
 - The hand-off timing views carry no arcs on scan_en; shift mode is timed
   from the netlist, SPEF and SDC (doc/integration.rst, section 9.3).
-- CI time: the two-stream CI took 55 min on a clean clone with an empty
-  HOME, run beside the release's sign-off runs on the same 15 cores. A
-  first run in the same conditions took 50 min, with the function stream at
-  38 min, the layout stream at 25 min and the checkers' tests 12 min after
-  both; those tests now close the layout stream. A run alone on the machine
-  was not made, so the 30 minutes aimed at are not shown (runs/017).
+- CI time: CI on a clean clone with an empty HOME passed in 24.5 min
+  (1,469 s) on commit b909169, within the 30 minutes aimed at. Local CI
+  runs made beside sign-off runs on the same 15 cores took 50 to 55 min
+  (runs/017).
 
 ## Use
 
