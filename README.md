@@ -88,8 +88,9 @@ from empty there equal those of runs/015 and runs/016 byte for byte.
   noise (runs/014).
 - DRC windows: sign-off's deck checks a draw of 10 um windows. The frozen
   engine passed five draws, which cover 101 of its 156 windows (64.7% of
-  the die). The top passed one draw of 149 of its 742 windows (20.1%). The
-  other windows were not checked.
+  the die). The frozen top passed seven draws (the release run's and seeds
+  2 to 7), which cover 471 of its 742 windows (63.5%, runs/018). The other
+  windows were not checked.
 - The memories have typical-only timing views, derated at every corner, so
   power and drop are estimates.
 - The hand-off timing views carry no arcs on scan_en; shift mode is timed
