@@ -103,7 +103,7 @@ Not run
 DRC ran on sign-off's draw of windows alone in this make: 149 of the top's
 742 windows of about 10 um. Six more draws of the same top GDS then ran
 with ``signoff run signoff/detector.toml --only drc --seed N`` for N = 2 to
-7, four and three threads each, 61 to 82 min a draw. Each passed (3 of 3
+7, four and three threads each, 61 to 83 min a draw. Each passed (3 of 3
 items, no marker outside the rules that stock blocks break), and
 flow/drc_windows.py counts the distinct windows over the seven draws::
 
