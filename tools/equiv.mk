@@ -5,7 +5,7 @@
 REFERENCE       = gatesyn ref
 EQUIVALENCE     = eqcheck --config
 
-EQUIV_OUT      ?= build/equiv
+EQUIV_OUT      ?= build/equiv$(GRADE_SUFFIX)
 EQUIV_NETLIST   = $(RESULTS_DIR)/handoff/$(DESIGN_TOP).v
 EQUIV_STAGES    = $(SYNTH_DIR)/stages
 EQUIV_BUDGET_S ?= 600

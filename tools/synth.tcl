@@ -65,7 +65,11 @@ set_keep_hierarchy -all -across
 # Constraints
 # ----------------------------------------------------------------------------
 
+# A speed grade may run synthesis's clock below its period.
 set ::env(DET_SDC_MODE) layout
+if {[setting SYNTH_CLOCK_PERIOD_PS] ne ""} {
+  set ::env(DET_CLK_PERIOD_PS) [setting SYNTH_CLOCK_PERIOD_PS]
+}
 read_sdc -read_dir /opt/signoff [setting SDC_FILE]
 
 # Synthesis sees a late derate above the layout's, which leaves room for
