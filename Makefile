@@ -4,7 +4,11 @@
 
 LEVEL   ?= engine
 THREADS ?= 5
-BUILD   ?= build/flow
+# Speed grade: empty for release 1.0 at 1.05 GHz, 1100 for the 1.1 GHz
+# grade (specification, section 14), which builds in folders of its own.
+GRADE   ?=
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+BUILD   ?= build/flow$(GRADE_SUFFIX)
 
 include flow/common.mk
 include flow/$(LEVEL).mk
@@ -145,7 +149,7 @@ picture:
 # Scan shift and reset simulation
 # ----------------------------------------------------------------------------
 
-OWN_DIR = build/own
+OWN_DIR = build/own$(GRADE_SUFFIX)
 
 SCAN_SHIFT_BLOCK =
 ifeq ($(LEVEL),detector)
@@ -206,7 +210,7 @@ bench-sim:
 
 # The loop's worst metric and offset paths at the slow corner, from the
 # synthesized engine without wires (specification, section 3.1)
-LOOP_BUDGET_DIR = build/own/loop_budget
+LOOP_BUDGET_DIR = $(OWN_DIR)/loop_budget
 
 loop-budget:
 	mkdir -p $(LOOP_BUDGET_DIR)

@@ -20,7 +20,18 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ----------------------------------------------------------------------------
 
-set det_period [expr {$mode eq "shift" ? 10000.0 : 952.0}]
+# det_clk's functional period in ps: the base's 952 unless a speed grade
+# sets DET_CLK_PERIOD_PS before this file is read (specification, section
+# 14). The det_clk scan-port budgets and the crossing and reset bounds
+# below follow it.
+set det_clk_period 952.0
+if {[info exists ::env(DET_CLK_PERIOD_PS)] && $::env(DET_CLK_PERIOD_PS) ne ""} {
+  if {![string is double -strict $::env(DET_CLK_PERIOD_PS)] || $::env(DET_CLK_PERIOD_PS) <= 0} {
+    error "detector.sdc: DET_CLK_PERIOD_PS is not a period in ps: $::env(DET_CLK_PERIOD_PS)"
+  }
+  set det_clk_period [expr {double($::env(DET_CLK_PERIOD_PS))}]
+}
+set det_period [expr {$mode eq "shift" ? 10000.0 : $det_clk_period}]
 set reg_period [expr {$mode eq "shift" ? 10000.0 : 8000.0}]
 create_clock -name det_clk -period $det_period [get_ports det_clk]
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]

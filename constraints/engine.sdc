@@ -20,7 +20,17 @@ source /opt/signoff/sdc.tcl
 # det_clk
 # ----------------------------------------------------------------------------
 
-set period [expr {$mode eq "shift" ? 10000.0 : 952.0}]
+# det_clk's functional period in ps: the base's 952 unless a speed grade
+# sets DET_CLK_PERIOD_PS before this file is read (specification, section
+# 14). The port budgets below follow it.
+set det_clk_period 952.0
+if {[info exists ::env(DET_CLK_PERIOD_PS)] && $::env(DET_CLK_PERIOD_PS) ne ""} {
+  if {![string is double -strict $::env(DET_CLK_PERIOD_PS)] || $::env(DET_CLK_PERIOD_PS) <= 0} {
+    error "engine.sdc: DET_CLK_PERIOD_PS is not a period in ps: $::env(DET_CLK_PERIOD_PS)"
+  }
+  set det_clk_period [expr {double($::env(DET_CLK_PERIOD_PS))}]
+}
+set period [expr {$mode eq "shift" ? 10000.0 : $det_clk_period}]
 create_clock -name det_clk -period $period [get_ports det_clk]
 set_clock_uncertainty -setup 30 [get_clocks det_clk]
 set_clock_uncertainty -hold 8 [get_clocks det_clk]

@@ -3,6 +3,21 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The SDCs take det_clk's period from DET_CLK_PERIOD_PS, in ps, and keep the
+# base's 952 where it is empty. The 1.1 GHz grade sets 909 for every stage
+# and check that reads an SDC (specification, section 14).
+ifeq ($(GRADE),)
+export DET_CLK_PERIOD_PS =
+else ifeq ($(GRADE),1100)
+export DET_CLK_PERIOD_PS = 909
+else
+$(error GRADE=$(GRADE) names no speed grade; the grades are empty (1.05 GHz) and 1100)
+endif
+
+# ----------------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------------
 
@@ -39,6 +54,15 @@ export DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DL
                            ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 export SYNTH_EFFORT      = high
 export SYNTH_LATE_DERATE = 1.10
+
+# Synthesis reads the SDC at the level's own period. The grade's synthesis
+# runs its clock 75 ps below the period, so that the forward loop arrives at
+# about 784 ps and keeps what scan, wires and derating take after
+# synthesis (specification, section 14).
+export SYNTH_CLOCK_PERIOD_PS =
+ifeq ($(GRADE),1100)
+export SYNTH_CLOCK_PERIOD_PS = 834
+endif
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -3,7 +3,7 @@
 # ============================================================================
 
 export DESIGN_TOP        = detector
-export DESIGN_JSON       = design.json
+export DESIGN_JSON       = $(if $(GRADE),designs/detector_$(GRADE).json,design.json)
 export SDC_FILE          = constraints/detector.sdc
 
 # ----------------------------------------------------------------------------

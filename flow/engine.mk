@@ -3,7 +3,7 @@
 # ============================================================================
 
 export DESIGN_TOP        = engine
-export DESIGN_JSON       = designs/engine.json
+export DESIGN_JSON       = designs/engine$(if $(GRADE),_$(GRADE)).json
 export SDC_FILE          = constraints/engine.sdc
 
 # ----------------------------------------------------------------------------

@@ -24,7 +24,7 @@ export FLAT_PORTS      = smp_* apr_* ext_*
 export ENGINE_INSTANCES
 
 FLAT_SETTINGS    = FLAT_TOP ENGINE_MODULE FLAT_CLOCK FLAT_PORTS ENGINE_INSTANCES SLOW_CORNER FAST_CORNER \
-                   TYPICAL_CORNER SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES MEMORY_LIB_FILES
+                   TYPICAL_CORNER SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES MEMORY_LIB_FILES DET_CLK_PERIOD_PS
 
 # flat_session CORNER, MODE, CHECK
 define flat_session
@@ -125,8 +125,8 @@ flat-verdict:
 # ----------------------------------------------------------------------------
 
 # Each level's sign-off output folder, or its ir/ and report.json apart
-ENGINE_SIGNOFF   ?= build/signoff/engine
-DETECTOR_SIGNOFF ?= build/signoff/detector
+ENGINE_SIGNOFF   ?= build/signoff/engine$(GRADE_SUFFIX)
+DETECTOR_SIGNOFF ?= build/signoff/detector$(GRADE_SUFFIX)
 ENGINE_IR        ?= $(ENGINE_SIGNOFF)/ir
 ENGINE_REPORT    ?= $(ENGINE_SIGNOFF)/report.json
 DETECTOR_IR      ?= $(DETECTOR_SIGNOFF)/ir
