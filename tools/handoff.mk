@@ -1,19 +1,23 @@
 # ============================================================================
-# handoff.mk -- hand-off folders of both revisions by laypnr
+# handoff.mk -- hand-off folders of each revision and grade by laypnr
 # ============================================================================
 
-REVISIONS      ?= base eco
+# base and eco are release 1.0's revisions, 1100 the base at the 1.1 GHz
+# grade (specification, section 14).
+REVISIONS      ?= base eco 1100
 HANDOFF_OUT    ?= build/handoff
 HANDOFF_LEVELS  = engine detector
 
 # Layout folder of a level in each revision, % standing for the level
 BASE_FOLDERS   ?= $(BUILD)/%
 ECO_FOLDERS    ?= $(ECO_BUILD)/%
-revision_folder = $(subst %,$(1),$(if $(filter eco,$(2)),$(ECO_FOLDERS),$(BASE_FOLDERS)))
+GRADE_FOLDERS  ?= build/flow_1100/%
+revision_folder = $(subst %,$(1),$(if $(filter eco,$(2)),$(ECO_FOLDERS),$(if $(filter 1100,$(2)),$(GRADE_FOLDERS),$(BASE_FOLDERS))))
 
 # handoff_level LEVEL, REVISION
 define handoff_level
 	$(MAKE) --no-print-directory handoff-level LEVEL=$(1) REVISION=$(2) VIEWS_FROM=finish \
+	  GRADE=$(filter 1100,$(2)) \
 	  RESULTS_DIR=$(call revision_folder,$(1),$(2)) ENGINE_DIR=$(call revision_folder,engine,$(2))
 
 endef
@@ -21,8 +25,8 @@ endef
 # Each revision's engine first, since its top reads the engine's views.
 handoff:
 	@test -n "$(strip $(REVISIONS))" || { echo "handoff: REVISIONS names no revision"; exit 1; }
-	@test -z "$(filter-out base eco,$(REVISIONS))" || \
-	  { echo "handoff: no revision $(filter-out base eco,$(REVISIONS)), only base and eco"; exit 1; }
+	@test -z "$(filter-out base eco 1100,$(REVISIONS))" || \
+	  { echo "handoff: no revision $(filter-out base eco 1100,$(REVISIONS)), only base, eco and 1100"; exit 1; }
 	$(foreach revision,$(REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level),$(revision))))
 
 # ----------------------------------------------------------------------------
@@ -34,7 +38,7 @@ handoff:
 # never builds them.
 REVISION       ?= base
 HANDOFF_FOLDER  = $(HANDOFF_OUT)/$(REVISION)/$(LEVEL)
-SIGNOFF_NAME    = $(LEVEL)$(if $(filter eco,$(REVISION)),_eco)
+SIGNOFF_NAME    = $(LEVEL)$(if $(filter eco,$(REVISION)),_eco)$(if $(filter 1100,$(REVISION)),_1100)
 SIGNOFF_REPORT  = $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/report.json
 HANDOFF_CORNERS = $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
 HANDOFF_GDS     = $(RESULTS_DIR)/$(DESIGN_TOP).gds
