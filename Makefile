@@ -59,21 +59,24 @@ test:
 # levels to detailed routing with their early and floorplan checks and the
 # gate on router violations and slack, checks both routed netlists for
 # equivalence, runs flat timing and scan shift, and builds and checks the
-# ECO stage on the routed engine, then the checkers' own tests. Each
-# stream's makes run one goal at a time, since a goal such as route-gate
-# reads what the one before it builds.
+# ECO stage on the routed engine, then the checkers' own tests. A third
+# stream takes the 1.1 GHz grade through detailed routing at both levels
+# with the gate and the equivalence check. Each stream's makes run one goal
+# at a time, since a goal such as route-gate reads what the one before it
+# builds.
 CI_OUT           = build/ci
 FUNCTION_THREADS = 4
 
 ci:
 	$(MAKE) --no-print-directory eco-source
-	$(MAKE) --no-print-directory -j 2 -O ci-function ci-layout
+	$(MAKE) --no-print-directory -j 3 -O ci-function ci-layout ci-grade
 
 ci-function:
 	python3 -m pytest -q tests/test_model.py tests/test_eco_count.py
 	signoff run signoff/detector.toml -j $(FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/detector_function
 	signoff run signoff/engine.toml -j $(FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/engine_function
 	signoff run signoff/detector_eco.toml -j $(FUNCTION_THREADS) --only lock,design,bench --out $(CI_OUT)/detector_eco_function
+	signoff run signoff/detector_1100.toml -j $(FUNCTION_THREADS) --only lock,design,bench --out $(CI_OUT)/detector_1100_function
 	$(MAKE) -j1 --no-print-directory reset-sim
 	$(MAKE) -j1 --no-print-directory bench-sim
 
@@ -90,24 +93,35 @@ ci-layout:
 	python3 -m pytest -q tests/test_check_floorplan.py tests/test_scan_shift.py tests/test_reset_sim.py \
 	  tests/test_route_gate.py tests/test_flat_timing.py tests/test_summed_drop.py tests/test_check_handoff.py
 
-.PHONY: check early test ci ci-function ci-layout
+ci-grade:
+	$(MAKE) -j1 GRADE=1100 LEVEL=engine route route-gate
+	$(MAKE) -j1 GRADE=1100 LEVEL=detector VIEWS_FROM=finish route route-gate
+	$(MAKE) -j1 GRADE=1100 LEVEL=engine handoff-views equiv
+	$(MAKE) -j1 GRADE=1100 LEVEL=detector VIEWS_FROM=finish handoff-views equiv
+
+.PHONY: check early test ci ci-function ci-layout ci-grade
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both revisions of both levels to GDS and hand-off views, the four whole
-# sign-off runs, base and ECO side by side, every own script and the
-# hand-off folders. SIGNOFF_OPTIONS can add --record or --release.
+# Both revisions of both levels and the 1.1 GHz grade of both levels to GDS
+# and hand-off views, the six whole sign-off runs, two at a time, every own
+# script and the hand-off folders. SIGNOFF_OPTIONS can add --record or
+# --release.
 SIGNOFF_OUT      = build/signoff
 SIGNOFF_OPTIONS ?=
 SIGNOFF_THREADS ?= 7
+SIGNOFF_STREAMS ?= 2
 
 signoff:
 	$(MAKE) LEVEL=engine VIEWS_FROM=finish views handoff-views
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish handoff-views
 	$(MAKE) eco
-	$(MAKE) --no-print-directory -j 2 -O signoff-base signoff-eco
+	$(MAKE) release-gds
+	$(MAKE) GRADE=1100 LEVEL=engine VIEWS_FROM=finish views handoff-views
+	$(MAKE) GRADE=1100 LEVEL=detector VIEWS_FROM=finish handoff-views
+	$(MAKE) --no-print-directory -j $(SIGNOFF_STREAMS) -O signoff-runs
 	$(MAKE) LEVEL=engine check route-gate equiv scan-shift
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish check route-gate equiv scan-shift
 	$(MAKE) flat-timing
@@ -115,17 +129,45 @@ signoff:
 	$(MAKE) reset-sim
 	$(MAKE) eco-equiv eco-scan-shift eco-flat-timing eco-reset-sim
 	$(MAKE) eco-summed-drop eco-count ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)
+	$(MAKE) GRADE=1100 LEVEL=engine check route-gate equiv scan-shift
+	$(MAKE) GRADE=1100 LEVEL=detector VIEWS_FROM=finish check route-gate equiv scan-shift
+	$(MAKE) GRADE=1100 flat-timing
+	$(MAKE) GRADE=1100 summed-drop ENGINE_SIGNOFF=$(SIGNOFF_OUT)/engine_1100 DETECTOR_SIGNOFF=$(SIGNOFF_OUT)/detector_1100
 	$(MAKE) handoff SIGNOFF_OUT=$(SIGNOFF_OUT)
 
-signoff-base:
-	signoff run signoff/engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/engine
-	signoff run signoff/detector.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/detector
+# One sign-off run a target; a top's run reads its engine's report.
+SIGNOFF_RUNS = engine engine_eco engine_1100 detector detector_eco detector_1100
 
-signoff-eco:
-	signoff run signoff/engine_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/engine_eco
-	signoff run signoff/detector_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/detector_eco
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
-.PHONY: signoff signoff-base signoff-eco
+signoff-run-detector: signoff-run-engine
+signoff-run-detector_eco: signoff-run-engine_eco
+signoff-run-detector_1100: signoff-run-engine_1100
+
+$(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$*
+
+# Release 1.0's two streams, base and ECO
+signoff-base: signoff-run-engine signoff-run-detector
+signoff-eco: signoff-run-engine_eco signoff-run-detector_eco
+signoff-grade: signoff-run-engine_1100 signoff-run-detector_1100
+
+.PHONY: signoff signoff-runs signoff-base signoff-eco signoff-grade $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+
+# ----------------------------------------------------------------------------
+# Release 1.0's GDS
+# ----------------------------------------------------------------------------
+
+# The base and ECO revisions' GDS as release 1.0 built them on commit eaf71df
+# (runs/018). The speed grade's period variable leaves them unchanged, so a
+# rebuild must give the same files byte for byte; a missing or different
+# file fails.
+RELEASE_GDS_SUMS = runs/release-1.0.sha256
+
+release-gds:
+	sha256sum --check --strict $(RELEASE_GDS_SUMS)
+
+.PHONY: release-gds
 
 # ----------------------------------------------------------------------------
 # Pictures
