@@ -31,3 +31,15 @@ export SPARE_UNITS         =
 export SPARE_CELLS         =
 export SPARE_TIE_CELL      =
 export SPARE_CELLS_PER_TIE =
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The grade's top met setup by 4 ps in its own routed timing, and flat timing
+# read its worst port paths 9 ps worse, with the capture clock earlier on the
+# hand-off parasitics (runs/019). Its global-route repair keeps 20 ps in hand
+# in place of 5.
+ifeq ($(GRADE),1100)
+export ROUTE_SETUP_MARGIN = 20
+endif
