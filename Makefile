@@ -173,17 +173,20 @@ release-gds:
 # Pictures
 # ----------------------------------------------------------------------------
 
-# Pictures of both routed levels for the documents, from the base build
+# Pictures of both routed levels for the documents, from the base build, or
+# from the grade's with GRADE=1100 (NAME_1100.svg)
 PICTURE_LEFS = $(TECH_LEF) $(SC_LEF) $(MEMORY_LEF_FILES)
+PICTURE_GRADE = $(if $(GRADE),$(GRADE) MHz grade$(comma) )
+PICTURE_DIR  ?= doc/images
 
 picture:
-	mkdir -p doc/images
+	mkdir -p $(PICTURE_DIR)
 	PICTURE_DEF=$(BUILD)/detector/12_final.def PICTURE_LEFS="$(PICTURE_LEFS) $(BUILD)/engine/engine.lef" \
-	  PICTURE_FILE=doc/images/detector.svg PICTURE_STRAPS=M9 PICTURE_BIN=1 PICTURE_SCALE=2 \
-	  PICTURE_TITLE="detector, routed, M9 straps:" openroad -python -exit flow/layout_svg.py
+	  PICTURE_FILE=$(PICTURE_DIR)/detector$(GRADE_SUFFIX).svg PICTURE_STRAPS=M9 PICTURE_BIN=1 PICTURE_SCALE=2 \
+	  PICTURE_TITLE="detector, $(PICTURE_GRADE)routed, M9 straps:" openroad -python -exit flow/layout_svg.py
 	PICTURE_DEF=$(BUILD)/engine/12_final.def PICTURE_LEFS="$(PICTURE_LEFS)" \
-	  PICTURE_FILE=doc/images/engine.svg PICTURE_STRAPS=M7 PICTURE_BIN=2 PICTURE_SCALE=5 \
-	  PICTURE_TITLE="engine, routed, M7 straps:" openroad -python -exit flow/layout_svg.py
+	  PICTURE_FILE=$(PICTURE_DIR)/engine$(GRADE_SUFFIX).svg PICTURE_STRAPS=M7 PICTURE_BIN=2 PICTURE_SCALE=5 \
+	  PICTURE_TITLE="engine, $(PICTURE_GRADE)routed, M7 straps:" openroad -python -exit flow/layout_svg.py
 
 .PHONY: picture
 
