@@ -44,6 +44,20 @@ engine,setup_slack_ns,0.03481
 engine,synth_cells,37528
 engine,timed_endpoints,17692
 engine,wire_length_um,298335
+engine_1100,bench_latency_cycles,208
+engine_1100,bench_throughput_mbps,8123.9
+engine_1100,cell_area_um2,5993.08
+engine_1100,core_area_um2,13804.2
+engine_1100,die_area_um2,14316.6
+engine_1100,excepted_endpoints,0
+engine_1100,exceptions,2
+engine_1100,hold_slack_ns,0.009844
+engine_1100,period_ns,0.909
+engine_1100,power_mw,60.4336
+engine_1100,setup_slack_ns,0.03681
+engine_1100,synth_cells,39515
+engine_1100,timed_endpoints,17692
+engine_1100,wire_length_um,314362
 engine_eco,bench_latency_cycles,208
 engine_eco,bench_throughput_mbps,8403.4
 engine_eco,cell_area_um2,5604.67
