@@ -106,13 +106,14 @@ ci-grade:
 # ----------------------------------------------------------------------------
 
 # Both revisions of both levels and the 1.1 GHz grade of both levels to GDS
-# and hand-off views, the six whole sign-off runs, two at a time, every own
-# script and the hand-off folders. SIGNOFF_OPTIONS can add --record or
-# --release.
+# and hand-off views, the six whole sign-off runs, three at a time (a top's
+# after its engine's), every own script and the hand-off folders.
+# SIGNOFF_OPTIONS can add --record or --release, which a run with a row of
+# its own in signoff/pending leaves out.
 SIGNOFF_OUT      = build/signoff
 SIGNOFF_OPTIONS ?=
-SIGNOFF_THREADS ?= 7
-SIGNOFF_STREAMS ?= 2
+SIGNOFF_THREADS ?= 5
+SIGNOFF_STREAMS ?= 3
 
 signoff:
 	$(MAKE) LEVEL=engine VIEWS_FROM=finish views handoff-views
@@ -144,8 +145,13 @@ signoff-run-detector: signoff-run-engine
 signoff-run-detector_eco: signoff-run-engine_eco
 signoff-run-detector_1100: signoff-run-engine_1100
 
+# A run with a row of its own in signoff/pending cannot meet the release
+# bars, so it runs without --release and ends OPEN at best.
+open_rows   = $(shell grep -c '^$(1):' signoff/pending 2>/dev/null)
+run_options = $(if $(filter-out 0,$(call open_rows,$(1))),$(filter-out --release,$(SIGNOFF_OPTIONS)),$(SIGNOFF_OPTIONS))
+
 $(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(call run_options,$*) --out $(SIGNOFF_OUT)/$*
 
 # Release 1.0's two streams, base and ECO
 signoff-base: signoff-run-engine signoff-run-detector
