@@ -13,10 +13,10 @@ The implementation plan was reviewed against the requirements before design
 work started, by working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across the partition boundary and the
 corners, the clock and power plans, and the design's own hazards. A second
-round of cases on the plan followed (S1 to S5), and a third on the closure
-and the functional ECO (T1, C1 and E1 to E4). Each finding that held is
-listed below with its fix and the test or run that covers it. No requirement
-was eased.
+round of cases on the plan followed (S1 to S5), a third on the closure and
+the functional ECO (T1, C1 and E1 to E4), and a fourth on the 1.1 GHz speed
+grade (G1 to G4). Each finding that held is listed below with its fix and
+the test or run that covers it. No requirement was eased.
 
 Severity is *serious* for a fault that breaks function, throughput or timing
 closure, and *minor* for one that costs area or margin.
@@ -221,3 +221,59 @@ The table lists every finding with its failing case.
      - minor
      - The specification's size section quotes one run.
      - Specification, section 11 (runs/015).
+   * - G1
+     - The grade's period and throughput stood only in project files. A
+       grade closed at 0.925 ns would pass the base's locked limits of
+       0.952 ns and 8,400 Mb/s while it carries about 8.65 Gb/s, short of
+       the 8.79 Gb/s that a 2.93 Gb/s stream over three passes needs.
+     - serious
+     - The grade has locked limits of its own, engine_1100 and
+       detector_1100, equal to the base's apart from det_clk at 0.909 ns
+       and, at the top, a throughput of at least 8,800 Mb/s, locked before
+       the grade's layout work. The grade's configurations include them (specification,
+       section 14.1).
+     - The lock check in CI; the period and throughput goals of the
+       engine_1100 and detector_1100 sign-off runs (runs/019, runs/020).
+   * - G2
+     - Both SDCs created det_clk at a fixed 952 ps, and the engine's
+       half-period budgets, the top's det_clk scan-port budgets and the
+       crossing and reset bounds follow from it. The grade had no
+       constraints of its own, and the base's 0.476 ns scan-port budget in
+       the grade's configuration would fail sign-off's comparison with an
+       SDC at 454.5 ps.
+     - serious
+     - One SDC per level, with the period in DET_CLK_PERIOD_PS, 952 ps by
+       default and 909 ps for the grade, set before the SDC is read. The
+       grade's configurations state 0.4545 ns. No copy of the SDC is kept
+       per grade, since copies drift apart (specification, section 14.2).
+     - Base and ECO GDS rebuilt byte for byte against release 1.0
+       (runs/020); timing and port-budget checks of engine_1100 and
+       detector_1100 against the SDC at 909 ps (runs/019).
+   * - G3
+     - Synthesized at the grade's period, the forward loop arrives at
+       796 ps with +63 ps left, so synthesis does not shorten it. Scan,
+       wires and derating took 71 ps after synthesis in the base, and flat
+       timing 4 ps more, which leaves an estimated -8 ps in the engine and
+       -12 ps flat.
+     - serious
+     - The grade's synthesis runs det_clk at 834 ps, 75 ps below the
+       period, so that the loop arrives at about 784 ps (specification,
+       section 14.3).
+     - make GRADE=1100 loop-budget before placement; the routed setup slack
+       of the engine and of flat timing (runs/019).
+   * - G4
+     - The goal of 8,800 Mb/s lies 0.01% below 8 bits a cycle at 0.909 ns,
+       and a simulated clock rounded to 910 ps would give 8,791 Mb/s. This
+       is not a fault, because the testbench computes throughput from the
+       period that it is given, 8,800.9 Mb/s at 0.909 ns, and sign-off
+       accepts a simulated period within 1% of the configured one.
+     - none
+     - No change. The goal stays at 8,800 Mb/s (specification, section
+       14.5).
+     - The grade's bench run in CI (detector_1100, lock, design and bench)
+       and at sign-off (runs/019, runs/020). The bench does compute the
+       figure from the given period, but the grade's run showed that the
+       workload is not gapless at 0.909 ns: the host's settings writes at
+       reg_clk 8 ns hold each sector's first beat, and the bench reads
+       8,123.9 Mb/s. That miss stands open in signoff/pending
+       (specification, section 14.5).

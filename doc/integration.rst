@@ -22,6 +22,10 @@ interface document gives the ports, transfers and registers, and the
 specification the function. This document adds what placing and timing
 the block in the SoC needs.
 
+Release 1.1 adds a speed grade of the base revision with det_clk at
+1.1 GHz, which differs from the base only in its layout and views
+(section 10).
+
 2. Pins
 =======
 
@@ -96,6 +100,9 @@ carries the insertion delay of the block's clock tree as its clock tree
 path arcs, so that the SoC's tree builder can balance the detector's clock
 pins against its own registers.
 
+The 1.1 GHz grade runs det_clk at 0.909 ns in the function mode. reg_clk,
+the shift mode, the uncertainty and the derates are as above (section 10).
+
 4. Port budgets
 ===============
 
@@ -126,6 +133,9 @@ In the shift mode the stream and register ports keep these budgets, and
 the scan ports take half the 10 ns period. The constraints drive every
 input from a BUFx4_ASAP7_75t_L and load every output with 4 fF. det_rst_n
 and reg_rst_n are bounded to one period of their own clock from the pin.
+
+The 1.1 GHz grade keeps these budgets, apart from the det_clk scan ports
+and the bound on det_rst_n, which follow its period (section 10.3).
 
 5. Resets
 =========
@@ -301,13 +311,18 @@ finished layouts and the sign-off runs, and ``make handoff REVISIONS=base``
 writes one revision alone. A level whose layout, engine views or sign-off
 report is missing fails and writes no folder, and a folder without
 SHA256SUMS is incomplete. The folders are built in ``build/handoff/`` and
-are never committed. Their layout is as follows::
+are never committed. The 1.1 GHz grade's folders stand under 1100
+(section 10), and ``make handoff REVISIONS=1100`` writes them alone. Their
+layout is as follows::
 
     build/handoff/
       base/
         engine/      engine.gds, engine.lef, engine_SS.lib, ...
         detector/    detector.gds, detector.lef, detector_SS.lib, ...
       eco/
+        engine/
+        detector/
+      1100/
         engine/
         detector/
 
@@ -376,3 +391,95 @@ own constraints.
 
 The views are written from constraints without driving cells, so the SoC's
 own drivers set the input slews.
+
+10. Speed grade at 1.1 GHz
+==========================
+
+Release 1.1 adds a speed grade of the base revision with det_clk at
+1.1 GHz (0.909 ns), which carries a two-track stream of 2.93 Gb/s over
+three passes (specification, section 14). The grade is the base revision's
+frozen RTL, laid out again at the shorter period in the same outline.
+Release 1.1 has no ECO revision at 1.1 GHz.
+
+10.1 What differs
+-----------------
+
+Only the layout and the views differ. The grade is handed off with the same
+files as the base (section 9.1): GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF for each corner, SDC for each mode and the sign-off report,
+in a folder for each level under the grade's name. The function, the ports,
+the pin positions, the outline, the registers and the register map are
+those of the base revision, so the interface document and sections 2, 5,
+6.1, 6.2 and 7 apply unchanged. The table compares the grade with the base
+revision.
+
+==========================  ==============================  ==============================
+Item                        Base                            1.1 GHz grade
+==========================  ==============================  ==============================
+det_clk, function mode      1.05 GHz (0.952 ns)             1.1 GHz (0.909 ns)
+reg_clk and shift mode      as section 3                    the same
+Sustained throughput        at least 8,400 Mb/s             at least 8,800 Mb/s
+RTL and register map        frozen at release 1.0           the same
+Ports, pins and outline     as sections 1 and 2             the same
+Engine and top layout       routed at 0.952 ns              routed again at 0.909 ns
+Sign-off runs               engine, detector                engine_1100, detector_1100
+Hand-off folder             build/handoff/base              build/handoff/1100
+==========================  ==============================  ==============================
+
+The grade's static drop is held to the shares of section 6.3. Its power
+rises with the clock: the workload's estimate is 247.1 mW against the
+base's 237.5 mW, and the static drop is 0.37% in the engine, 0.96% at the
+top and 1.32% summed (runs/019).
+
+10.2 Telling the grade from the base
+------------------------------------
+
+The grade's layout differs from the base's, while its RTL and register map
+do not. Software therefore cannot tell the two apart, and it must not need
+to. ID reads the same in both, and TRACK_CTRL behaves as in the base
+revision (section 8). The hand-off tells them apart in three places:
+
+- the folder, build/handoff/1100 against build/handoff/base;
+- det_clk's period in LEVEL_func.sdc, 909 ps against 952 ps;
+- the sign-off report, signoff.json, which names the configuration
+  engine_1100 or detector_1100 and gives the period figure (period_ns)
+  as 0.909 against 0.952.
+
+The files in each folder carry the same names in both.
+
+10.3 Port budgets
+-----------------
+
+The SoC's budgets on the stream and register ports stay in ns, because the
+delays of the neighbouring blocks do not shrink with the clock. Only the
+budgets that the constraints derive from the det_clk period change. The
+table gives those of the function mode.
+
+=====================================  =======  ===========  ===========
+Ports                                  Clock    Base, ps     Grade, ps
+=====================================  =======  ===========  ===========
+scan_en, scan_in[3:0], scan_out[3:0]   det_clk  476          454.5
+Every engine port, partition boundary  det_clk  476          454.5
+det_rst_n, bound from the pin          det_clk  952          909
+=====================================  =======  ===========  ===========
+
+The ``smp_`` ports keep 400 ps, the ``apr_`` and ``ext_`` ports 450 ps,
+and the register port with scan_in[4] and scan_out[4] keeps 4,000 ps on
+reg_clk. The shift mode keeps the budgets of section 4. The SoC's own paths to and
+from the block thus keep the time in ns that section 4 gives them, while
+the part inside the block is 43 ps shorter. The engine's budgets lie
+inside the detector; the SoC meets them only where it reads the engine's
+own hand-off views.
+
+Sign-off requires the grade's port registers to lie within 30 ps of their
+mean clock arrival, as in the base. The grade's flat timing found them
+within 12.5 ps of their mean at SS and 7.2 ps at FF (runs/019).
+
+10.4 Hand-off
+-------------
+
+The grade's folders are written as in section 9 from the layouts in
+build/flow_1100 and the sign-off runs engine_1100 and detector_1100, and
+go through the same checks. The grade's top reads the grade's engine views.
+The SoC takes build/handoff/1100/detector for the grade. The caveats of
+section 9.3 hold for the grade as well.

@@ -871,3 +871,198 @@ Branch coverage    99.3%       99.7%
 Mutants caught     29 of 30    29 of 30
 Control mutants    19 of 20    17 of 20
 =================  ==========  ============
+
+14. Speed grade at 1.1 GHz
+==========================
+
+Release 1.1 adds a speed grade of the base revision with det_clk at 1.1 GHz
+(0.909 ns). It serves drives whose two-track stream runs at 2.93 Gb/s,
+which needs 8.8 Gb/s over three passes, and it keeps four engines at one
+step per clock. The grade is the base revision's frozen RTL, implemented
+again from synthesis on at the shorter period in the same outline. Its
+sign-off configurations are ``engine_1100`` and ``detector_1100``. The base
+and ECO revisions of release 1.0 stay at 1.05 GHz as released.
+
+14.1 Targets
+------------
+
+The grade's targets differ from the base's only in the det_clk period and
+in what follows from it. The table compares the two.
+
+=============================  ==========================  ==========================
+Item                           Base, 1.05 GHz              Grade, 1.1 GHz
+=============================  ==========================  ==========================
+Configurations                 engine, detector            engine_1100, detector_1100
+det_clk, function mode         0.952 ns                    0.909 ns
+reg_clk, function mode         8 ns                        8 ns
+Both clocks, shift mode        10 ns                       10 ns
+Uncertainty                    30 ps setup, 8 ps hold      the same
+OCV derate                     5%                          the same
+Corners                        SS for setup, FF for hold   the same
+Top's stream and register      ``smp_`` 400 ps,            the same, in ns
+port budgets                   ``apr_`` and ``ext_``
+                               450 ps, ``csr_`` 4 ns on
+                               reg_clk
+Engine partition ports         half the period, 0.476 ns   half the period, 0.4545 ns
+Top's det_clk scan ports       half the period, 0.476 ns   half the period, 0.4545 ns
+Sustained throughput           at least 8,400 Mb/s         at least 8,800 Mb/s
+Latency                        at most 210 cycles          at most 210 cycles
+Outline, tile, pins, macros    as frozen (section 10)      the same
+Power grid, routing layers     as frozen (section 10)      the same
+SLVT share                     at most 32% per level       the same
+Static drop                    0.5% engine, 1.5% top,      the same
+                               2% summed
+=============================  ==========================  ==========================
+
+The delays of the sample buffer and the LDPC decoder to and from the strip
+do not shrink with the clock, so the top's port budgets stay in ns, and the
+part of each port path inside the detector is 43 ps shorter. Every engine
+port is registered on both sides, so the engine's partition budget stays at
+half the period, and the top's det_clk scan ports follow the same rule.
+
+The grade's limits stand in signoff/engine_1100.limits.toml and
+signoff/detector_1100.limits.toml. They equal the base's apart from det_clk
+at 0.909 ns and the top's throughput of at least 8,800 Mb/s, and the
+grade's sign-off configurations include them.
+
+14.2 Constraints
+----------------
+
+Each level keeps one SDC for both speeds. det_clk's functional period is a
+variable of that SDC, read in ps from the environment variable
+DET_CLK_PERIOD_PS, with the base's 952 ps as its default when the variable
+is empty or not set. The grade sets it to 909 before the SDC is read.
+flow/common.mk exports it for every flow stage and check that reads an SDC
+under ``make GRADE=1100``, and the grade's sign-off configurations set it
+for both modes. Every figure that the SDCs derive from the period follows
+it:
+
+- the engine's input and output budgets, half the period (454.5 ps);
+- the top's det_clk scan-port budgets, half the period (454.5 ps);
+- the bound of one det_clk period on the register crossing in both
+  directions and on det_rst_n (909 ps).
+
+The shift mode keeps both clocks at 10 ns. The grade's sign-off
+configurations state the half-period budgets as 0.4545 ns, which sign-off
+compares with those of the SDC.
+
+No second copy of the constraints is kept for the grade, because two copies
+that differ only in the period drift apart without notice. With the
+variable empty the SDCs give release 1.0's constraints, so the base and ECO
+revisions must still build to release 1.0's GDS byte for byte, and their
+sign-off runs and own scripts must still pass. ``make release-gds``
+compares the four GDS files with release 1.0's checksums
+(runs/release-1.0.sha256); it passed on the rebuild after the period became
+a variable (runs/019), and ``make signoff`` runs it (runs/020).
+
+14.3 Forward loop at 0.909 ns
+-----------------------------
+
+The engine's worst paths are those of the forward loop (section 3.1), which
+is wire-bound. The loop closes on itself within one cycle, from the state
+flops back into them, so clock skew that lengthens one loop path's cycle
+shortens the next one's, and useful skew cannot help. Any gain must come
+from the loop's cells and wires.
+
+The base shows what the layout costs the loop after synthesis. Its loop
+arrived at 796 ps at synthesis, which left 106 ps at 0.952 ns, and the
+routed engine kept +34.8 ps at SS (runs/015). Scan, wires and derating
+thus took about 71 ps, and flat timing about 4 ps more (+30.9 ps). At
+0.909 ns the same synthesis would still see +63 ps on the loop and have no
+reason to shorten it. Taking 43 ps from the base's routed figures gives an
+estimate, for the grade without other changes, of about -8 ps in the
+engine, -12 ps in flat timing and +7 ps on the top's port paths.
+
+The grade's synthesis therefore runs its clock 75 ps below the period, at
+834 ps. The loop must then arrive by about 784 ps, which is the period less
+50 ps of setup and uncertainty, the 71 ps lost after synthesis and 4 ps for
+flat timing. ``make GRADE=1100 loop-budget`` reads the grade's synthesized
+engine at the slow corner without wires, against the SDC at 909 ps, and
+shows the loop's arrival before placement. The grade's loop arrives at
+686.4 ps on its offset path and 669.8 ps on its metric path, about 98 ps
+earlier than needed (runs/019). Routed, the loop's worst endpoint keeps
++31.8 ps at 909 ps on the hand-off parasitics, against +30.9 ps in the base
+at 952 ps, and the engine's worst paths now lie in the bit-LLR stage.
+
+Hold at FF does not depend on the period, but the larger and faster cells
+that the loop may take can cost hold margin.
+
+14.4 What differs in the flow
+-----------------------------
+
+The grade runs the same scripts and settings as the base from synthesis on,
+at both levels, and builds in build/flow_1100 under ``make GRADE=1100``.
+Its design descriptions, designs/engine_1100.json and
+designs/detector_1100.json, give det_clk at 0.909 ns. Its settings differ
+from the base's only where a run of the grade showed the need, and each
+difference is listed here with its reason:
+
+- Synthesis of both levels reads the SDC with det_clk at 834 ps
+  (SYNTH_CLOCK_PERIOD_PS in flow/common.mk), 75 ps below the period, so
+  that the loop keeps what the layout takes after synthesis (section 14.3).
+  This setting was derived from the base's runs before the grade's first
+  run.
+- The top's global-route repair keeps 20 ps of setup in hand, against 5 ps
+  in the base (ROUTE_SETUP_MARGIN in flow/detector.mk). With 5 ps the top
+  met setup by 4 ps in its own routed timing, while flat timing read two
+  of its port paths 9 ps worse, at -5.2 ps, with their capture clock
+  earlier on the hand-off parasitics (runs/019, attempt 1).
+
+14.5 RTL and verification
+-------------------------
+
+The grade is built from the base revision's RTL as frozen at netlist freeze
+(section 12), and no RTL is changed for it. A restructured loop would
+change the frozen base revision and void the ECO revision. If three
+well-founded layout attempts miss 0.909 ns, the best figure stands open with
+its cause, and the frequency reached is stated. The ECO revision at
+1.1 GHz is not part of release 1.1.
+
+The testbench and its cases serve the grade unchanged. The testbench
+computes throughput from the det_clk period that it is given, not from the
+simulated edges; sign-off gives it the grade's period of 0.909 ns and
+accepts a simulated clock within 1% of it. Gapless input of full lanes,
+8 bits a cycle, would give 8 / 0.909 ns = 8,800.9 Mb/s against the goal of
+at least 8,800 Mb/s.
+
+The workload is not gapless at 0.909 ns. The detector's cycle behaviour is
+the base's, but the register port runs on reg_clk, whose period stays at
+8 ns, and the workload's host writes each sector's settings while the
+sector before streams, one access every 7 reg_clk cycles (56 ns), of which
+5 pass before the acknowledge (section 8). The testbench offers a sector's
+first beat only once its settings are written. Four per-lane writes take
+about 224 ns, and the host starts them 11 to 17 beats into the sector
+before, of 256 beats, which leaves 217 to 223 ns at 0.909 ns against 228 to
+233 ns at 0.952 ns. At 0.909 ns the sample stream therefore waits 234
+cycles over the workload's 12 sectors, and the bench reads
+8,123.9 Mb/s (at 0.952 ns: no wait, 8,403.4 Mb/s). The latency stays at 208
+cycles. The figure is bound by the frozen RTL's register access and the
+host's 125 MHz clock, not by the layout, and stands open against the goal
+(runs/019). A host that writes fewer registers per sector (the broadcast
+registers), or starts them earlier, streams at the full rate.
+
+Release 1.1 is one ``make signoff`` from a clean checkout, which signs off
+the base and ECO revisions and the grade at both levels with every own
+script (runs/020).
+
+14.6 Closure
+------------
+
+The grade's closure is recorded in runs/019. The table gives its figures
+beside those of the base in release 1.0 (runs/018).
+
+===========================  =================  ======================================
+Figure                       Base, runs/018     Grade, runs/019
+===========================  =================  ======================================
+Setup, func SS, engine       +34.8 ps           +36.8 ps
+Setup, func SS, top          +50.4 ps           +22.8 ps
+Setup, flat timing SS        +30.9 ps           +8.7 ps
+Hold, FF, engine and top     +8.3 and +10.3 ps  +9.8 and +9.9 ps
+SLVT share, engine and top   15.9% and 6.6%     11.6% and 8.3% (placed, make check)
+Static drop, engine and top  0.35% and 0.93%    0.37% and 0.96%
+Static drop, summed          1.27%              1.32% (VSS)
+Throughput, workload         8,403.4 Mb/s       8,123.9 Mb/s, open (section 14.5)
+Latency, workload            208 cycles         208 cycles
+===========================  =================  ======================================
+
+Power and drop are estimates, since the memories have typical-only views.

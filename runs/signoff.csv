@@ -14,6 +14,21 @@ detector,setup_slack_ns,0.050432
 detector,synth_cells,5224
 detector,timed_endpoints,7570
 detector,wire_length_um,82698.9
+detector_1100,bench_latency_cycles,208
+detector_1100,bench_throughput_mbps,8123.9
+detector_1100,cell_area_um2,1343.84
+detector_1100,core_area_um2,66011.1
+detector_1100,die_area_um2,68825.2
+detector_1100,excepted_endpoints,252
+detector_1100,exceptions,10
+detector_1100,hold_slack_ns,0.009929
+detector_1100,max_delays_ns,18.909
+detector_1100,period_ns,0.909
+detector_1100,power_mw,247.103
+detector_1100,setup_slack_ns,0.022771
+detector_1100,synth_cells,5234
+detector_1100,timed_endpoints,7570
+detector_1100,wire_length_um,91571.6
 detector_eco,bench_latency_cycles,208
 detector_eco,bench_throughput_mbps,8403.4
 detector_eco,cell_area_um2,1289.89

@@ -1,7 +1,8 @@
 # Two-track detector
 
 A two-track timing-tracking soft-output detector for the read channel of a
-hard-disk controller SoC, in ASAP7 at 1.05 GHz. It runs windowed max-log
+hard-disk controller SoC, in ASAP7 at 1.05 GHz, with a speed grade at
+1.1 GHz. It runs windowed max-log
 BCJR on the joint 16-state trellis of two adjacent tracks, with a timing
 offset carried by every state and updated along its survivor. Four hardened
 window engines, each with ten SRAM macros, work in lockstep on the shares of
@@ -18,9 +19,66 @@ The design comes in two revisions in the same outline. The base revision
 is frozen at commit f7562f4. The ECO revision adds a 3-bit field to each
 engine's tracking-control register that suspends offset updates for the
 first 8 to 56 steps of each share (specification, section 13), made as a
-scripted patch on the base's routed engine.
+scripted patch on the base's routed engine. The 1.1 GHz grade is the
+base revision's frozen RTL laid out again with det_clk at 0.909 ns in the
+same outline (specification, section 14); its routed engine does not differ
+visibly from the base's at the picture's scale, and `make picture GRADE=1100`
+draws it.
 
 ## Status
+
+### Release 1.1
+
+Release 1.1 adds the 1.1 GHz grade (configurations engine_1100 and
+detector_1100) and rebuilds release 1.0 unchanged. Its release run, one
+`make signoff` from empty on the release commit, is not yet recorded; the
+grade's figures below come from its closure, runs/019, on the layouts that
+commit 063027f builds. The base and ECO revisions rebuilt after the period
+became an SDC variable give release 1.0's GDS byte for byte (`make
+release-gds`, runs/019).
+
+| Run | Verdict |
+|---|---|
+| engine_1100, whole run, with and without --release | SIGNOFF PASS, 29 checks (28 while recording) |
+| detector_1100, whole run | SIGNOFF OPEN, 28 checks passed; goals open on the throughput |
+
+Open: the grade's workload throughput, 8,123.9 Mb/s against at least
+8,800 (signoff/pending). The layout meets 0.909 ns at both levels; the
+workload's host writes each sector's settings over the register port,
+whose accesses take 56 ns each on the 8 ns reg_clk, and at 0.909 ns four
+per-lane writes no longer fit inside the sector before, so each such
+sector's first beat waits (234 stall cycles; none at 0.952 ns). The bound
+is the frozen RTL's register port and the locked testbench's host, which
+no layout change moves (specification, section 14.5).
+
+#### 1.1 GHz grade
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| det_clk, func | 0.909 ns | 0.909 ns, both levels | runs/019 |
+| Sustained throughput | at least 8,800 Mb/s | 8,123.9 Mb/s, open | sign-off bench of the grade, workload |
+| Latency | at most 210 cycles | 208 cycles | sign-off bench of the grade, workload |
+| Engine setup and hold, routed | not negative, every mode and corner | +36.8 ps and +9.8 ps | runs/019 |
+| Top setup and hold, routed | not negative, every mode and corner | +22.8 ps and +9.9 ps | runs/019 |
+| Flat setup and hold, both levels | not negative, func and shift | +8.7 ps and +9.7 ps, port registers within 12.5 ps | runs/019, make GRADE=1100 flat-timing |
+| Router and DRC violations | none | 0 and 0 engine, 0 and 0 top | runs/019 |
+| Static drop, engine and top | at most 0.5% and 1.5% | 0.37% and 0.96% | runs/019 |
+| Static drop, summed | at most 2% | 1.32% (VSS) | runs/019, make GRADE=1100 summed-drop |
+| Port register skew | within 30 ps of the mean | 5.8 ps engine, 10.3 ps top | runs/019 |
+| SLVT share | at most 32% of instances | 11.6% engine, 8.3% top placed; 14.5% and 11.2% routed | runs/019, make check |
+| Scan shift | every chain | every chain, both levels | runs/019, make scan-shift |
+| Equivalence, routed netlist to RTL | proven | both levels | sign-off equiv, make equiv |
+| Floorplan check | pass | pass, both levels | make check |
+| Outline, tile, pins, macros, grid | as the base | the base's floorplan scripts and settings | runs/019 |
+| Forward loop at synthesis | arrival about 784 ps | 686.4 ps (offset path), 669.8 ps (metric path) | make GRADE=1100 loop-budget |
+| Placed instances |  | 43,045 an engine, 181,700 in all | runs/019 |
+| Power, workload at 0.909 ns |  | 247.1 mW, estimate | runs/019 |
+
+The grade's flow differs from the base's in two settings, each from a run
+of the grade: synthesis at 834 ps and 20 ps of setup margin at the top's
+global-route repair (specification, section 14.4).
+
+### Release 1.0
 
 Release 1.0 is signed off. `make signoff THREADS=8
 SIGNOFF_OPTIONS=--release` on commit eaf71df, in a fresh clone with an
@@ -40,7 +98,7 @@ The figures below come from that run unless a row names another; runs/015
 closes the base revision and runs/016 the ECO revision. The GDS files built
 from empty there equal those of runs/015 and runs/016 byte for byte.
 
-### Base revision
+#### Base revision
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -61,7 +119,7 @@ from empty there equal those of runs/015 and runs/016 byte for byte.
 | SLVT share | at most 32% of instances | 15.9% engine, 6.6% top | runs/018, make check |
 | Equivalence, routed netlist to RTL | proven | both levels | sign-off equiv, make equiv |
 
-### ECO revision
+#### ECO revision
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -96,9 +154,13 @@ from empty there equal those of runs/015 and runs/016 byte for byte.
 - The hand-off timing views carry no arcs on scan_en; shift mode is timed
   from the netlist, SPEF and SDC (doc/integration.rst, section 9.3).
 - CI time: CI on a clean clone with an empty HOME passed in 24.5 min
-  (1,469 s) on commit b909169, within the 30 minutes aimed at. Local CI
-  runs made beside sign-off runs on the same 15 cores took 50 to 55 min
-  (runs/017).
+  (1,469 s) on commit b909169, within the 30 minutes aimed at. With the
+  grade's stream added, a local run of .ci/run on a clean clone with an
+  empty HOME (commit d5d370e, beside a sign-off run) took 23.8 min and
+  failed on one hand-off test whose expected message predated the grade;
+  the test is corrected since (runs/019).
+- The grade's throughput is bound by the host's register traffic, as
+  above; it is not a layout miss and stays open.
 
 ## Use
 
@@ -112,7 +174,7 @@ The test command, which CI runs:
 
     make ci
 
-It makes the ECO revision's sources, then runs two streams side by side.
+It makes the ECO revision's sources, then runs three streams side by side.
 One runs the reference model's tests and, through sign-off, the testbench,
 coverage and mutants at both levels and the ECO revision's bench, then the
 four-state reset and testbench simulations. The other takes both levels
@@ -120,11 +182,15 @@ from synthesis to detailed routing with the early sign-off checks, the
 floorplan check and the gate on router violations and slack, proves both
 routed netlists equal to the RTL, runs flat timing and scan shift, and
 builds the ECO stage on the routed engine with its equivalence check. The
-checkers' own tests come last.
+checkers' own tests come last. The third takes the 1.1 GHz grade through
+detailed routing at both levels with the route gate and the equivalence
+check, and the function stream runs the grade's bench.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | both revisions of both levels to GDS, the four whole sign-off runs, every own script, the hand-off folders |
+| `make signoff` | both revisions and the 1.1 GHz grade of both levels to GDS, the six whole sign-off runs, every own script, the hand-off folders |
+| `make GRADE=1100 ...` | any target below for the 1.1 GHz grade, in build/flow_1100 |
+| `make release-gds` | the base and ECO GDS against release 1.0's checksums |
 | `make handoff` | hand-off folders of each revision and level under build/handoff (doc/integration.rst) |
 | `make eco` | ECO sources, ECO synthesis, the patch on the routed engine, the top merged with it, their views |
 | `make place LEVEL=engine` | engine from synthesis to placement |
