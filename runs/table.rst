@@ -15,7 +15,8 @@ last density overflow, or at a route the global router's. DRC counts the
 router's markers and those of the sign-off deck. Area is standard cells
 without macros, in um2. Levels named _1100 are the 1.1 GHz grade, timed at
 0.909 ns; the others at 0.952 ns. Run 019's two detector_1100 route rows are
-its attempts 1 and 2.
+its attempts 1 and 2. Run 020's detector_1100 row ran without --release,
+since its throughput goal is open.
 
 =====  =============  =========  =========  =========  ========  ========  =======  =======
 Run    Level          Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC      Area
@@ -62,6 +63,12 @@ Run    Level          Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC  
 019    detector_1100  route      +4.1       0.0        +9.4      0         0        --
 019    detector_1100  route      +13.9      0.0        +9.2      0         0        --
 019    detector_1100  sign-off   +22.8      0.0        +9.9      --        0        1,344
+020    engine         release    +34.8      0.0        +8.3      --        0        5,599
+020    detector       release    +50.4      0.0        +10.3     --        0        1,290
+020    engine         ECO rel.   +35.3      0.0        +8.3      --        0        5,605
+020    detector       ECO rel.   +50.4      0.0        +10.3     --        0        1,290
+020    engine_1100    release    +36.8      0.0        +9.8      --        0        5,993
+020    detector_1100  release    +22.8      0.0        +9.9      --        0        1,344
 =====  =============  =========  =========  =========  ========  ========  =======  =======
 
 A dash marks a figure that the run's reports did not keep. Runs 003 and 005

@@ -30,17 +30,29 @@ draws it.
 ### Release 1.1
 
 Release 1.1 adds the 1.1 GHz grade (configurations engine_1100 and
-detector_1100) and rebuilds release 1.0 unchanged. Its release run, one
-`make signoff` from empty on the release commit, is not yet recorded; the
-grade's figures below come from its closure, runs/019, on the layouts that
-commit 063027f builds. The base and ECO revisions rebuilt after the period
-became an SDC variable give release 1.0's GDS byte for byte (`make
-release-gds`, runs/019).
+detector_1100) and rebuilds release 1.0 unchanged. `make signoff THREADS=8
+SIGNOFF_OPTIONS=--release` on commit e3f0f53, in a fresh clone with an
+empty build folder and an empty HOME, built the base, the ECO revision and
+the grade of both levels to GDS and hand-off views, ran the six sign-off
+runs, every own script of the three builds and the six hand-off folders,
+in 70 minutes (runs/020). Its base and ECO GDS equal release 1.0's byte
+for byte (`make release-gds`, runs/release-1.0.sha256), and runs/020 lists
+the sha256 sums of all six GDS. The figures below come from that run
+unless a row names another.
 
 | Run | Verdict |
 |---|---|
-| engine_1100, whole run, with and without --release | SIGNOFF PASS, 29 checks (28 while recording) |
-| detector_1100, whole run | SIGNOFF OPEN, 28 checks passed; goals open on the throughput |
+| engine, release | SIGNOFF PASS, 29 checks |
+| detector, release | SIGNOFF PASS, 30 checks |
+| engine_eco, release | SIGNOFF PASS, 30 checks |
+| detector_eco, release | SIGNOFF PASS, 31 checks |
+| engine_1100, release | SIGNOFF PASS, 29 checks |
+| detector_1100, without --release (its row in signoff/pending) | SIGNOFF OPEN, 29 checks passed; goals open on the throughput |
+
+Closed for the grade: engine_1100's sign-off, every check of
+detector_1100 but its throughput goal, flat timing of both levels, the
+summed drop, the SLVT share, scan shift, equivalence, the floorplan check
+and the grade's hand-off folders, all in runs/020.
 
 Open: the grade's workload throughput, 8,123.9 Mb/s against at least
 8,800 (signoff/pending). The layout meets 0.909 ns at both levels; the
@@ -55,24 +67,24 @@ no layout change moves (specification, section 14.5).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| det_clk, func | 0.909 ns | 0.909 ns, both levels | runs/019 |
-| Sustained throughput | at least 8,800 Mb/s | 8,123.9 Mb/s, open | sign-off bench of the grade, workload |
-| Latency | at most 210 cycles | 208 cycles | sign-off bench of the grade, workload |
-| Engine setup and hold, routed | not negative, every mode and corner | +36.8 ps and +9.8 ps | runs/019 |
-| Top setup and hold, routed | not negative, every mode and corner | +22.8 ps and +9.9 ps | runs/019 |
-| Flat setup and hold, both levels | not negative, func and shift | +8.7 ps and +9.7 ps, port registers within 12.5 ps | runs/019, make GRADE=1100 flat-timing |
-| Router and DRC violations | none | 0 and 0 engine, 0 and 0 top | runs/019 |
-| Static drop, engine and top | at most 0.5% and 1.5% | 0.37% and 0.96% | runs/019 |
-| Static drop, summed | at most 2% | 1.32% (VSS) | runs/019, make GRADE=1100 summed-drop |
-| Port register skew | within 30 ps of the mean | 5.8 ps engine, 10.3 ps top | runs/019 |
-| SLVT share | at most 32% of instances | 11.6% engine, 8.3% top placed; 14.5% and 11.2% routed | runs/019, make check |
-| Scan shift | every chain | every chain, both levels | runs/019, make scan-shift |
+| det_clk, func | 0.909 ns | 0.909 ns, both levels | runs/020 |
+| Sustained throughput | at least 8,800 Mb/s | 8,123.9 Mb/s, open | sign-off bench of the grade, workload, runs/020 |
+| Latency | at most 210 cycles | 208 cycles | sign-off bench of the grade, workload, runs/020 |
+| Engine setup and hold, routed | not negative, every mode and corner | +36.8 ps and +9.8 ps | runs/020 |
+| Top setup and hold, routed | not negative, every mode and corner | +22.8 ps and +9.9 ps | runs/020 |
+| Flat setup and hold, both levels | not negative, func and shift | +8.7 ps and +9.7 ps, port registers within 12.5 ps | runs/020, make GRADE=1100 flat-timing |
+| Router and DRC violations | none | 0 and 0 engine, 0 and 0 top | runs/020 |
+| Static drop, engine and top | at most 0.5% and 1.5% | 0.37% and 0.96% | runs/020 |
+| Static drop, summed | at most 2% | 1.32% (VSS) | runs/020, make GRADE=1100 summed-drop |
+| Port register skew | within 30 ps of the mean | 5.8 ps engine, 10.3 ps top | runs/020 |
+| SLVT share | at most 32% of instances | 11.6% engine, 8.3% top placed; 14.5% and 11.2% routed | placed: runs/020, make check; routed: runs/019 |
+| Scan shift | every chain | every chain, both levels | runs/020, make scan-shift |
 | Equivalence, routed netlist to RTL | proven | both levels | sign-off equiv, make equiv |
 | Floorplan check | pass | pass, both levels | make check |
 | Outline, tile, pins, macros, grid | as the base | the base's floorplan scripts and settings | runs/019 |
 | Forward loop at synthesis | arrival about 784 ps | 686.4 ps (offset path), 669.8 ps (metric path) | make GRADE=1100 loop-budget |
 | Placed instances |  | 43,045 an engine, 181,700 in all | runs/019 |
-| Power, workload at 0.909 ns |  | 247.1 mW, estimate | runs/019 |
+| Power, workload at 0.909 ns |  | 247.1 mW, estimate | runs/020 |
 
 The grade's flow differs from the base's in two settings, each from a run
 of the grade: synthesis at 834 ps and 20 ps of setup margin at the top's
@@ -85,7 +97,9 @@ SIGNOFF_OPTIONS=--release` on commit eaf71df, in a fresh clone with an
 empty build folder, built both revisions of both levels to GDS and
 hand-off views, ran the four sign-off runs with the release bars and every
 own script of both revisions, built the hand-off folders and ended with
-exit 0 after 99 minutes (runs/018). Nothing is open in `signoff/pending`.
+exit 0 after 99 minutes (runs/018). Nothing of release 1.0 is open in
+`signoff/pending`. Release 1.1's run (runs/020) rebuilt both revisions to
+the same GDS and signed them off again with the same figures.
 
 | Run | Verdict |
 |---|---|
@@ -147,18 +161,17 @@ from empty there equal those of runs/015 and runs/016 byte for byte.
 - DRC windows: sign-off's deck checks a draw of 10 um windows. The frozen
   engine passed five draws, which cover 101 of its 156 windows (64.7% of
   the die). The frozen top passed seven draws (the release run's and seeds
-  2 to 7), which cover 471 of its 742 windows (63.5%, runs/018). The other
-  windows were not checked.
+  2 to 7), which cover 471 of its 742 windows (63.5%, runs/018). The
+  grade's top passed four draws (the release run's and seeds 2 to 4),
+  which cover 342 of its 742 windows (46.1%, runs/020); the grade's engine
+  had only the release run's draw. The other windows were not checked.
 - The memories have typical-only timing views, derated at every corner, so
   power and drop are estimates.
 - The hand-off timing views carry no arcs on scan_en; shift mode is timed
   from the netlist, SPEF and SDC (doc/integration.rst, section 9.3).
-- CI time: CI on a clean clone with an empty HOME passed in 24.5 min
-  (1,469 s) on commit b909169, within the 30 minutes aimed at. With the
-  grade's stream added, a local run of .ci/run on a clean clone with an
-  empty HOME (commit d5d370e, beside a sign-off run) took 23.8 min and
-  failed on one hand-off test whose expected message predated the grade;
-  the test is corrected since (runs/019).
+- CI time: with the grade's stream, a local run of .ci/run on a clean
+  clone of commit e3f0f53 with an empty HOME passed in 21.3 min, beside
+  the release run of runs/020, within the 30 minutes aimed at.
 - The grade's throughput is bound by the host's register traffic, as
   above; it is not a layout miss and stays open.
 
