@@ -131,16 +131,20 @@ More draws of the grade's top
 Further draws of the same grade top GDS (sha256 50b341ce89aa1a33) ran
 after the make with ``signoff run signoff/detector_1100.toml --only drc
 --seed N -j 5``, each with its own ``--out``, three side by side. Seeds 2
-to 4 each passed (3 of 3 items: no wire, via, pin or cell of the database
+to 7 each passed (3 of 3 items: no wire, via, pin or cell of the database
 missing from the GDS, 258 rules run, no marker outside the 16 rules that
-stock blocks break), in 1,595 to 1,665 s. flow/drc_windows.py counts the
-distinct windows over the release run's draw and these::
+stock blocks break), in 1,595 to 1,665 s (seeds 2 to 4) and 2,129 to
+2,132 s (seeds 5 to 7). flow/drc_windows.py counts the distinct windows
+over the release run's draw and these::
 
     build/signoff/detector_1100/drc: 149 windows, 149 distinct so far
     build/draws/drc_1100_2/drc: 149 windows, 223 distinct so far
     build/draws/drc_1100_3/drc: 149 windows, 289 distinct so far
     build/draws/drc_1100_4/drc: 149 windows, 342 distinct so far
-    distinct windows 342 of 742, 46.1% of the die
+    build/draws/drc_1100_5/drc: 149 windows, 384 distinct so far
+    build/draws/drc_1100_6/drc: 149 windows, 428 distinct so far
+    build/draws/drc_1100_7/drc: 149 windows, 465 distinct so far
+    distinct windows 465 of 742, 62.7% of the die
 
 The other windows were not checked. The grade's engine GDS had only the
 release run's draw.

@@ -162,8 +162,8 @@ from empty there equal those of runs/015 and runs/016 byte for byte.
   engine passed five draws, which cover 101 of its 156 windows (64.7% of
   the die). The frozen top passed seven draws (the release run's and seeds
   2 to 7), which cover 471 of its 742 windows (63.5%, runs/018). The
-  grade's top passed four draws (the release run's and seeds 2 to 4),
-  which cover 342 of its 742 windows (46.1%, runs/020); the grade's engine
+  grade's top passed seven draws (the release run's and seeds 2 to 7),
+  which cover 465 of its 742 windows (62.7%, runs/020); the grade's engine
   had only the release run's draw. The other windows were not checked.
 - The memories have typical-only timing views, derated at every corner, so
   power and drop are estimates.
