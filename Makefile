@@ -20,6 +20,7 @@ include flow/own.mk
 include flow/gate.mk
 include flow/eco_checks.mk
 include eco/eco.mk
+include revb/revb.mk
 
 .DEFAULT_GOAL := place
 
