@@ -25,7 +25,7 @@ eco-synth:
 eco-stage:
 	$(STAGE) --name 12_final --folder $(RESULTS_DIR) \
 	  --inputs $(BASE_BUILD)/engine/12_final.odb $(BASE_BUILD)/engine/scan_chains.txt \
-	    flow/eco_stage.tcl $(ECO_PATCH) $(LAYOUT_INPUTS) \
+	    flow/eco_stage.tcl flow/eco_procs.tcl $(ECO_PATCH) $(LAYOUT_INPUTS) \
 	  --settings $(LAYOUT_SETTINGS) $(ECO_SETTINGS) \
 	  --outputs $(RESULTS_DIR)/12_final.odb $(RESULTS_DIR)/12_final.def $(RESULTS_DIR)/engine.gds \
 	    $(RESULTS_DIR)/scan_chains.txt $(RESULTS_DIR)/eco_cells.txt -- \
