@@ -15,10 +15,12 @@ include flow/$(LEVEL).mk
 include tools/flow.mk
 include tools/equiv.mk
 include tools/eco.mk
+include tools/revb.mk
 include tools/handoff.mk
 include flow/own.mk
 include flow/gate.mk
 include flow/eco_checks.mk
+include flow/revb_checks.mk
 include eco/eco.mk
 include revb/revb.mk
 
@@ -38,8 +40,11 @@ ifeq ($(LEVEL),detector)
 CHECK_BLOCK = --block-def $(ENGINE_DIR)/8_place.def --block-lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEF_FILES)
 endif
 
+# CHECK_DEF may name a finished DEF, whose fill the check leaves out.
+CHECK_DEF ?= $(RESULTS_DIR)/8_place.def
+
 check: place
-	python3 flow/check_floorplan.py $(RESULTS_DIR)/8_place.def --level $(LEVEL) \
+	python3 flow/check_floorplan.py $(CHECK_DEF) --level $(LEVEL) \
 	  --settings flow/common.mk flow/$(LEVEL).mk --lef $(CHECK_LEFS) $(CHECK_BLOCK)
 
 early: place
@@ -120,9 +125,10 @@ signoff:
 	$(MAKE) LEVEL=engine VIEWS_FROM=finish views handoff-views
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish handoff-views
 	$(MAKE) eco
-	$(MAKE) release-gds
+	$(MAKE) release-gds RELEASE_GDS_SUMS=runs/release-1.0.sha256
 	$(MAKE) GRADE=1100 LEVEL=engine VIEWS_FROM=finish views handoff-views
 	$(MAKE) GRADE=1100 LEVEL=detector VIEWS_FROM=finish handoff-views
+	$(MAKE) release-gds
 	$(MAKE) --no-print-directory -j $(SIGNOFF_STREAMS) -O signoff-runs
 	$(MAKE) LEVEL=engine check route-gate equiv scan-shift
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish check route-gate equiv scan-shift
@@ -162,17 +168,21 @@ signoff-grade: signoff-run-engine_1100 signoff-run-detector_1100
 .PHONY: signoff signoff-runs signoff-base signoff-eco signoff-grade $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
 # ----------------------------------------------------------------------------
-# Release 1.0's GDS
+# Released GDS
 # ----------------------------------------------------------------------------
 
-# The base and ECO revisions' GDS as release 1.0 built them on commit eaf71df
-# (runs/018). The speed grade's period variable leaves them unchanged, so a
-# rebuild must give the same files byte for byte; a missing or different
-# file fails.
-RELEASE_GDS_SUMS = runs/release-1.0.sha256
+# Release 1.0's base and ECO GDS as built on commit eaf71df (runs/018), and
+# release 1.1's six, the same four and the grade's two, as built on commit
+# e3f0f53 (runs/020). Revision B shares flow scripts with them, so a rebuild
+# must give the same files byte for byte; a missing or different file fails.
+# make signoff checks release 1.0 once the base and ECO are built and both
+# releases once the grade is.
+RELEASE_GDS_SUMS ?= runs/release-1.0.sha256 runs/release-1.1.sha256
 
 release-gds:
-	sha256sum --check --strict $(RELEASE_GDS_SUMS)
+	for sums in $(RELEASE_GDS_SUMS); do \
+	  echo "$$sums:"; sha256sum --check --strict $$sums || { echo "release-gds: $$sums not met"; exit 1; }; \
+	done
 
 .PHONY: release-gds
 
@@ -213,9 +223,12 @@ SCAN_SHIFT_BLOCK = --block-def $(ENGINE_DIR)/8_place.def --block-chains $(ENGINE
   --block-lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEF_FILES) --blocks stand-in
 endif
 
-# Reads the placed level as it stands and never rebuilds it.
+# Reads the placed level, or SCAN_SHIFT_DEF, as it stands and never
+# rebuilds it.
+SCAN_SHIFT_DEF ?= $(RESULTS_DIR)/8_place.def
+
 scan-shift:
-	python3 flow/scan_shift.py --level $(LEVEL) --def $(RESULTS_DIR)/8_place.def --chains $(RESULTS_DIR)/scan_chains.txt \
+	python3 flow/scan_shift.py --level $(LEVEL) --def $(SCAN_SHIFT_DEF) --chains $(RESULTS_DIR)/scan_chains.txt \
 	  --lef $(CHECK_LEFS) $(SCAN_SHIFT_BLOCK) --cells $(PLATFORM_DIR)/verilog/stdcell \
 	  --liberty $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib --macros $(wildcard macros/*.sv) \
 	  --threads $(THREADS) --out $(OWN_DIR)/scan_shift/$(LEVEL)

@@ -9,14 +9,6 @@
 # released, net3633 the first-step flag and u_forward.u_terms._0589_
 # the tracking gate.
 
-proc flop {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc qn {name} {
-  return [eco_pin_net [flop $name] QN]
-}
-
 set sdff SDFHx1_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------

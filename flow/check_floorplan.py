@@ -66,6 +66,9 @@ def read_def(path):
     section = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.M | re.S)[0]
     for name, master, status, x, y, orient in re.findall(
             r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", section, re.M):
+        # Fill of a finished DEF is neither logic nor utilization.
+        if master.startswith("FILLER"):
+            continue
         design["components"][unescape(name)] = {"master": master, "x": int(x) / scale, "y": int(y) / scale, "orient": orient}
 
     section = re.search(r"^PINS.*?^END PINS", text, re.M | re.S)

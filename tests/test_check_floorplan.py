@@ -80,3 +80,14 @@ def test_broken_chain_fails(placed_text, tmp_path):
     result = run_checker(spoiled(tmp_path, cut, "broken_chain.def"))
     assert result.returncode == 1
     assert re.search(r"MISS  chain \d present: broken", result.stdout), result.stdout
+
+
+def test_fill_is_left_out(placed_text, tmp_path):
+    start = placed_text.index("\nCOMPONENTS ")
+    line_end = placed_text.index("\n", start + 1) + 1
+    fill = "".join(f"    - FILLER_{index} FILLER_ASAP7_75t_SL + PLACED ( 1000 1080 ) N ;\n" for index in range(60000))
+    filled = placed_text[:line_end] + fill + placed_text[line_end:]
+    before = re.search(r"SLVT share: .*", run_checker(PLACED).stdout)[0]
+    result = run_checker(spoiled(tmp_path, filled, "filled.def"))
+    assert result.returncode == 0, result.stdout
+    assert before in result.stdout

@@ -115,7 +115,7 @@ def test_unreadable_report_fails(folder):
 
 def handoff(tmp_path, revisions):
     command = ["make", "--no-print-directory", "handoff", f"REVISIONS={revisions}", f"BUILD={tmp_path}/flow",
-               f"ECO_BUILD={tmp_path}/eco/flow", f"GRADE_FOLDERS={tmp_path}/flow_1100/%",
+               f"ECO_BUILD={tmp_path}/eco/flow", f"GRADE_FOLDERS={tmp_path}/flow_1100/%", f"REVB_BUILD={tmp_path}/revb/flow",
                f"HANDOFF_OUT={tmp_path}/handoff", f"SIGNOFF_OUT={tmp_path}/signoff"]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=ALONE, timeout=300)
     print(result.stdout, result.stderr)
@@ -145,8 +145,17 @@ def test_missing_grade_fails_and_names_inputs(tmp_path):
     assert "detector" not in result.stdout
 
 
+def test_missing_revision_b_fails_on_the_grade_engine(tmp_path):
+    result = handoff(tmp_path, "1100b")
+    assert result.returncode != 0
+    for name in ("flow_1100/engine/12_final.odb", "flow_1100/engine/engine.gds", "signoff/engine_1100/report.json"):
+        assert f"handoff 1100b engine: missing {tmp_path}/{name}" in result.stdout
+    assert "handoff 1100b engine: FAIL, inputs missing" in result.stdout
+    assert not (tmp_path / "handoff" / "1100b").exists()
+
+
 def test_unknown_revision_fails(tmp_path):
     result = handoff(tmp_path, "base final")
     assert result.returncode != 0
-    assert "handoff: no revision final, only base, eco and 1100" in result.stdout
+    assert "handoff: no revision final, only base, eco, 1100 and 1100b" in result.stdout
     assert not (tmp_path / "handoff").exists()
