@@ -15,7 +15,7 @@ against the floorplan, timing budgets across the partition boundary and the
 corners, the clock and power plans, and the design's own hazards. A second
 round of cases on the plan followed (S1 to S5), a third on the closure and
 the functional ECO (T1, C1 and E1 to E4), and a fourth on the 1.1 GHz speed
-grade (G1 to G4). Each finding that held is listed below with its fix and
+grade (G1 to G4), and a fifth on the grade's revision B (H1 to H4). Each finding that held is listed below with its fix and
 the test or run that covers it. No requirement was eased.
 
 Severity is *serious* for a fault that breaks function, throughput or timing
@@ -262,18 +262,64 @@ The table lists every finding with its failing case.
      - make GRADE=1100 loop-budget before placement; the routed setup slack
        of the engine and of flat timing (runs/019).
    * - G4
-     - The goal of 8,800 Mb/s lies 0.01% below 8 bits a cycle at 0.909 ns,
-       and a simulated clock rounded to 910 ps would give 8,791 Mb/s. This
-       is not a fault, because the testbench computes throughput from the
-       period that it is given, 8,800.9 Mb/s at 0.909 ns, and sign-off
-       accepts a simulated period within 1% of the configured one.
-     - none
-     - No change. The goal stays at 8,800 Mb/s (specification, section
-       14.5).
-     - The grade's bench run in CI (detector_1100, lock, design and bench)
-       and at sign-off (runs/019, runs/020). The bench does compute the
-       figure from the given period, but the grade's run showed that the
-       workload is not gapless at 0.909 ns: the host's settings writes at
-       reg_clk 8 ns hold each sector's first beat, and the bench reads
-       8,123.9 Mb/s. That miss stands open in signoff/pending
-       (specification, section 14.5).
+     - The goal of 8,800 Mb/s lies 0.01% below 8 bits a cycle at 0.909 ns.
+       The testbench computes throughput from the period that it is given,
+       so the rounding of the simulated clock does no harm, but the
+       workload is not gapless at 0.909 ns. Its host writes each sector's
+       settings over the register port at reg_clk 8 ns while the sector
+       before streams, four writes no longer fit, and the bench reads
+       8,123.9 Mb/s.
+     - serious
+     - The goal stays at 8,800 Mb/s. Release 1.1 lists the miss in
+       signoff/pending, and grade revision B shortens the register access
+       to 6 reg_clk cycles, so four writes take 192 ns (specification,
+       section 15).
+     - The grade's bench in CI and at sign-off, 8,123.9 Mb/s (runs/019,
+       runs/020); revision B's bench in CI and detector_1100b's sign-off,
+       8,800.9 Mb/s (runs/021).
+   * - H1
+     - A request raised just after det_rst_n falls is raised across before
+       the reg side sees the det domain leave idle, reaches it in reset and
+       is acknowledged after the reset without being done, while the
+       interface promised that an access made during the reset waits and
+       is done. The released revisions have this window about one reg_clk
+       cycle wide, and revision B about two.
+     - serious
+     - The interface (section 3) and the specification (sections 8 and
+       15.3) state the window for every revision: a request that rises
+       within two reg_clk cycles after det_rst_n falls counts as in flight
+       at the reset. The README lists the released revisions' window as a
+       weakness.
+     - Directed bench tb/reset_window_tb.sv, beside the locked bench, on
+       the base and on revision B, each with the outcome it must give
+       (make window-test, in CI and in make signoff).
+   * - H2
+     - The new logic of revision B can give csr_req and the address decode
+       a path into cross_req's D input without the hold buffers that the
+       top's input paths needed, and the ECO runs no hold repair.
+     - serious
+     - The new cells take the request and decode from the nets that
+       already drive the state flops' D pins, and the ECO stage times hold
+       at FF on every changed endpoint before routing and again after it,
+       and stops on a miss (specification, section 15.4).
+     - The ECO stage's hold reports, +47.2 ps on the D pins and +28.2 ps in
+       all before routing; detector_1100b's hold check (runs/021).
+   * - H3
+     - Nothing checked that release 1.1's GDS stays as released, so a flow
+       script changed for revision B could move it unseen.
+     - serious
+     - Release 1.1's six sums are recorded in runs/release-1.1.sha256, and
+       make release-gds checks them with release 1.0's after every build
+       that makes those files.
+     - make release-gds in make signoff. It caught a first version of the
+       shared ECO stage that moved the ECO engine's GDS, and fails with
+       one sum altered (runs/021).
+   * - H4
+     - A frozen check that starts from the grade top's netlist cannot see a
+       cell moved by legalization.
+     - serious
+     - detector_1100b's frozen section starts from the grade top's routed
+       DEF and keeps ports, pins, outline, clock tree and placement, and a
+       goal counts the cells added, removed and moved, at most 40, none
+       moved.
+     - detector_1100b's frozen check and goals (runs/021).

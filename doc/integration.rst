@@ -483,3 +483,51 @@ build/flow_1100 and the sign-off runs engine_1100 and detector_1100, and
 go through the same checks. The grade's top reads the grade's engine views.
 The SoC takes build/handoff/1100/detector for the grade. The caveats of
 section 9.3 hold for the grade as well.
+
+11. Grade revision B, the 1.1 GHz part
+======================================
+
+Revision B of the 1.1 GHz grade shortens the register access by one
+reg_clk cycle, so that the host's per-sector settings fit into a sector at
+0.909 ns and the workload streams at the full rate (specification,
+section 15). It is the 1.1 GHz part to integrate, from
+build/handoff/1100b. The grade of release 1.1 stays as released.
+
+11.1 What changes
+-----------------
+
+Only the reg_clk side of the register port changes. The engines, the ports,
+the pins, the outline, the clock tree, the register map and the host
+protocol are those of the grade, and its hand-off files carry the same
+names. The table lists what a host and its firmware see.
+
+=================================  ===============================  ===============================
+Item                               1.1 GHz grade                    Grade revision B
+=================================  ===============================  ===============================
+Det-domain access, csr_ack         in the fifth reg_clk cycle       in the fourth reg_clk cycle
+Access to the next csr_req         7 cycles, 56 ns                  6 cycles, 48 ns
+Four settings writes               224 ns                           192 ns
+Workload throughput at 0.909 ns    8,123.9 Mb/s (open)              8,800.9 Mb/s
+Request within two reg_clk cycles  in flight at the reset, done or  in flight at the reset, done or
+after det_rst_n falls              not (free); not done within      not (free); not done within
+                                   about the first cycle            about both cycles
+Sign-off runs                      engine_1100, detector_1100       engine_1100, detector_1100b
+Hand-off folder                    build/handoff/1100               build/handoff/1100b
+=================================  ===============================  ===============================
+
+A host that waits for csr_ack needs no change. Firmware that counts
+reg_clk cycles in place of waiting for csr_ack must allow for an
+acknowledge one cycle earlier. Firmware that asserts det_rst_n and then
+writes settings must raise the write more than two reg_clk cycles after
+det_rst_n falls, or read the register back, before it relies on the write
+(interface, section 3). This holds for every revision, and revision B
+widens the window from about one cycle to about two.
+
+11.2 Telling revision B from the grade
+--------------------------------------
+
+ID reads the same in both, and no register tells them apart. The hand-off
+does, by the folder name and by signoff.json, which names the
+configuration detector_1100b. The engine of revision B is the grade's
+engine, with the same GDS and views, handed off again in
+build/handoff/1100b/engine with engine_1100's report.

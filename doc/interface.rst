@@ -80,9 +80,20 @@ The host raises csr_req with csr_write, csr_addr and csr_wdata stable, and
 keeps them stable until csr_ack. The port answers with csr_ack high for one cycle, with csr_rdata on a read, and
 the host lowers csr_req in the cycle after csr_ack or later. The next request
 may be raised in the cycle after csr_req is seen low. Accesses to det-domain
-registers cross to det_clk by a four-phase handshake and take about seven
-reg_clk cycles from csr_req to the next possible csr_req, so a sector of 256
-beats leaves room for four register writes.
+registers cross to det_clk by a four-phase handshake. The table gives their
+length from csr_req to the next possible csr_req, with the host answering
+at once.
+
+==============================  ==================  ===================  ==============
+Revision                        csr_ack in cycle    Access               Four writes
+==============================  ==================  ===================  ==============
+base, ECO, 1.1 GHz grade        5                   7 cycles, 56 ns      224 ns
+grade revision B                4                   6 cycles, 48 ns      192 ns
+==============================  ==================  ===================  ==============
+
+A sector of 256 beats leaves room for four register writes at 1.05 GHz in
+every revision, and at 1.1 GHz in revision B only. Accesses to ID and
+PORT_STATUS take the same number of cycles in every revision.
 
 3. Outcomes where requests meet
 ===============================
@@ -101,10 +112,15 @@ Two writes before a sector                  the last one applies
 Read of a register written during a         returns the pending (last written) value
 sector
 Access to a det-domain register while       waits without csr_ack until the det domain is out
-det_clk is in reset                         of reset, then completes
+det_clk is in reset, raised more than two   of reset, then completes
+reg_clk cycles after det_rst_n falls
 det_clk reset during a det-domain access    the access is acknowledged after the reset ends
                                             without being done: a read returns zero and a
                                             written register keeps its reset value
+Det-domain access raised within two         counts as in flight at the reset: acknowledged
+reg_clk cycles after det_rst_n falls        after the reset ends, and either done as after
+                                            the reset or not done, as in the row above;
+                                            which is free
 Access to ID or PORT_STATUS while           completes normally
 det_clk is in reset
 Access while reg_clk is in reset            not taken; csr_ack stays low
@@ -123,6 +139,15 @@ Pause in the samples inside a sector        the rotation stalls; no idle window 
 Order of a priori and sample beats of one   free
 step
 ==========================================  ====================================================
+
+The reg side sees the det domain's reset through a two-stage synchronizer,
+so it can raise a request across shortly after det_rst_n has fallen. Such a
+request reaches the det domain in reset and is acknowledged after it
+without being done. The base, ECO and 1.1 GHz grade revisions do this for a
+request that rises within about one reg_clk cycle after det_rst_n falls,
+and grade revision B for one that rises within about two, because it raises
+its request one cycle sooner. A host that must know whether such a write
+took effect reads the register back.
 
 4. Registers
 ============

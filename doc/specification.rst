@@ -510,6 +510,12 @@ The sources must restart at the same sector after a det_clk reset. A priori
 step 0 of a sector can already sit in the skid buffer when the reset drops it,
 so the a priori rule alone can pair a sector with the a priori of a later one.
 
+A det-domain register access whose request rises within two reg_clk
+cycles after det_rst_n falls counts as in flight at the reset, in every
+revision. It is acknowledged after the reset ends and is done or not done,
+which is free (interface, section 3). Where it is not done, the reg side
+has raised the request across before its synchronizer showed the reset.
+
 A reg_clk reset alone leaves the detector running on its configuration and
 holds csr_ack low. The register crossing uses a four-phase handshake on
 levels, so a reset on either side completes or drops only the one access in
@@ -1066,3 +1072,104 @@ Latency, workload            208 cycles         208 cycles
 ===========================  =================  ======================================
 
 Power and drop are estimates, since the memories have typical-only views.
+
+15. Grade revision B
+====================
+
+Revision B of the 1.1 GHz grade's top shortens the register access by one
+reg_clk cycle, so that the workload streams at 8,800.9 Mb/s at 0.909 ns.
+The grade of release 1.1 reads 8,123.9 Mb/s, because four settings writes
+of 7 cycles each no longer fit into a sector (section 14.5). reg_clk stays
+at 125 MHz and the host protocol stays as it is, so the access itself must
+be shorter. Revision B changes only csr_reg_domain, the reg_clk side of
+the register port. It uses the grade's engine as built, and its sign-off
+configuration is ``detector_1100b``, which includes the grade's locked
+limits.
+
+15.1 Register access
+--------------------
+
+In the released revisions the reg side takes a request in IDLE and captures
+the access, waits one cycle in PENDING, raises cross_req when it sees the
+det side idle with its acknowledge low, waits in CROSSING for the
+acknowledge through its synchronizer and then pulses csr_ack. In revision
+B, IDLE raises cross_req at the edge that captures the access when it
+already sees the det side idle with its acknowledge low, and goes to
+CROSSING. Otherwise it waits in PENDING as before. No flop is added or
+removed. The table compares the two.
+
+==============================  ====================  ====================
+Figure                          Released revisions    Revision B
+==============================  ====================  ====================
+csr_ack, reg_clk cycle          5                     4
+Access to the next csr_req      7 cycles, 56 ns       6 cycles, 48 ns
+Four per-lane writes            224 ns                192 ns
+Time left in a 256-beat sector  217 to 223 ns         the same
+Workload at 0.909 ns            8,123.9 Mb/s          8,800.9 Mb/s
+Latency at 0.909 ns             208 cycles            208 cycles
+==============================  ====================  ====================
+
+The host protocol, the register map and the one-cycle csr_ack pulse stay as
+they are. Back-to-back accesses take the short path, because the det side
+is idle again within about 4.5 ns of its acknowledge. After a reg_clk reset
+the synchronizers restart low, so the next access goes through PENDING.
+
+15.2 Crossing
+-------------
+
+The access (cross_write, cross_addr, cross_wdata) is launched at the edge
+that raises cross_req, where the released revisions launched it one reg_clk
+cycle earlier. The det side's request synchronizer first catches cross_req
+at some det_clk edge, its second stage shows it at the next, and IDLE
+captures the access at the edge after that, the third edge counting the
+first. The SDC bounds every reg_clk to det_clk path to one det_clk period
+(909 ps), so the access is stable at least one period before its capture
+edge, whatever edge first catches the request. The access stays held until
+after the acknowledge is seen. detector_1100b's crossing entry states this.
+
+15.3 Reset window
+-----------------
+
+The reg side sees the det domain's reset two reg_clk edges late, through
+its synchronizer. A request that rises just after det_rst_n falls can
+therefore be raised across while the det side is in reset. After the
+reset, the det side acknowledges it without doing it (section 8). The
+released revisions do this for a request that rises within about one
+reg_clk cycle after det_rst_n falls, since PENDING reads the synchronizer
+one edge after IDLE. Revision B does it within about two cycles. No access
+of 6 cycles avoids the window, so the interface states it for every
+revision as two reg_clk cycles, with either outcome allowed.
+
+15.4 Layout
+-----------
+
+Revision B's top is the grade's routed top with the change made by an ECO
+stage on the routed database (revb/detector_layout.tcl, flow/eco_stage.tcl).
+The top has no spare cells, so this is a base-layer ECO. Six logic cells
+are added and placed in free sites, and the D pins of the state flops and
+of cross_req move to them. No cell is removed or moved, and the changed
+nets are routed incrementally. The new cells take the request and the
+address decode from the nets that already drive the state flops' D pins,
+so the input paths keep their hold buffers. In IDLE, the D input of
+state[0] carries csr_req and that of state[1] carries csr_req for a
+reg-domain register, so a det-domain request is the first without the
+second. Hold at FF is timed on every changed endpoint before routing and
+again after it, and the stage stops on a miss.
+
+detector_1100b's frozen section starts from the grade top's routed DEF and
+keeps the ports, pins, pin order, outline, clock tree and placement. Its
+goals allow at most 40 cells added, removed and moved, and none moved.
+
+15.5 Verification
+-----------------
+
+The locked testbench runs on revision B's RTL unchanged, every run, and
+gives the throughput. Its register and reset runs check the handshake. A
+directed bench beside it, tb/reset_window_tb.sv, raises a write at points
+inside and outside the reset window on the base and on revision B and
+checks the outcome that each must give. The mutants of csr_reg_domain run
+against revision B with both benches. The routed netlist is proven equal to
+revision B's RTL. The own checks of the grade (flat timing with the
+grade's engine in both modes, port register spread, summed drop, SLVT
+share, scan shift, floorplan) run on revision B's top as well. runs/021
+records the ECO and its checks.

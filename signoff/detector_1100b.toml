@@ -268,7 +268,7 @@ reason = "acknowledge and idle levels of the handshake, and the det domain's rel
 [[crossing]]
 scheme = "qualified"
 from   = ["u_csr_reg_domain.cross_write*", "u_csr_reg_domain.cross_addr*", "u_csr_reg_domain.cross_wdata*"]
-reason = "access held stable from before the request is raised until after the acknowledge is seen"
+reason = "access launched at the reg_clk edge that raises the request, or earlier, and held until after the acknowledge is seen; the det side captures it at the third det_clk edge counting the one that first catches the request, and the reg_clk to det_clk bound of one det_clk period holds every path from it"
 
 [[crossing]]
 scheme = "qualified"
