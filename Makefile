@@ -58,7 +58,7 @@ test:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Two streams side by side after the ECO sources are made. The function
+# Three streams side by side after the ECO and revision B sources are made. The function
 # stream runs the model's tests and, through sign-off, the testbench,
 # coverage and mutants of both levels and the ECO revision's bench, then the
 # four-state reset and testbench simulations. The layout stream takes both
@@ -67,14 +67,17 @@ test:
 # equivalence, runs flat timing and scan shift, and builds and checks the
 # ECO stage on the routed engine, then the checkers' own tests. A third
 # stream takes the 1.1 GHz grade through detailed routing at both levels
-# with the gate and the equivalence check. Each stream's makes run one goal
+# with the gate and the equivalence check, then builds revision B's ECO
+# stage on the grade's top and proves it equal to revision B's RTL; the
+# function stream runs revision B's bench and the reset-window test. Each
+# stream's makes run one goal
 # at a time, since a goal such as route-gate reads what the one before it
 # builds.
 CI_OUT           = build/ci
 FUNCTION_THREADS = 4
 
 ci:
-	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory eco-source revb-source
 	$(MAKE) --no-print-directory -j 3 -O ci-function ci-layout ci-grade
 
 ci-function:
@@ -83,6 +86,8 @@ ci-function:
 	signoff run signoff/engine.toml -j $(FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/engine_function
 	signoff run signoff/detector_eco.toml -j $(FUNCTION_THREADS) --only lock,design,bench --out $(CI_OUT)/detector_eco_function
 	signoff run signoff/detector_1100.toml -j $(FUNCTION_THREADS) --only lock,design,bench --out $(CI_OUT)/detector_1100_function
+	signoff run signoff/detector_1100b.toml -j $(FUNCTION_THREADS) --only lock,design,bench --out $(CI_OUT)/detector_1100b_function
+	$(MAKE) -j1 --no-print-directory window-test
 	$(MAKE) -j1 --no-print-directory reset-sim
 	$(MAKE) -j1 --no-print-directory bench-sim
 
@@ -104,6 +109,8 @@ ci-grade:
 	$(MAKE) -j1 GRADE=1100 LEVEL=detector VIEWS_FROM=finish route route-gate
 	$(MAKE) -j1 GRADE=1100 LEVEL=engine handoff-views equiv
 	$(MAKE) -j1 GRADE=1100 LEVEL=detector VIEWS_FROM=finish handoff-views equiv
+	$(MAKE) -j1 revb
+	$(MAKE) -j1 revb-equiv
 
 .PHONY: check early test ci ci-function ci-layout ci-grade
 
@@ -129,6 +136,7 @@ signoff:
 	$(MAKE) GRADE=1100 LEVEL=engine VIEWS_FROM=finish views handoff-views
 	$(MAKE) GRADE=1100 LEVEL=detector VIEWS_FROM=finish handoff-views
 	$(MAKE) release-gds
+	$(MAKE) revb
 	$(MAKE) --no-print-directory -j $(SIGNOFF_STREAMS) -O signoff-runs
 	$(MAKE) LEVEL=engine check route-gate equiv scan-shift
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish check route-gate equiv scan-shift
@@ -141,16 +149,19 @@ signoff:
 	$(MAKE) GRADE=1100 LEVEL=detector VIEWS_FROM=finish check route-gate equiv scan-shift
 	$(MAKE) GRADE=1100 flat-timing
 	$(MAKE) GRADE=1100 summed-drop ENGINE_SIGNOFF=$(SIGNOFF_OUT)/engine_1100 DETECTOR_SIGNOFF=$(SIGNOFF_OUT)/detector_1100
+	$(MAKE) revb-checks REVB_SIGNOFF_OUT=$(SIGNOFF_OUT)
+	$(MAKE) window-test
 	$(MAKE) handoff SIGNOFF_OUT=$(SIGNOFF_OUT)
 
 # One sign-off run a target; a top's run reads its engine's report.
-SIGNOFF_RUNS = engine engine_eco engine_1100 detector detector_eco detector_1100
+SIGNOFF_RUNS = engine engine_eco engine_1100 detector detector_eco detector_1100 detector_1100b
 
 signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
 signoff-run-detector: signoff-run-engine
 signoff-run-detector_eco: signoff-run-engine_eco
 signoff-run-detector_1100: signoff-run-engine_1100
+signoff-run-detector_1100b: signoff-run-engine_1100
 
 # A run with a row of its own in signoff/pending cannot meet the release
 # bars, so it runs without --release and ends OPEN at best.
@@ -163,7 +174,7 @@ $(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
 # Release 1.0's two streams, base and ECO
 signoff-base: signoff-run-engine signoff-run-detector
 signoff-eco: signoff-run-engine_eco signoff-run-detector_eco
-signoff-grade: signoff-run-engine_1100 signoff-run-detector_1100
+signoff-grade: signoff-run-engine_1100 signoff-run-detector_1100 signoff-run-detector_1100b
 
 .PHONY: signoff signoff-runs signoff-base signoff-eco signoff-grade $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 

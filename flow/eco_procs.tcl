@@ -20,6 +20,10 @@ proc eco_net {name} {
   set block [ord::get_db_block]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
+    # Verilog netlists cannot hold a net and an instance of one name.
+    if {[$block findInst $name] ne "NULL"} {
+      error "eco: net $name would take an instance's name"
+    }
     set net [odb::dbNet_create $block $name]
   }
   return $net
