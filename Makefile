@@ -21,6 +21,7 @@ include flow/own.mk
 include flow/gate.mk
 include flow/eco_checks.mk
 include flow/revb_checks.mk
+include flow/window.mk
 include eco/eco.mk
 include revb/revb.mk
 
@@ -88,6 +89,7 @@ ci-function:
 	signoff run signoff/detector_1100.toml -j $(FUNCTION_THREADS) --only lock,design,bench --out $(CI_OUT)/detector_1100_function
 	signoff run signoff/detector_1100b.toml -j $(FUNCTION_THREADS) --only lock,design,bench --out $(CI_OUT)/detector_1100b_function
 	$(MAKE) -j1 --no-print-directory window-test
+	python3 -m pytest -q tests/test_reset_window.py
 	$(MAKE) -j1 --no-print-directory reset-sim
 	$(MAKE) -j1 --no-print-directory bench-sim
 

@@ -1,0 +1,72 @@
+# ============================================================================
+# window.mk -- register writes at a det_clk reset, both revisions
+# ============================================================================
+
+WINDOW_OUT      = build/window
+WINDOW_CELLS    = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+WINDOW_LIBERTY  = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+WINDOW_REVB_RTL = build/revb/source/rtl
+
+# One run, chosen by these four
+WINDOW_RTL      ?= rtl
+WINDOW_REVISION ?= base
+WINDOW_PERIOD   ?= 0.952
+WINDOW_NAME     ?= $(WINDOW_REVISION)
+
+# window_files RTL: bench package, det_pkg, the rest of the RTL, macro
+# models and the bench, in compile order
+define window_files
+{ echo tb/detector_tb_pkg.sv; echo $(1)/common/det_pkg.sv; \
+  ls $(1)/common/*.sv $(1)/engine/*.sv $(1)/detector/*.sv | grep -v '/det_pkg\.sv$$'; \
+  ls macros/*.sv; echo tb/reset_window_tb.sv; }
+endef
+
+# ----------------------------------------------------------------------------
+# Four-state simulator
+# ----------------------------------------------------------------------------
+
+window-run:
+	mkdir -p $(WINDOW_OUT)/$(WINDOW_NAME)
+	$(call window_files,$(WINDOW_RTL)) > $(WINDOW_OUT)/$(WINDOW_NAME)/files.f
+	echo $(WINDOW_CELLS) >> $(WINDOW_OUT)/$(WINDOW_NAME)/files.f
+	$(SIMULATE) -f $(WINDOW_OUT)/$(WINDOW_NAME)/files.f --top reset_window_tb --seed 1 \
+	  +revision=$(WINDOW_REVISION) +period_ns=$(WINDOW_PERIOD) > $(WINDOW_OUT)/$(WINDOW_NAME)/run.log 2>&1; \
+	  status=$$?; grep '^point' $(WINDOW_OUT)/$(WINDOW_NAME)/run.log; \
+	  test $$status -eq 0 || { echo "$(WINDOW_NAME): simulator failed, see $(WINDOW_OUT)/$(WINDOW_NAME)/run.log"; exit 1; }
+	tail -1 $(WINDOW_OUT)/$(WINDOW_NAME)/run.log | grep -qx 'BENCH PASS' \
+	  || { echo "$(WINDOW_NAME): no BENCH PASS, see $(WINDOW_OUT)/$(WINDOW_NAME)/run.log"; exit 1; }
+	@echo "$(WINDOW_NAME): BENCH PASS"
+
+# Each revision's RTL with its own expectations, at both det_clk periods
+window-test:
+	$(MAKE) --no-print-directory revb-source
+	$(MAKE) --no-print-directory window-run WINDOW_RTL=rtl WINDOW_REVISION=base WINDOW_PERIOD=0.952 WINDOW_NAME=base_952
+	$(MAKE) --no-print-directory window-run WINDOW_RTL=rtl WINDOW_REVISION=base WINDOW_PERIOD=0.909 WINDOW_NAME=base_909
+	$(MAKE) --no-print-directory window-run WINDOW_RTL=$(WINDOW_REVB_RTL) WINDOW_REVISION=b WINDOW_PERIOD=0.909 WINDOW_NAME=revb_909
+	$(MAKE) --no-print-directory window-run WINDOW_RTL=$(WINDOW_REVB_RTL) WINDOW_REVISION=b WINDOW_PERIOD=0.952 WINDOW_NAME=revb_952
+
+# ----------------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------------
+
+# Verilator cannot read the kit's table primitives, so the clock gate's
+# model is made from its Liberty group, as the scan shift check does.
+window-verilator:
+	$(MAKE) --no-print-directory revb-source
+	mkdir -p $(WINDOW_OUT)/verilator
+	python3 -c 'import sys; sys.path.insert(0, "flow"); import scan_shift; \
+	  scan_shift.liberty_models("$(WINDOW_LIBERTY)", {"ICGx1_ASAP7_75t_R"}, "$(WINDOW_OUT)/verilator/clock_gate_cell.v")'
+	for run in base:rtl b:$(WINDOW_REVB_RTL); do \
+	  revision=$${run%%:*}; root=$${run#*:}; build=$(WINDOW_OUT)/verilator/$$revision; \
+	  $(call window_files,$$root) > $$build.f; \
+	  echo $(WINDOW_OUT)/verilator/clock_gate_cell.v >> $$build.f; \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --Mdir $$build --top-module reset_window_tb \
+	    -f $$build.f > $$build.build.log 2>&1 || { echo "$$revision: Verilator failed, see $$build.build.log"; exit 1; }; \
+	  $$build/Vreset_window_tb +revision=$$revision +period_ns=0.909 > $$build.log 2>&1; \
+	  grep '^point' $$build.log; \
+	  grep -qx 'BENCH PASS' $$build.log && ! grep -q 'BENCH FAIL' $$build.log \
+	    || { echo "$$revision: no BENCH PASS, see $$build.log"; exit 1; }; \
+	  echo "$$revision: BENCH PASS"; \
+	done
+
+.PHONY: window-run window-test window-verilator
