@@ -114,8 +114,8 @@ sector
 Access to a det-domain register while       waits without csr_ack until the det domain is out
 det_clk is in reset, raised more than two   of reset, then completes
 reg_clk cycles after det_rst_n falls
-det_clk reset during a det-domain access    the access is acknowledged after the reset ends
-                                            without being done: a read returns zero and a
+det_clk reset while a det-domain request    the access is acknowledged after the reset ends
+is raised across to the det domain          without being done: a read returns zero and a
                                             written register keeps its reset value
 Det-domain access raised within two         counts as in flight at the reset: acknowledged
 reg_clk cycles after det_rst_n falls        after the reset ends, and either done as after
@@ -204,7 +204,10 @@ det_rst_n          sectors in flight are dropped; smp_ready, apr_ready and
                    ext_valid are low from the second det_clk edge after
                    det_rst_n falls; det-domain registers take their reset
                    values; after release, beats are dropped as section 3 states
-reg_rst_n          csr_ack is low; the detector runs on with its configuration
+reg_rst_n          csr_ack is low; the detector runs on with its configuration;
+                   PORT_STATUS reads 1 for an access taken in the first two
+                   reg_clk cycles after release, while its synchronizer
+                   restarts from low
 =================  ============================================================
 
 The sources must restart at the same sector after a det_clk reset.

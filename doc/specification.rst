@@ -1136,9 +1136,13 @@ therefore be raised across while the det side is in reset. After the
 reset, the det side acknowledges it without doing it (section 8). The
 released revisions do this for a request that rises within about one
 reg_clk cycle after det_rst_n falls, since PENDING reads the synchronizer
-one edge after IDLE. Revision B does it within about two cycles. No access
-of 6 cycles avoids the window, so the interface states it for every
-revision as two reg_clk cycles, with either outcome allowed.
+one edge after IDLE. Revision B does it within about two cycles. With the
+register port's inputs inside their budget, 4 ns after reg_clk's edge, the
+latest request that revision B raises across in this way rises about 15 ns
+after det_rst_n falls (three det_clk periods for the det side to leave idle
+and two reg_clk edges for the synchronizer). No access of 6 cycles avoids
+the window, so the interface states it for every revision as two reg_clk
+cycles, with either outcome allowed.
 
 15.4 Layout
 -----------

@@ -29,6 +29,23 @@ detector_1100,setup_slack_ns,0.022771
 detector_1100,synth_cells,5234
 detector_1100,timed_endpoints,7570
 detector_1100,wire_length_um,91571.6
+detector_1100b,bench_latency_cycles,208
+detector_1100b,bench_throughput_mbps,8800.9
+detector_1100b,cell_area_um2,1344.66
+detector_1100b,core_area_um2,66011.1
+detector_1100b,die_area_um2,68825.2
+detector_1100b,eco_top_cells,6
+detector_1100b,eco_top_moved,0
+detector_1100b,excepted_endpoints,252
+detector_1100b,exceptions,10
+detector_1100b,hold_slack_ns,0.009928
+detector_1100b,max_delays_ns,18.909
+detector_1100b,period_ns,0.909
+detector_1100b,power_mw,247.228
+detector_1100b,setup_slack_ns,0.022771
+detector_1100b,synth_cells,5248
+detector_1100b,timed_endpoints,7570
+detector_1100b,wire_length_um,91596.2
 detector_eco,bench_latency_cycles,208
 detector_eco,bench_throughput_mbps,8403.4
 detector_eco,cell_area_um2,1289.89
