@@ -16,60 +16,62 @@ router's markers and those of the sign-off deck. Area is standard cells
 without macros, in um2. Levels named _1100 are the 1.1 GHz grade, timed at
 0.909 ns; the others at 0.952 ns. Run 019's two detector_1100 route rows are
 its attempts 1 and 2. Run 020's detector_1100 row ran without --release,
-since its throughput goal is open.
+since its throughput goal is open. Run 021's row is grade revision B's top
+after its ECO stage, from its sign-off run with --record.
 
-=====  =============  =========  =========  =========  ========  ========  =======  =======
-Run    Level          Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC      Area
-=====  =============  =========  =========  =========  ========  ========  =======  =======
-001    engine         synthesis  +5 est.    --         --        --        not run  4,790
-001    detector       synthesis  +0 est.    --         --        --        not run  --
-002    engine         placement  +13.6      0.0        +2.5      0.0998    not run  5,376
-003    detector       placement  -205.3     -532.9     +15.9     --        not run  1,179
-003    detector       placement  +11.1      0.0        +14.8     --        not run  --
-003    detector       placement  +25.9      0.0        -8.7      --        not run  --
-003    detector       placement  -38.0      -51.7      +15.7     --        not run  --
-003    detector       placement  +60.9      0.0        +14.4     0.0992    not run  1,172
-005    engine         placement  -15.4      -42.2      -1.6      --        not run  5,390
-005    engine         placement  +19.2      0.0        -1.6      --        not run  5,389
-005    detector       placement  +67.5      0.0        +15.7     --        not run  1,164
-005    engine         placement  +18.1      0.0        -4.7      0.0983    not run  5,405
-005    detector       placement  -56.0      -165.1     +15.7     0.0993    not run  1,157
-005    engine         placement  +20.3      0.0        +1.5      0.0994    not run  5,394
-005    detector       placement  +78.1      0.0        +13.6     0.0995    not run  1,161
-006    engine         placement  +23.5      0.0        -9.7      0.0986    not run  5,411
-006    detector       placement  +70.0      0.0        +8.6      0.0983    not run  1,167
-007    engine         route      +30.0      0.0        +8.9      0         0        --
-008    engine         sign-off   +37.2      0.0        +8.7      --        0        5,595
-008    engine         sign-off   +37.5      0.0        +9.0      --        0        5,536
-009    detector       route      +23.5      0.0        +10.8     0         0        --
-009    detector       sign-off   +17.2      0.0        +11.4     --        0        1,469
-012    engine         sign-off   +41.5      0.0        +9.0      --        0        5,608
-013    engine         route      +24.9      0.0        +4.5      0         0        --
-013    detector       route      +29.1      0.0        +10.4     0         0        --
-013    engine         sign-off   +39.0      0.0        +8.9      --        0        5,616
-013    detector       sign-off   +36.8      0.0        +10.2     --        0        1,328
-015    engine         route      +28.6      0.0        +8.2      0         0        --
-015    detector       route      +51.7      0.0        +10.3     0         0        --
-015    engine         sign-off   +34.8      0.0        +8.3      --        0        5,599
-015    detector       sign-off   +50.4      0.0        +10.3     --        0        1,290
-016    engine         ECO        +35.3      0.0        +8.3      --        0        5,605
-018    engine         release    +34.8      0.0        +8.3      --        0        5,599
-018    detector       release    +50.4      0.0        +10.3     --        0        1,290
-018    engine         ECO rel.   +35.3      0.0        +8.3      --        0        5,605
-018    detector       ECO rel.   +50.4      0.0        +10.3     --        0        1,290
-019    engine_1100    placement  +17.6      0.0        -10.3     0.1000    not run  5,849
-019    engine_1100    route      +27.9      0.0        +7.4      0         0        --
-019    engine_1100    sign-off   +36.8      0.0        +9.8      --        0        5,993
-019    detector_1100  route      +4.1       0.0        +9.4      0         0        --
-019    detector_1100  route      +13.9      0.0        +9.2      0         0        --
-019    detector_1100  sign-off   +22.8      0.0        +9.9      --        0        1,344
-020    engine         release    +34.8      0.0        +8.3      --        0        5,599
-020    detector       release    +50.4      0.0        +10.3     --        0        1,290
-020    engine         ECO rel.   +35.3      0.0        +8.3      --        0        5,605
-020    detector       ECO rel.   +50.4      0.0        +10.3     --        0        1,290
-020    engine_1100    release    +36.8      0.0        +9.8      --        0        5,993
-020    detector_1100  release    +22.8      0.0        +9.9      --        0        1,344
-=====  =============  =========  =========  =========  ========  ========  =======  =======
+=====  ==============  =========  =========  =========  ========  ========  =======  =======
+Run    Level           Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC      Area
+=====  ==============  =========  =========  =========  ========  ========  =======  =======
+001    engine          synthesis  +5 est.    --         --        --        not run  4,790
+001    detector        synthesis  +0 est.    --         --        --        not run  --
+002    engine          placement  +13.6      0.0        +2.5      0.0998    not run  5,376
+003    detector        placement  -205.3     -532.9     +15.9     --        not run  1,179
+003    detector        placement  +11.1      0.0        +14.8     --        not run  --
+003    detector        placement  +25.9      0.0        -8.7      --        not run  --
+003    detector        placement  -38.0      -51.7      +15.7     --        not run  --
+003    detector        placement  +60.9      0.0        +14.4     0.0992    not run  1,172
+005    engine          placement  -15.4      -42.2      -1.6      --        not run  5,390
+005    engine          placement  +19.2      0.0        -1.6      --        not run  5,389
+005    detector        placement  +67.5      0.0        +15.7     --        not run  1,164
+005    engine          placement  +18.1      0.0        -4.7      0.0983    not run  5,405
+005    detector        placement  -56.0      -165.1     +15.7     0.0993    not run  1,157
+005    engine          placement  +20.3      0.0        +1.5      0.0994    not run  5,394
+005    detector        placement  +78.1      0.0        +13.6     0.0995    not run  1,161
+006    engine          placement  +23.5      0.0        -9.7      0.0986    not run  5,411
+006    detector        placement  +70.0      0.0        +8.6      0.0983    not run  1,167
+007    engine          route      +30.0      0.0        +8.9      0         0        --
+008    engine          sign-off   +37.2      0.0        +8.7      --        0        5,595
+008    engine          sign-off   +37.5      0.0        +9.0      --        0        5,536
+009    detector        route      +23.5      0.0        +10.8     0         0        --
+009    detector        sign-off   +17.2      0.0        +11.4     --        0        1,469
+012    engine          sign-off   +41.5      0.0        +9.0      --        0        5,608
+013    engine          route      +24.9      0.0        +4.5      0         0        --
+013    detector        route      +29.1      0.0        +10.4     0         0        --
+013    engine          sign-off   +39.0      0.0        +8.9      --        0        5,616
+013    detector        sign-off   +36.8      0.0        +10.2     --        0        1,328
+015    engine          route      +28.6      0.0        +8.2      0         0        --
+015    detector        route      +51.7      0.0        +10.3     0         0        --
+015    engine          sign-off   +34.8      0.0        +8.3      --        0        5,599
+015    detector        sign-off   +50.4      0.0        +10.3     --        0        1,290
+016    engine          ECO        +35.3      0.0        +8.3      --        0        5,605
+018    engine          release    +34.8      0.0        +8.3      --        0        5,599
+018    detector        release    +50.4      0.0        +10.3     --        0        1,290
+018    engine          ECO rel.   +35.3      0.0        +8.3      --        0        5,605
+018    detector        ECO rel.   +50.4      0.0        +10.3     --        0        1,290
+019    engine_1100     placement  +17.6      0.0        -10.3     0.1000    not run  5,849
+019    engine_1100     route      +27.9      0.0        +7.4      0         0        --
+019    engine_1100     sign-off   +36.8      0.0        +9.8      --        0        5,993
+019    detector_1100   route      +4.1       0.0        +9.4      0         0        --
+019    detector_1100   route      +13.9      0.0        +9.2      0         0        --
+019    detector_1100   sign-off   +22.8      0.0        +9.9      --        0        1,344
+020    engine          release    +34.8      0.0        +8.3      --        0        5,599
+020    detector        release    +50.4      0.0        +10.3     --        0        1,290
+020    engine          ECO rel.   +35.3      0.0        +8.3      --        0        5,605
+020    detector        ECO rel.   +50.4      0.0        +10.3     --        0        1,290
+020    engine_1100     release    +36.8      0.0        +9.8      --        0        5,993
+020    detector_1100   release    +22.8      0.0        +9.9      --        0        1,344
+021    detector_1100b  ECO        +22.8      0.0        +9.9      --        0        1,345
+=====  ==============  =========  =========  =========  ========  ========  =======  =======
 
 A dash marks a figure that the run's reports did not keep. Runs 003 and 005
 took newer RTL as it came, so their rows compare only along the paths that
