@@ -24,7 +24,9 @@ the block in the SoC needs.
 
 Release 1.1 adds a speed grade of the base revision with det_clk at
 1.1 GHz, which differs from the base only in its layout and views
-(section 10).
+(section 10). Release 1.2 adds the grade's revision B, with a register
+access one reg_clk cycle shorter, which is the 1.1 GHz part to integrate
+(section 11).
 
 2. Pins
 =======
@@ -312,8 +314,8 @@ writes one revision alone. A level whose layout, engine views or sign-off
 report is missing fails and writes no folder, and a folder without
 SHA256SUMS is incomplete. The folders are built in ``build/handoff/`` and
 are never committed. The 1.1 GHz grade's folders stand under 1100
-(section 10), and ``make handoff REVISIONS=1100`` writes them alone. Their
-layout is as follows::
+(section 10), and ``make handoff REVISIONS=1100`` writes them alone. Grade
+revision B's stand under 1100b (section 11). Their layout is as follows::
 
     build/handoff/
       base/
@@ -324,6 +326,9 @@ layout is as follows::
         detector/
       1100/
         engine/
+        detector/
+      1100b/
+        engine/      the grade's engine again
         detector/
 
 Each level's folder holds the files below, named after the level.
@@ -481,8 +486,8 @@ within 12.5 ps of their mean at SS and 7.2 ps at FF (runs/019).
 The grade's folders are written as in section 9 from the layouts in
 build/flow_1100 and the sign-off runs engine_1100 and detector_1100, and
 go through the same checks. The grade's top reads the grade's engine views.
-The SoC takes build/handoff/1100/detector for the grade. The caveats of
-section 9.3 hold for the grade as well.
+The caveats of section 9.3 hold for the grade as well. The SoC takes grade
+revision B, build/handoff/1100b/detector, as its 1.1 GHz part (section 11).
 
 11. Grade revision B, the 1.1 GHz part
 ======================================
