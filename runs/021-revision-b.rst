@@ -120,9 +120,13 @@ Port mutants                    detector_1100b_port: 28/30 and 17/20 (default se
                                 27/30 and 19/20 (seed 2), 30/30 and 19/20 (seed 3)
 ==============================  =============================================================
 
-The flat setup figure of +11.9 ps is above the grade's +8.7 ps of runs/020.
-The two runs took the grade engine's hand-off views from different builds
-of the same layout, and the difference was not traced.
+The flat setup figure of +11.9 ps is above the grade's +8.7 ps, and the
+release run (runs/022) gave both again from one build. The worst flat path
+is the same in both, ext_ready to u_extrinsic_fifo.room, with the same
+cells and delays; only its input's reference, det_clk's arrival that the
+SDC takes for the port budget, reads 519.3 ps in revision B against
+522.5 ps in the grade. Sign-off counts 13 nets rerouted, the ECO's own, so
+no det_clk wire moved. The cause of the 3.2 ps was not traced.
 
 Released GDS
 ============

@@ -17,7 +17,8 @@ without macros, in um2. Levels named _1100 are the 1.1 GHz grade, timed at
 0.909 ns; the others at 0.952 ns. Run 019's two detector_1100 route rows are
 its attempts 1 and 2. Run 020's detector_1100 row ran without --release,
 since its throughput goal is open. Run 021's row is grade revision B's top
-after its ECO stage, from its sign-off run with --record.
+after its ECO stage, from its sign-off run with --record. Run 022, the
+release run of release 1.2, gave the six rows of run 020 again.
 
 =====  ==============  =========  =========  =========  ========  ========  =======  =======
 Run    Level           Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC      Area
@@ -71,6 +72,7 @@ Run    Level           Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC 
 020    engine_1100     release    +36.8      0.0        +9.8      --        0        5,993
 020    detector_1100   release    +22.8      0.0        +9.9      --        0        1,344
 021    detector_1100b  ECO        +22.8      0.0        +9.9      --        0        1,345
+022    detector_1100b  release    +22.8      0.0        +9.9      --        0        1,345
 =====  ==============  =========  =========  =========  ========  ========  =======  =======
 
 A dash marks a figure that the run's reports did not keep. Runs 003 and 005

@@ -23,9 +23,60 @@ scripted patch on the base's routed engine. The 1.1 GHz grade is the
 base revision's frozen RTL laid out again with det_clk at 0.909 ns in the
 same outline (specification, section 14); its routed engine does not differ
 visibly from the base's at the picture's scale, and `make picture GRADE=1100`
-draws it.
+draws it. Grade revision B is the 1.1 GHz part to integrate: the grade's
+top with a register access one reg_clk cycle shorter (specification,
+section 15), made as a scripted patch of six cells on the grade's routed
+top, on the grade's engine as built.
 
 ## Status
+
+### Release 1.2
+
+Release 1.2 adds grade revision B, the 1.1 GHz part to integrate, and
+rebuilds releases 1.0 and 1.1 unchanged. `make signoff THREADS=8
+SIGNOFF_OPTIONS=--release` on commit 83ea5fd, in a fresh clone with an
+empty build folder and an empty HOME, built the base, the ECO revision, the
+grade and revision B to GDS and hand-off views, ran the seven sign-off
+runs, every own script, the reset-window bench and the eight hand-off
+folders, and exited with 0 after 91 minutes (runs/022). Its first six GDS
+equal release 1.1's byte for byte (`make release-gds` against
+runs/release-1.0.sha256 and runs/release-1.1.sha256), and runs/022 lists
+all seven sums. The figures below come from that run unless a row names
+another.
+
+| Run | Verdict |
+|---|---|
+| engine, engine_eco, engine_1100, release | SIGNOFF PASS, 29, 30 and 29 checks |
+| detector, detector_eco, release | SIGNOFF PASS, 30 and 31 checks |
+| detector_1100, without --release (its row in signoff/pending) | SIGNOFF OPEN, 29 checks passed; goals open on the throughput, as released in 1.1 |
+| detector_1100b, release | SIGNOFF PASS, 31 checks, frozen and goals included |
+
+Closed for revision B: its sign-off with the release bars, the
+throughput, the ECO's size and hold, flat timing, the summed drop, the SLVT
+share, scan shift, equivalence with its RTL, the floorplan check, its
+hand-off folder and the reset window's statement and test. Nothing of
+revision B is open in signoff/pending. Open: the grade of release 1.1 keeps
+its throughput row, as released; revision B takes its place.
+
+#### Grade revision B
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| det_clk, func | 0.909 ns | 0.909 ns | runs/022 |
+| Sustained throughput | at least 8,800 Mb/s | 8,800.9 Mb/s (8,123.9 before) | sign-off bench of detector_1100b, workload, runs/022 |
+| Latency | at most 210 cycles | 208 cycles | sign-off bench of detector_1100b, workload, runs/022 |
+| Register access | one reg_clk cycle shorter | 6 cycles, csr_ack in the fourth | interface, section 2.3; make window-test |
+| Cells added, removed and moved at the top | at most 40, none moved | 6 added, 0 removed, 0 moved, 13 nets rerouted | detector_1100b frozen and goals, runs/022 |
+| Hold at FF on the changed endpoints | not negative, before routing | +47.2 ps on the D pins, +28.2 ps in all; +27.8 ps routed | ECO stage reports, runs/021 |
+| Crossing bound, reg_clk to det_clk | 909 ps at SS | worst path 180 ps, +697.1 ps | detector_1100b timing, runs/021 |
+| Top setup and hold, routed | not negative, every mode and corner | +22.8 ps and +9.9 ps | runs/022 |
+| Flat setup and hold, with engine_1100 | not negative, func and shift | +11.9 ps and +9.7 ps, port registers within 12.5 ps | runs/022, make revb-checks |
+| Static drop, summed | at most 2% | 1.32% (VSS) | runs/022 |
+| SLVT share, top | at most 32% | 11.2% of 9,526 cells, routed | runs/022, make revb-check |
+| Scan shift | every chain | every chain | runs/022 |
+| Equivalence, routed netlist to revision B's RTL | proven | proven | sign-off equiv, make revb-equiv |
+| Released GDS | byte for byte | releases 1.0 and 1.1, six files | make release-gds, runs/022 |
+| Power, workload at 0.909 ns |  | 247.2 mW, estimate | runs/022 |
 
 ### Release 1.1
 
@@ -169,11 +220,30 @@ from empty there equal those of runs/015 and runs/016 byte for byte.
   power and drop are estimates.
 - The hand-off timing views carry no arcs on scan_en; shift mode is timed
   from the netlist, SPEF and SDC (doc/integration.rst, section 9.3).
-- CI time: with the grade's stream, a local run of .ci/run on a clean
-  clone of commit e3f0f53 with an empty HOME passed in 21.3 min, beside
-  the release run of runs/020, within the 30 minutes aimed at.
-- The grade's throughput is bound by the host's register traffic, as
-  above; it is not a layout miss and stays open.
+- CI time: with revision B's bench, the reset-window bench and revision
+  B's ECO stage with its equivalence, a local run of .ci/run on a clean
+  clone of commit 83ea5fd with an empty HOME passed in 21.8 min, beside the
+  release run of runs/022, within the 30 minutes aimed at.
+- The grade's throughput in release 1.1 is bound by the host's register
+  traffic, as above; it is not a layout miss and stays open for that
+  release. Revision B removes the bound.
+- Reset window: in the base, ECO and 1.1 GHz grade revisions, a det-domain
+  request that rises within about one reg_clk cycle after det_rst_n falls
+  is raised across before the reg side sees the reset, and is acknowledged
+  after it without being done; in revision B within about two cycles.
+  Release 1.0 and 1.1 promised that such an access waits and is done. The
+  interface now states the window as two cycles for every revision
+  (interface, section 3), and `make window-test` shows each revision's
+  outcome at seven points (tb/README.rst).
+- PORT_STATUS reads 1 for an access taken in the first two reg_clk cycles
+  after reg_rst_n is released, while its synchronizer restarts from low
+  (interface, section 5).
+- Register port mutants: the draws of detector_1100b_port leave survivors
+  that no port shows, each with its reason in tb/README.rst. They are not
+  rows of tb/pending, because sign-off refuses a tb/pending beside
+  signoff/pending. The top module cannot be kept as written there, so part
+  of each draw falls in detector.sv.
+- Revision B's top had only its sign-off run's DRC draw.
 
 ## Use
 
@@ -187,7 +257,8 @@ The test command, which CI runs:
 
     make ci
 
-It makes the ECO revision's sources, then runs three streams side by side.
+It makes the ECO revision's and revision B's sources, then runs three
+streams side by side.
 One runs the reference model's tests and, through sign-off, the testbench,
 coverage and mutants at both levels and the ECO revision's bench, then the
 four-state reset and testbench simulations. The other takes both levels
@@ -197,13 +268,14 @@ routed netlists equal to the RTL, runs flat timing and scan shift, and
 builds the ECO stage on the routed engine with its equivalence check. The
 checkers' own tests come last. The third takes the 1.1 GHz grade through
 detailed routing at both levels with the route gate and the equivalence
-check, and the function stream runs the grade's bench.
+check, then builds revision B's ECO stage and proves it equal to revision
+B's RTL, and the function stream runs the grade's and revision B's benches
+and the reset-window bench.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | both revisions and the 1.1 GHz grade of both levels to GDS, the six whole sign-off runs, every own script, the hand-off folders |
+| `make signoff` | both revisions, the 1.1 GHz grade and its revision B to GDS, the seven whole sign-off runs, every own script, the hand-off folders |
 | `make GRADE=1100 ...` | any target below for the 1.1 GHz grade, in build/flow_1100 |
-| `make release-gds` | the base and ECO GDS against release 1.0's checksums |
 | `make handoff` | hand-off folders of each revision and level under build/handoff (doc/integration.rst) |
 | `make eco` | ECO sources, ECO synthesis, the patch on the routed engine, the top merged with it, their views |
 | `make place LEVEL=engine` | engine from synthesis to placement |
@@ -216,6 +288,10 @@ check, and the function stream runs the grade's bench.
 | `make scan-shift LEVEL=...` | shifts patterns through every scan chain |
 | `make reset-sim` | four-state reset simulation of the RTL |
 | `make eco-count` | instances the ECO adds or moves in the whole detector |
+| `make revb` | revision B's sources, synthesis, the patch on the grade's routed top, its views |
+| `make revb-checks` | revision B's equivalence, floorplan, scan shift, flat timing and summed drop |
+| `make window-test` | the reset-window bench on the base and revision B in the four-state simulator |
+| `make release-gds` | the released GDS against release 1.0's and 1.1's checksums |
 | `make check LEVEL=...` | placed design against the floorplan and scan targets |
 | `make loop-budget` | the forward loop's worst paths at synthesis |
 | `make picture` | the layout pictures in doc/images |
@@ -233,6 +309,7 @@ check, and the function stream runs the grade's bench.
 | tests/ | test cases and their generator, model and checker tests |
 | constraints/ | SDC by level, with both modes |
 | eco/ | the ECO revision's patches, design files and netlist patch |
+| revb/ | grade revision B's RTL patch, design file and layout patch |
 | flow/ | floorplan, grid, scan, placement, routing, ECO, hand-off and own check scripts |
 | tools/ | what runs the team's tools |
 | signoff/ | sign-off configurations, locked limits, open items |
