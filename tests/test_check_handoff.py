@@ -135,23 +135,15 @@ def test_missing_revision_fails_and_names_inputs(tmp_path):
     assert "detector" not in result.stdout
 
 
-def test_missing_grade_fails_and_names_inputs(tmp_path):
-    result = handoff(tmp_path, "1100")
+@pytest.mark.parametrize("revision", ["1100", "1100b"])
+def test_missing_grade_fails_and_names_inputs(tmp_path, revision):
+    result = handoff(tmp_path, revision)
     assert result.returncode != 0
     for name in ("flow_1100/engine/12_final.odb", "flow_1100/engine/engine.gds", "signoff/engine_1100/report.json"):
-        assert f"handoff 1100 engine: missing {tmp_path}/{name}" in result.stdout
-    assert "handoff 1100 engine: FAIL, inputs missing" in result.stdout
-    assert not (tmp_path / "handoff" / "1100").exists()
+        assert f"handoff {revision} engine: missing {tmp_path}/{name}" in result.stdout
+    assert f"handoff {revision} engine: FAIL, inputs missing" in result.stdout
+    assert not (tmp_path / "handoff" / revision).exists()
     assert "detector" not in result.stdout
-
-
-def test_missing_revision_b_fails_on_the_grade_engine(tmp_path):
-    result = handoff(tmp_path, "1100b")
-    assert result.returncode != 0
-    for name in ("flow_1100/engine/12_final.odb", "flow_1100/engine/engine.gds", "signoff/engine_1100/report.json"):
-        assert f"handoff 1100b engine: missing {tmp_path}/{name}" in result.stdout
-    assert "handoff 1100b engine: FAIL, inputs missing" in result.stdout
-    assert not (tmp_path / "handoff" / "1100b").exists()
 
 
 def test_unknown_revision_fails(tmp_path):
