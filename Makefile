@@ -4,14 +4,20 @@
 
 LEVEL   ?= engine
 THREADS ?= 5
-# Speed grade: empty for release 1.0 at 1.05 GHz, 1100 for the 1.1 GHz
-# grade (specification, section 14), which builds in folders of its own.
+# Part: empty for the base at 1.05 GHz, 1100 for the 1.1 GHz grade
+# (specification, section 14) and compact for the compact derivative
+# (section 16); the grade and the derivative build in folders of their own.
 GRADE   ?=
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
 BUILD   ?= build/flow$(GRADE_SUFFIX)
 
 include flow/common.mk
 include flow/$(LEVEL).mk
+# The derivative's floorplan settings replace the base's.
+GRADE_SETTINGS = $(if $(filter compact,$(GRADE)),flow/compact.mk)
+ifneq ($(GRADE_SETTINGS),)
+include $(GRADE_SETTINGS)
+endif
 include tools/flow.mk
 include tools/equiv.mk
 include tools/eco.mk
@@ -46,7 +52,7 @@ CHECK_DEF ?= $(RESULTS_DIR)/8_place.def
 
 check: place
 	python3 flow/check_floorplan.py $(CHECK_DEF) --level $(LEVEL) \
-	  --settings flow/common.mk flow/$(LEVEL).mk --lef $(CHECK_LEFS) $(CHECK_BLOCK)
+	  --settings flow/common.mk flow/$(LEVEL).mk $(GRADE_SETTINGS) --lef $(CHECK_LEFS) $(CHECK_BLOCK)
 
 early: place
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(RESULTS_DIR)/8_place.def --out $(BUILD)/early_$(LEVEL)
@@ -59,7 +65,7 @@ test:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Three streams side by side after the ECO and revision B sources are made. The function
+# Four streams side by side after the ECO and revision B sources are made. The function
 # stream runs the model's tests and, through sign-off, the testbench,
 # coverage and mutants of both levels and the ECO revision's bench, then the
 # four-state reset and testbench simulations. The layout stream takes both
@@ -70,7 +76,9 @@ test:
 # stream takes the 1.1 GHz grade through detailed routing at both levels
 # with the gate and the equivalence check, then builds revision B's ECO
 # stage on the grade's top and proves it equal to revision B's RTL; the
-# function stream runs revision B's bench and the reset-window test. Each
+# function stream runs revision B's bench and the reset-window test. A
+# fourth stream takes the compact derivative's two levels through detailed
+# routing with the floorplan check, the gate and the equivalence check. Each
 # stream's makes run one goal
 # at a time, since a goal such as route-gate reads what the one before it
 # builds.
@@ -79,7 +87,7 @@ FUNCTION_THREADS = 4
 
 ci:
 	$(MAKE) --no-print-directory eco-source revb-source
-	$(MAKE) --no-print-directory -j 3 -O ci-function ci-layout ci-grade
+	$(MAKE) --no-print-directory -j 4 -O ci-function ci-layout ci-grade ci-compact
 
 ci-function:
 	python3 -m pytest -q tests/test_model.py tests/test_eco_count.py
@@ -104,7 +112,8 @@ ci-layout:
 	$(MAKE) -j1 LEVEL=detector VIEWS_FROM=finish scan-shift
 	$(MAKE) -j1 eco-engine eco-equiv
 	python3 -m pytest -q tests/test_check_floorplan.py tests/test_scan_shift.py tests/test_reset_sim.py \
-	  tests/test_route_gate.py tests/test_flat_timing.py tests/test_summed_drop.py tests/test_check_handoff.py
+	  tests/test_route_gate.py tests/test_flat_timing.py tests/test_summed_drop.py tests/test_check_handoff.py \
+	  tests/test_bump_sites.py
 
 ci-grade:
 	$(MAKE) -j1 GRADE=1100 LEVEL=engine route route-gate
@@ -114,15 +123,24 @@ ci-grade:
 	$(MAKE) -j1 revb
 	$(MAKE) -j1 revb-equiv
 
-.PHONY: check early test ci ci-function ci-layout ci-grade
+ci-compact:
+	signoff run signoff/engine_compact.toml -j 2 --only lock,design --out $(CI_OUT)/engine_compact_function
+	signoff run signoff/detector_compact.toml -j 2 --only lock,design --out $(CI_OUT)/detector_compact_function
+	$(MAKE) -j1 GRADE=compact LEVEL=engine place check route route-gate
+	$(MAKE) -j1 GRADE=compact LEVEL=detector VIEWS_FROM=finish place check route route-gate
+	$(MAKE) -j1 GRADE=compact LEVEL=engine handoff-views equiv
+	$(MAKE) -j1 GRADE=compact LEVEL=detector VIEWS_FROM=finish handoff-views equiv
+
+.PHONY: check early test ci ci-function ci-layout ci-grade ci-compact
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both revisions of both levels and the 1.1 GHz grade of both levels to GDS
-# and hand-off views, the six whole sign-off runs, three at a time (a top's
-# after its engine's), every own script and the hand-off folders.
+# Every part to GDS and hand-off views (the base and ECO revisions, the
+# 1.1 GHz grade and its revision B, the compact derivative), the nine whole
+# sign-off runs, three at a time (a top's after its engine's), every own
+# script and the hand-off folders.
 # SIGNOFF_OPTIONS can add --record or --release, which a run with a row of
 # its own in signoff/pending leaves out.
 SIGNOFF_OUT      = build/signoff
@@ -139,6 +157,9 @@ signoff:
 	$(MAKE) GRADE=1100 LEVEL=detector VIEWS_FROM=finish handoff-views
 	$(MAKE) release-gds
 	$(MAKE) revb
+	$(MAKE) GRADE=compact LEVEL=engine VIEWS_FROM=finish views handoff-views
+	$(MAKE) GRADE=compact LEVEL=detector VIEWS_FROM=finish handoff-views
+	$(MAKE) release-gds
 	$(MAKE) --no-print-directory -j $(SIGNOFF_STREAMS) -O signoff-runs
 	$(MAKE) LEVEL=engine check route-gate equiv scan-shift
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish check route-gate equiv scan-shift
@@ -152,11 +173,16 @@ signoff:
 	$(MAKE) GRADE=1100 flat-timing
 	$(MAKE) GRADE=1100 summed-drop ENGINE_SIGNOFF=$(SIGNOFF_OUT)/engine_1100 DETECTOR_SIGNOFF=$(SIGNOFF_OUT)/detector_1100
 	$(MAKE) revb-checks REVB_SIGNOFF_OUT=$(SIGNOFF_OUT)
+	$(MAKE) GRADE=compact LEVEL=engine check route-gate equiv scan-shift
+	$(MAKE) GRADE=compact LEVEL=detector VIEWS_FROM=finish check route-gate equiv scan-shift
+	$(MAKE) GRADE=compact flat-timing
+	$(MAKE) GRADE=compact summed-drop ENGINE_SIGNOFF=$(SIGNOFF_OUT)/engine_compact DETECTOR_SIGNOFF=$(SIGNOFF_OUT)/detector_compact
 	$(MAKE) window-test
 	$(MAKE) handoff SIGNOFF_OUT=$(SIGNOFF_OUT)
 
 # One sign-off run a target; a top's run reads its engine's report.
-SIGNOFF_RUNS = engine engine_eco engine_1100 detector detector_eco detector_1100 detector_1100b
+SIGNOFF_RUNS = engine engine_eco engine_1100 engine_compact detector detector_eco detector_1100 detector_1100b \
+               detector_compact
 
 signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
@@ -164,6 +190,7 @@ signoff-run-detector: signoff-run-engine
 signoff-run-detector_eco: signoff-run-engine_eco
 signoff-run-detector_1100: signoff-run-engine_1100
 signoff-run-detector_1100b: signoff-run-engine_1100
+signoff-run-detector_compact: signoff-run-engine_compact
 
 # A run with a row of its own in signoff/pending cannot meet the release
 # bars, so it runs without --release and ends OPEN at best.
@@ -177,8 +204,9 @@ $(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
 signoff-base: signoff-run-engine signoff-run-detector
 signoff-eco: signoff-run-engine_eco signoff-run-detector_eco
 signoff-grade: signoff-run-engine_1100 signoff-run-detector_1100 signoff-run-detector_1100b
+signoff-compact: signoff-run-engine_compact signoff-run-detector_compact
 
-.PHONY: signoff signoff-runs signoff-base signoff-eco signoff-grade $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+.PHONY: signoff signoff-runs signoff-base signoff-eco signoff-grade signoff-compact $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
 # ----------------------------------------------------------------------------
 # Released GDS
@@ -206,7 +234,7 @@ release-gds:
 # Pictures of both routed levels for the documents, from the base build, or
 # from the grade's with GRADE=1100 (NAME_1100.svg)
 PICTURE_LEFS = $(TECH_LEF) $(SC_LEF) $(MEMORY_LEF_FILES)
-PICTURE_GRADE = $(if $(GRADE),$(GRADE) MHz grade$(comma) )
+PICTURE_GRADE = $(if $(filter 1100,$(GRADE)),$(GRADE) MHz grade$(comma) )$(if $(filter compact,$(GRADE)),compact derivative$(comma) )
 PICTURE_DIR  ?= doc/images
 
 picture:

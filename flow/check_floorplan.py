@@ -13,6 +13,8 @@ from pathlib import Path
 PIN_EDGE = {"N": "west", "FN": "east", "W": "south", "E": "north", "S": "east", "FS": "west"}
 NORMAL = {"west": (-1, 0), "east": (1, 0), "south": (0, -1), "north": (0, 1)}
 LAYERS = [f"M{number}" for number in range(1, 10)]
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
 
 
 # ----------------------------------------------------------------------------
@@ -182,6 +184,10 @@ def check_outline(report, design, masters, settings, level, block=None):
         # count against it too. The outline itself is checked at the top.
         report.item(target <= utilization <= target + 20.0, "tile utilization",
                     f"{utilization:.1f}%, above the outline's {target:.0f}%")
+        if settings.get("ENGINE_CORE_SITES"):
+            sites, rows = (int(value) for value in settings["ENGINE_CORE_SITES"].split())
+            built = (round((core[2] - core[0]) / SITE_WIDTH), round((core[3] - core[1]) / ROW_HEIGHT))
+            report.item(built == (sites, rows), "tile", f"{built[0]} sites by {built[1]} rows against {sites} by {rows}")
     else:
         if block is None:
             report.item(False, "outline utilization", "no placed engine DEF given (--block-def)")
@@ -197,9 +203,15 @@ def check_outline(report, design, masters, settings, level, block=None):
                 flat = 100.0 * (used - tile_area + len(tiles) * block_used) / core_area
                 report.item(target - 1.0 <= flat <= target + 10.0, "outline utilization",
                             f"{flat:.1f}% flat against {target:.0f}% at the start, with room for repairs")
-        ratio = (die[2] - die[0]) / (die[3] - die[1])
+        # The die is as tall as its width allows at the ratio, rounded to
+        # whole rows.
+        width, height = die[2] - die[0], die[3] - die[1]
         wanted = float(settings["TOP_ASPECT_RATIO"])
-        report.item(abs(ratio - wanted) <= 0.01 * wanted, "aspect ratio", f"{ratio:.3f} against {wanted:g}")
+        report.item(abs(height - width / wanted) <= ROW_HEIGHT + 1e-6, "aspect ratio",
+                    f"{width / height:.3f}, height {height:.3f} um against {width / wanted:.3f} um within one row")
+        if settings.get("TOP_DIE_AREA_MAX"):
+            limit = float(settings["TOP_DIE_AREA_MAX"])
+            report.item(width * height <= limit, "die area", f"{width * height:.1f} um2 against at most {limit:g}")
         tiles = [footprint(component, masters[component["master"]]) for component in design["components"].values()
                  if component["master"] == "engine"]
         if tiles:

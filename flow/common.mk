@@ -6,15 +6,20 @@
 # Speed grade
 # ----------------------------------------------------------------------------
 
+# GRADE names the part: empty for the base, 1100 for the 1.1 GHz grade
+# (specification, section 14) and compact for the compact derivative at
+# 1.05 GHz (section 16), whose floorplan settings flow/compact.mk holds.
 # The SDCs take det_clk's period from DET_CLK_PERIOD_PS, in ps, and keep the
 # base's 952 where it is empty. The 1.1 GHz grade sets 909 for every stage
-# and check that reads an SDC (specification, section 14).
+# and check that reads an SDC.
 ifeq ($(GRADE),)
 export DET_CLK_PERIOD_PS =
 else ifeq ($(GRADE),1100)
 export DET_CLK_PERIOD_PS = 909
+else ifeq ($(GRADE),compact)
+export DET_CLK_PERIOD_PS =
 else
-$(error GRADE=$(GRADE) names no speed grade; the grades are empty (1.05 GHz) and 1100)
+$(error GRADE=$(GRADE) names no part; the parts are empty (base), 1100 and compact)
 endif
 
 # ----------------------------------------------------------------------------

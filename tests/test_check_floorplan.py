@@ -91,3 +91,59 @@ def test_fill_is_left_out(placed_text, tmp_path):
     result = run_checker(spoiled(tmp_path, filled, "filled.def"))
     assert result.returncode == 0, result.stdout
     assert before in result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Outline settings of another part
+# ----------------------------------------------------------------------------
+
+def test_tile_of_another_part_fails(placed_text, tmp_path):
+    settings = tmp_path / "other.mk"
+    settings.write_text("export ENGINE_CORE_SITES = 2110 399\n")
+    command = [sys.executable, str(CHECKER), str(PLACED), "--level", "engine",
+               "--settings", str(ROOT / "flow" / "common.mk"), str(ROOT / "flow" / "engine.mk"), str(settings),
+               "--lef", *map(str, LEFS)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "MISS  tile: 2233 sites by 424 rows against 2110 by 399" in result.stdout, result.stdout
+
+
+TOP_PLACED = ROOT / "build" / "flow" / "detector" / "8_place.def"
+ENGINE_LEF = ROOT / "build" / "flow" / "engine" / "engine.lef"
+
+
+def run_top_checker(def_file, *settings):
+    command = [sys.executable, str(CHECKER), str(def_file), "--level", "detector", "--no-scan",
+               "--settings", str(ROOT / "flow" / "common.mk"), str(ROOT / "flow" / "detector.mk"), *map(str, settings),
+               "--lef", *map(str, LEFS[:4]), str(ENGINE_LEF),
+               "--block-def", str(PLACED), "--block-lef", *map(str, LEFS)]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+@pytest.fixture(scope="module")
+def top_text():
+    assert TOP_PLACED.exists(), f"{TOP_PLACED} is missing: run 'make place LEVEL=detector' first"
+    return TOP_PLACED.read_text()
+
+
+def test_top_outline_passes(top_text):
+    result = run_top_checker(TOP_PLACED)
+    assert "pass  aspect ratio" in result.stdout, result.stdout
+    assert "die area" not in result.stdout
+
+
+def test_die_over_the_cap_fails(top_text, tmp_path):
+    settings = tmp_path / "capped.mk"
+    settings.write_text("export TOP_DIE_AREA_MAX = 61942\n")
+    result = run_top_checker(TOP_PLACED, settings)
+    assert result.returncode == 1
+    assert "MISS  die area: 68825.2 um2 against at most 61942" in result.stdout, result.stdout
+
+
+def test_die_taller_than_the_ratio_fails(top_text, tmp_path):
+    found = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", top_text)
+    assert found, "no DIEAREA in the DEF"
+    taller = top_text[:found.start(2)] + str(int(found[2]) + 540) + top_text[found.end(2):]
+    result = run_top_checker(spoiled(tmp_path, taller, "taller.def"))
+    assert result.returncode == 1
+    assert "MISS  aspect ratio" in result.stdout, result.stdout

@@ -116,6 +116,7 @@ def test_unreadable_report_fails(folder):
 def handoff(tmp_path, revisions):
     command = ["make", "--no-print-directory", "handoff", f"REVISIONS={revisions}", f"BUILD={tmp_path}/flow",
                f"ECO_BUILD={tmp_path}/eco/flow", f"GRADE_FOLDERS={tmp_path}/flow_1100/%", f"REVB_BUILD={tmp_path}/revb/flow",
+               f"COMPACT_FOLDERS={tmp_path}/flow_compact/%",
                f"HANDOFF_OUT={tmp_path}/handoff", f"SIGNOFF_OUT={tmp_path}/signoff"]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=ALONE, timeout=300)
     print(result.stdout, result.stderr)
@@ -146,8 +147,18 @@ def test_missing_grade_fails_and_names_inputs(tmp_path, revision):
     assert "detector" not in result.stdout
 
 
+def test_missing_compact_fails_and_names_inputs(tmp_path):
+    result = handoff(tmp_path, "compact")
+    assert result.returncode != 0
+    for name in ("flow_compact/engine/12_final.odb", "flow_compact/engine/engine.gds", "signoff/engine_compact/report.json"):
+        assert f"handoff compact engine: missing {tmp_path}/{name}" in result.stdout
+    assert "handoff compact engine: FAIL, inputs missing" in result.stdout
+    assert not (tmp_path / "handoff" / "compact").exists()
+    assert "detector" not in result.stdout
+
+
 def test_unknown_revision_fails(tmp_path):
     result = handoff(tmp_path, "base final")
     assert result.returncode != 0
-    assert "handoff: no revision final, only base, eco, 1100 and 1100b" in result.stdout
+    assert "handoff: no revision final, only base, eco, 1100, 1100b and compact" in result.stdout
     assert not (tmp_path / "handoff").exists()
