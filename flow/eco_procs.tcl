@@ -38,6 +38,40 @@ proc eco_pin_net {inst_name pin} {
   return [[$iterm getNet] getName]
 }
 
+# The one net joining every pin, each given as instance/pin. Placement
+# numbers the nets it buffers in its own order, so a patch finds such a net
+# by the pins it reaches and stops when they do not share one.
+proc eco_joined_net {pins} {
+  if {[llength $pins] == 0} {
+    error "eco: no pins given to find a net by"
+  }
+  set found [dict create]
+  foreach entry $pins {
+    set slash [string last / $entry]
+    if {$slash < 1} {
+      error "eco: $entry is not instance/pin"
+    }
+    set inst_name [string range $entry 0 [expr {$slash - 1}]]
+    set pin [string range $entry [expr {$slash + 1}] end]
+    set iterm [[eco_inst $inst_name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: $inst_name has no pin $pin"
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      error "eco: no net joins $pins, $entry is unconnected"
+    }
+    dict lappend found [[$iterm getNet] getName] $entry
+  }
+  if {[dict size $found] > 1} {
+    set nets {}
+    dict for {name joined} $found {
+      lappend nets "$name ($joined)"
+    }
+    error "eco: no one net joins $pins, they lie on [dict size $found] nets: [join $nets {; }]"
+  }
+  return [lindex [dict keys $found] 0]
+}
+
 proc touch {net} {
   if {$net ne "NULL"} {
     dict set ::eco_touched [$net getName] $net
