@@ -5,9 +5,12 @@
 # Sourced by flow/eco_stage.tcl. Nets are found by the registers that drive
 # them, and by the few decodes of the base netlist read back to its
 # registers: u_config._042_ is the TRACK_CTRL write enable, _043_ its
-# complement, _013_ the complement of a register read, net1991 the reset
-# released, net3633 the first-step flag and u_forward.u_terms._0589_
-# the tracking gate.
+# complement, _013_ the complement of a register read and
+# u_forward.u_terms._0589_ the tracking gate. The reset released and the
+# first-step flag reach their loads through buffers that placement numbers
+# in its own order, so each is found by load pins that share its net: the
+# reset by its term in the read decodes of rdata[0] to rdata[3], the flag by
+# its term in the tracking gate and two other loads.
 
 set sdff SDFHx1_ASAP7_75t_R
 
@@ -17,7 +20,7 @@ set sdff SDFHx1_ASAP7_75t_R
 
 set write_enable   u_config._042_
 set write_disable  u_config._043_
-set released       net1991
+set released       [eco_joined_net {u_config._051_/C u_config._057_/A2 u_config._059_/A2 u_config._061_/A2}]
 set no_read        u_config._013_
 
 set neighbour [flop {u_config.track_en$_SDFFE_PP1P_}]
@@ -117,6 +120,7 @@ set step_n {}
 foreach bit {3 4 5} {
   lappend step_n [qn "u_forward.fwd_step\[$bit\]\$_SDFF_PP0_"]
 }
+set first [eco_joined_net {u_forward.u_terms._1919_/A1 u_forward._16625_/A1 u_forward._17755_/A}]
 foreach bit {0 1 2} {
   eco_spare 3 INVx1_ASAP7_75t_R [list A eco_forward_${bit}_n Y eco_field_$bit]
 }
@@ -126,7 +130,7 @@ eco_spare 3 AND2x2_ASAP7_75t_R [list A eco_field_0 B [lindex $step_n 0] Y eco_ca
 set anchor [flop {u_forward.track_enable$_SDFF_PP1_}]
 eco_cell eco_forward_carry_1 MAJx2_ASAP7_75t_R $anchor [list A eco_field_1 B [lindex $step_n 1] C eco_carry_0 Y eco_carry_1]
 eco_cell eco_forward_carry_2 MAJx2_ASAP7_75t_R $anchor [list A eco_field_2 B [lindex $step_n 2] C eco_carry_1 Y eco_early]
-eco_spare 3 AO21x1_ASAP7_75t_R [list A1 net3633 A2 eco_field_set B eco_early Y eco_suspend]
+eco_spare 3 AO21x1_ASAP7_75t_R [list A1 $first A2 eco_field_set B eco_early Y eco_suspend]
 eco_spare 3 INVx1_ASAP7_75t_R [list A eco_suspend Y eco_update]
 
 # The tracking gate's driver moves to a new net behind the AND.
