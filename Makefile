@@ -155,11 +155,12 @@ signoff:
 	$(MAKE) release-gds RELEASE_GDS_SUMS=runs/release-1.0.sha256
 	$(MAKE) GRADE=1100 LEVEL=engine VIEWS_FROM=finish views handoff-views
 	$(MAKE) GRADE=1100 LEVEL=detector VIEWS_FROM=finish handoff-views
-	$(MAKE) release-gds
+	$(MAKE) release-gds RELEASE_GDS_SUMS="runs/release-1.0.sha256 runs/release-1.1.sha256"
 	$(MAKE) revb
+	$(MAKE) release-gds RELEASE_GDS_SUMS="runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256"
 	$(MAKE) GRADE=compact LEVEL=engine VIEWS_FROM=finish views handoff-views
 	$(MAKE) GRADE=compact LEVEL=detector VIEWS_FROM=finish handoff-views
-	$(MAKE) release-gds
+	$(MAKE) release-gds RELEASE_GDS_SUMS="runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256"
 	$(MAKE) --no-print-directory -j $(SIGNOFF_STREAMS) -O signoff-runs
 	$(MAKE) LEVEL=engine check route-gate equiv scan-shift
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish check route-gate equiv scan-shift
@@ -212,13 +213,16 @@ signoff-compact: signoff-run-engine_compact signoff-run-detector_compact
 # Released GDS
 # ----------------------------------------------------------------------------
 
-# Release 1.0's base and ECO GDS as built on commit eaf71df (runs/018), and
+# The GDS files in the build folder against the released sha256 sums:
+# release 1.0's base and ECO GDS as built on commit eaf71df (runs/018),
 # release 1.1's six, the same four and the grade's two, as built on commit
-# e3f0f53 (runs/020). Revision B shares flow scripts with them, so a rebuild
-# must give the same files byte for byte; a missing or different file fails.
-# make signoff checks release 1.0 once the base and ECO are built and both
-# releases once the grade is.
-RELEASE_GDS_SUMS ?= runs/release-1.0.sha256 runs/release-1.1.sha256
+# e3f0f53 (runs/020), and release 1.2's seven, the same six and revision B's
+# top, as built on commit 83ea5fd (runs/022). The builds share flow scripts,
+# so a rebuild must give the same files byte for byte; a missing or
+# different file fails. make signoff checks release 1.0 once the base and
+# ECO are built, releases 1.0 and 1.1 once the grade is, and all three once
+# revision B is.
+RELEASE_GDS_SUMS ?= runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256
 
 release-gds:
 	for sums in $(RELEASE_GDS_SUMS); do \

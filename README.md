@@ -291,7 +291,7 @@ and the reset-window bench.
 | `make revb` | revision B's sources, synthesis, the patch on the grade's routed top, its views |
 | `make revb-checks` | revision B's equivalence, floorplan, scan shift, flat timing and summed drop |
 | `make window-test` | the reset-window bench on the base and revision B in the four-state simulator |
-| `make release-gds` | the released GDS against release 1.0's and 1.1's checksums |
+| `make release-gds` | the released GDS against the checksums of releases 1.0, 1.1 and 1.2 |
 | `make check LEVEL=...` | placed design against the floorplan and scan targets |
 | `make loop-budget` | the forward loop's worst paths at synthesis |
 | `make picture` | the layout pictures in doc/images |
