@@ -14,9 +14,10 @@ work started, by working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across the partition boundary and the
 corners, the clock and power plans, and the design's own hazards. A second
 round of cases on the plan followed (S1 to S5), a third on the closure and
-the functional ECO (T1, C1 and E1 to E4), and a fourth on the 1.1 GHz speed
-grade (G1 to G4), and a fifth on the grade's revision B (H1 to H4). Each finding that held is listed below with its fix and
-the test or run that covers it. No requirement was eased.
+the functional ECO (T1, C1 and E1 to E4), a fourth on the 1.1 GHz speed grade
+(G1 to G4), a fifth on the grade's revision B (H1 to H4) and a sixth on
+the compact derivative (I1 to I4). Each finding that held is listed below
+with its fix and the test or run that covers it. No requirement was eased.
 
 Severity is *serious* for a fault that breaks function, throughput or timing
 closure, and *minor* for one that costs area or margin.
@@ -323,3 +324,50 @@ The table lists every finding with its failing case.
        goal counts the cells added, removed and moved, at most 40, none
        moved.
      - detector_1100b's frozen check and goals (runs/021).
+   * - I1
+     - The floorplan script builds the die from the tile and rounds the
+       tile pitch, the west column and the rows up, which adds about 0.6%.
+       A tile taken from the capped die of 497.8 x 124.4 um is 2,116 sites
+       wide and gives 498.744 x 124.74 um, 62,213 um2, over the cap of
+       61,942 um2.
+     - serious
+     - The tile is set in sites and rows, 2,110 by 399, and the die
+       follows from it, 497.124 x 124.470 um, 61,877 um2. The
+       specification (section 16.1) derives it in that direction.
+     - detector_compact's die-area goal; the floorplan check, which holds
+       the tile, the ratio within one row and the cap, and fails on a die
+       over the cap (tests/test_check_floorplan.py); runs/023.
+   * - I2
+     - Release 1.2's GDS was not checked, and the release check ran before
+       revision B was built, so a script that only revision B uses could
+       move the 1.1 GHz part's GDS unseen.
+     - serious
+     - runs/022's seven sums are recorded as release 1.2's
+       (runs/release-1.2.sha256), and make signoff checks releases 1.0,
+       1.1 and 1.2 after revision B's build and again after the
+       derivative's.
+     - make release-gds in make signoff; it fails with one sum altered
+       (runs/024).
+   * - I3
+     - The ECO revision's engine patch named two nets that the layout
+       creates, net1991 (the released reset) and net3633 (the first-step
+       flag), numbered in the order the placer buffers nets, so in another
+       placement the names point at other nets or none.
+     - serious
+     - The patch finds both nets by the load pins they join
+       (eco_joined_net in flow/eco_procs.tcl), and stops when the pins lie
+       on no net or on several. The ECO revision in the compact outline
+       stays later work.
+     - The rebuilt ECO engine's GDS against release 1.0's sums (make
+       release-gds); the lookup's failures on wrong pins (runs/024).
+   * - I4
+     - The hold rooms keep their depths in the smaller tile (574 um2 a
+       tile), so the cells start at about 69% of the free area, not 62%,
+       and a density of 0.70 leaves 1.5 points over the start.
+     - minor
+     - Placement density 0.74, five points over the start as in the base,
+       derived in the specification (section 16.2). Hold is watched at
+       every stage because the placement is denser.
+     - The derivative's placement record, 69.0% of the free area at the
+       start (runs/023); hold at FF at placement, global route and after
+       routing (runs/023, runs/024).

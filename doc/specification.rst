@@ -1177,3 +1177,139 @@ revision B's RTL. The own checks of the grade (flat timing with the
 grade's engine in both modes, port register spread, summed drop, SLVT
 share, scan shift, floorplan) run on revision B's top as well. runs/021
 records the ECO and its checks.
+
+16. Compact derivative
+======================
+
+The compact derivative is the base revision's frozen RTL (section 12) at
+det_clk 0.952 ns, laid out again in a 4:1 outline of at most 61,942 um2,
+90% of the base's 68,825 um2, for a chip that gives the detector a shorter
+strip of the same shape. The function, the clocks, the ports, the
+macros, the register map and every target but the die area are the
+base's. Its sign-off configurations are ``engine_compact`` and
+``detector_compact``, which include signoff/engine_compact.limits.toml
+and signoff/detector_compact.limits.toml. The engine's limits carry no
+die-area goal, since the tile follows from the top's die. The top's goal
+is a die area of at most 61,942 um2. Both levels build under
+``make GRADE=compact`` in build/flow_compact, with the base's synthesis,
+whose netlist is identical to the base's.
+
+16.1 Outline
+------------
+
+The floorplan script builds the top's die from the engine tile. It rounds
+the tile pitch (tile and gap) up to 0.432 um, the west column up to
+15.12 um, the core width up to whole sites and the height up to whole rows
+of width / 4. This adds about 0.6% to a die estimated from the tiles, so a
+tile taken from the capped die would give a die over the cap. The tile is
+therefore set in sites and rows (ENGINE_CORE_SITES in flow/compact.mk) and
+the die follows from it:
+
+=====================================  ==================  ==================
+Item                                   Base                Compact
+=====================================  ==================  ==================
+Engine core, sites by rows             2,233 x 424         2,110 x 399
+Engine core, um                        120.582 x 114.480   113.940 x 107.730
+Engine tile (1.08 um margin)           122.742 x 116.640   116.100 x 109.890
+Tile pitch (tile and 4.32 um gap,      127.440             120.528
+rounded up to 0.432 um)
+Core width (15.12 um column, three     520.182             492.804
+pitches and one tile)
+Die width (2.16 um margins)            524.502             497.124
+Die height (width / 4 less margins,    131.220             124.470
+rounded up to whole rows)
+Die area                               68,825 um2          61,877 um2
+=====================================  ==================  ==================
+
+A core of 2,116 sites, which an estimate from the capped die of
+497.8 x 124.4 um suggests, gives 498.744 x 124.74 um and 62,213 um2, over
+the cap. 2,112 sites is the widest core under it (61,890 um2). At 2,113
+the rounded tile pitch steps from 120.528 to 120.960 um, the die grows by
+one row, and its area reaches 62,193 um2. The derivative keeps the
+planned 2,110 sites, 65 um2 under the cap. More rows would narrow the
+channels, since the die's height follows from its width. The die
+stands within one row of 4:1 (its height is 0.189 um above width / 4).
+The floorplan check holds the tile's sites and rows, the die's ratio
+within one row and the die area under the cap, besides what it holds for
+the base.
+
+16.2 Tile and placement density
+-------------------------------
+
+The tile keeps the base's arrangement (section 10.2): the sample macros
+along the north edge, the a priori macros along the south edge, the
+forward-metric macros facing each other across the central column, every
+pin edge toward the middle, and the hold rooms at the macros' pin edges.
+The rooms' depths follow from each macro's inputs, not from the tile, so
+they keep 574.4 um2 a tile. The central column between the rooms narrows
+from 45.8 to 39.2 um. Each engine keeps its three groups of 24 spare gates
+beside the register unit, the window controller and the forward unit's
+branch terms.
+
+The placement density follows from the free area, which is the tile's rows
+(cut around the macros with their 0.54 um halos) less the taps and the
+hold rooms:
+
+=====================================  ==========  ==========
+Figure, a tile                         Base        Compact
+=====================================  ==========  ==========
+Core area                              13,804 um2  12,275 um2
+Macros                                 3,710 um2   3,710 um2
+Row halos around the macros            279 um2     279 um2
+Taps                                   58 um2      52 um2
+Hold rooms                             574 um2     574 um2
+Free area                              9,183 um2   7,659 um2
+Cells at the start (flops as scan)     5,286 um2   5,286 um2
+Cells in the free area                 57.6%       69.0%
+Placement density                      0.62        0.74
+=====================================  ==========  ==========
+
+The density keeps five points over the cells' start, as the base's did.
+The tile's core starts at 73.3% with its macros, and the outline at 64.4%
+flat (57.7% in the base), which the floorplan check holds to 63% to 74%.
+
+16.3 Channels, column and gaps
+------------------------------
+
+The north and south channels, the west column and the gaps between tiles
+keep the base's sizes. They hold the top's own registers (about
+1,080 um2 of cells placed) and the wiring between the pins and the tiles,
+which do not shrink with the tiles. The gap beside engine 0 carries 176
+nets of the register port, resets and scan, for which 4.32 um gives
+enough tracks (section 10.1). The whole reduction therefore comes from the
+tiles: 6.642 um of each tile's width and 6.75 um of its height.
+
+Each lane's sample pins stay above its engine and its LLR pins below it.
+The engines stand at x = 17.28, 137.808, 258.336 and 378.864 um, and the
+handshakes and step indices keep the middle 12 um of the north and south
+edges, 242.562 to 254.562 um.
+
+16.4 Power grid and bumps
+-------------------------
+
+The grid is the base's (section 10.4), with 91 M9 straps of each net in
+place of 96. The bump grid keeps its 43.2 um pitch, its three rows and
+its anchor at the die's west edge, so the shorter strip holds 11 columns
+in place of 12 and 33 bump sites in place of 36 (17 VDD, 16 VSS). The
+middle row lies at y = 62.235 um, the row centre at the die's middle, and
+the others 43.2 um above and below. flow/bump_sites.py writes the feed
+points of both outlines from these rules and reproduces the base's list
+exactly. The engines' power is the base's, so with fewer bumps the top's
+share of the drop rises slightly; its figure is given in section 16.5.
+
+16.5 Closure
+------------
+
+The derivative is judged at placement and global route before detailed
+routing (runs/023): setup at SS after the global-route repair of the
+engine equals the base's within 0.2 ps, hold at FF is unchanged, and no
+gcell edge of either level lacks a free track. The central column carries
+16 edges at their adjusted capacity against the base's 6, each with free
+tracks. The top's worst path after global route, apr_valid into the a
+priori skid buffer, read -3.9 ps (the base's +26.3 ps), since the skid's
+64 entries lie along a south channel of the same height but its wires are
+longer relative to the tiles' pins; routed on extracted wires it is
+positive.
+
+The closure figures of both levels are recorded in runs/024 and the
+release run in runs/025.
