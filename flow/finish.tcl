@@ -15,6 +15,74 @@ check_placement -verbose
 
 save_stage 12_final
 
+# Vias of one name in the top and in a block become one cell in the GDS,
+# with the shapes of both. A via of the top that a block's DEF defines
+# with other shapes therefore gets a name of its own.
+proc def_vias {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set start [string first "\nVIAS " $text]
+  set end [string first "\nEND VIAS" $text]
+  set vias [dict create]
+  if {$start < 0} {
+    return $vias
+  }
+  foreach entry [split [string range $text $start $end] ";"] {
+    if {[regexp {^\s*-\s+(\S+)\s+(.*)$} [string trim $entry] -> name body]} {
+      dict set vias $name [regsub -all {\s+} $body " "]
+    }
+  }
+  return $vias
+}
+
+proc rename_via {block via name} {
+  set copy [odb::dbVia_create $block $name]
+  foreach box [$via getBoxes] {
+    odb::dbBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  set moved 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] && [$box getBlockVia] eq $via} {
+          lassign [$box getViaXY] x y
+          odb::dbSBox_create $swire $copy $x $y [$box getWireShapeType]
+          odb::dbSBox_destroy $box
+          incr moved
+        }
+      }
+    }
+  }
+  return $moved
+}
+
+set ours [def_vias $folder/12_final.def]
+set renamed {}
+foreach block_def [setting BLOCK_DEF_FILES] {
+  set theirs [def_vias $block_def]
+  dict for {name shapes} $ours {
+    if {[dict exists $theirs $name] && [dict get $theirs $name] ne $shapes && $name ni $renamed} {
+      set via [[ord::get_db_block] findVia $name]
+      set moved [rename_via [ord::get_db_block] $via ${top}_$name]
+      puts "via $name: defined otherwise in $block_def, $moved uses renamed ${top}_$name"
+      lappend renamed $name
+    }
+  }
+}
+if {$renamed ne ""} {
+  save_stage 12_final
+  set file [open $folder/12_final.def]
+  set text [read $file]
+  close $file
+  set nets [string range $text [string first "\nSPECIALNETS " $text] end]
+  foreach name $renamed {
+    if {[regexp "\\s$name\\s" $nets]} {
+      error "via $name is still in use after its renaming"
+    }
+  }
+}
+
 # The memories have no layout. Engine tiles come in whole from their own GDS.
 set options [list -allow_empty {fakeram7_.*}]
 if {[setting BLOCK_GDS_FILES] ne ""} {
