@@ -46,6 +46,21 @@ detector_1100b,setup_slack_ns,0.022771
 detector_1100b,synth_cells,5248
 detector_1100b,timed_endpoints,7570
 detector_1100b,wire_length_um,91596.2
+detector_compact,bench_latency_cycles,208
+detector_compact,bench_throughput_mbps,8403.4
+detector_compact,cell_area_um2,1330.37
+detector_compact,core_area_um2,59210.4
+detector_compact,die_area_um2,61877
+detector_compact,excepted_endpoints,252
+detector_compact,exceptions,10
+detector_compact,hold_slack_ns,0.00987
+detector_compact,max_delays_ns,18.952
+detector_compact,period_ns,0.952
+detector_compact,power_mw,237.134
+detector_compact,setup_slack_ns,0.021787
+detector_compact,synth_cells,5249
+detector_compact,timed_endpoints,7570
+detector_compact,wire_length_um,79336.7
 detector_eco,bench_latency_cycles,208
 detector_eco,bench_throughput_mbps,8403.4
 detector_eco,cell_area_um2,1289.89
@@ -90,6 +105,20 @@ engine_1100,setup_slack_ns,0.03681
 engine_1100,synth_cells,39515
 engine_1100,timed_endpoints,17692
 engine_1100,wire_length_um,314362
+engine_compact,bench_latency_cycles,208
+engine_compact,bench_throughput_mbps,8403.4
+engine_compact,cell_area_um2,5671.15
+engine_compact,core_area_um2,12274.8
+engine_compact,die_area_um2,12758.2
+engine_compact,excepted_endpoints,0
+engine_compact,exceptions,2
+engine_compact,hold_slack_ns,0.008701
+engine_compact,period_ns,0.952
+engine_compact,power_mw,58.0041
+engine_compact,setup_slack_ns,0.031842
+engine_compact,synth_cells,37528
+engine_compact,timed_endpoints,17692
+engine_compact,wire_length_um,274988
 engine_eco,bench_latency_cycles,208
 engine_eco,bench_throughput_mbps,8403.4
 engine_eco,cell_area_um2,5604.67
