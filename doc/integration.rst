@@ -26,7 +26,8 @@ Release 1.1 adds a speed grade of the base revision with det_clk at
 1.1 GHz, which differs from the base only in its layout and views
 (section 10). Release 1.2 adds the grade's revision B, with a register
 access one reg_clk cycle shorter, which is the 1.1 GHz part to integrate
-(section 11).
+(section 11). Release 1.3 adds the compact derivative, the base revision
+in a 4:1 outline of 497.124 x 124.470 um (section 12).
 
 2. Pins
 =======
@@ -315,7 +316,8 @@ report is missing fails and writes no folder, and a folder without
 SHA256SUMS is incomplete. The folders are built in ``build/handoff/`` and
 are never committed. The 1.1 GHz grade's folders stand under 1100
 (section 10), and ``make handoff REVISIONS=1100`` writes them alone. Grade
-revision B's stand under 1100b (section 11). Their layout is as follows::
+revision B's stand under 1100b (section 11), and the compact derivative's
+under compact (section 12). Their layout is as follows::
 
     build/handoff/
       base/
@@ -329,6 +331,9 @@ revision B's stand under 1100b (section 11). Their layout is as follows::
         detector/
       1100b/
         engine/      the grade's engine again
+        detector/
+      compact/
+        engine/
         detector/
 
 Each level's folder holds the files below, named after the level.
@@ -536,3 +541,78 @@ does, by the folder name and by signoff.json, which names the
 configuration detector_1100b. The engine of revision B is the grade's
 engine, with the same GDS and views, handed off again in
 build/handoff/1100b/engine with engine_1100's report.
+
+12. Compact derivative
+======================
+
+The compact derivative is the base revision in a shorter strip of the same
+4:1 shape, 497.124 x 124.470 um (61,877 um2, 89.9% of the base's), for a
+chip that gives the detector less length (specification, section 16). It
+is the base's frozen RTL at 1.05 GHz laid out again. Release 1.3 has no
+ECO revision in the compact outline.
+
+12.1 What differs
+-----------------
+
+The function, the ports and their order along each edge, the clocks, the
+port budgets, the resets, the register map and the host rules are the
+base's, so the interface document and sections 3, 4, 5 and 7 apply
+unchanged. The outline, the pin positions, the bump sites and the views
+differ. The table compares the derivative with the base revision.
+
+==========================  ==============================  ==============================
+Item                        Base                            Compact derivative
+==========================  ==============================  ==============================
+Die                         524.502 x 131.220 um            497.124 x 124.470 um
+Engine tile                 122.742 x 116.640 um            116.100 x 109.890 um
+Engines at x                17.28, 144.72, 272.16, 399.6    17.28, 137.808, 258.336,
+                                                            378.864
+Middle 12 um of the north   256.251 to 268.251 um           242.562 to 254.562 um
+and south edges
+M9 straps of each net       96, y = 2.151 to 129.069 um     91, y = 2.151 to 122.319 um
+Bump sites                  36, 12 columns                  33, 11 columns
+Sign-off runs               engine, detector                engine_compact,
+                                                            detector_compact
+Hand-off folder             build/handoff/base              build/handoff/compact
+==========================  ==============================  ==============================
+
+Each engine's tile holds its lane's pins as in section 2.1, above and below
+the engine's span, and the west pins lie anywhere along the shorter west
+edge. The exact positions are in the derivative's abstract. Software cannot
+tell the derivative from the base, and need not. The hand-off tells them
+apart by the folder and by signoff.json, which names engine_compact or
+detector_compact.
+
+12.2 Bumps
+----------
+
+The bumps keep the base's 43.2 um grid and its anchor at the die's west
+edge (section 6.2). The shorter strip drops the east column, so each row
+has 11 sites. The middle row lies at the row centre at the die's middle,
+62.235 um, and the other two 43.2 um from it. The table gives each pad's
+middle strap, as in section 6.2.
+
+=========  ========  ==================================================
+Row        Centre y  Net and pad centres x, um
+=========  ========  ==================================================
+south      19.035    VDD 30.36 + 86.4 n, n = 0 to 5, VSS 70.86 + 86.4 n,
+                     n = 0 to 4
+middle     62.235    VSS 27.66 + 86.4 n, n = 0 to 5, VDD 73.56 + 86.4 n,
+                     n = 0 to 4
+north      105.435   VDD 30.36 + 86.4 n, n = 0 to 5, VSS 70.86 + 86.4 n,
+                     n = 0 to 4
+=========  ========  ==================================================
+
+signoff/detector_compact.toml lists the feed points, written by
+flow/bump_sites.py. With these sites the static drop is 0.35% in the
+engine, 0.86% at the top and 1.20% summed (VSS), within the shares of
+section 6.3 (runs/024). An SoC whose bumps lie elsewhere needs the drop
+analysed again with its own sites.
+
+12.3 Hand-off
+-------------
+
+The derivative's folders are written as in section 9 from the layouts in
+build/flow_compact and the sign-off runs engine_compact and
+detector_compact, and go through the same checks. Its top reads its own
+engine's views. The caveats of section 9.3 hold for it as well.
