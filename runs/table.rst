@@ -18,7 +18,11 @@ without macros, in um2. Levels named _1100 are the 1.1 GHz grade, timed at
 its attempts 1 and 2. Run 020's detector_1100 row ran without --release,
 since its throughput goal is open. Run 021's row is grade revision B's top
 after its ECO stage, from its sign-off run with --record. Run 022, the
-release run of release 1.2, gave the six rows of run 020 again.
+release run of release 1.2, gave the six rows of run 020 again. Levels named _compact
+(detector_comp.) are the compact derivative; run 023's global-route rows
+are after the repair at that stage, and its top's DRC count was not taken
+before routing. Run 024's detector_compact sign-off row is its second run,
+after the GDS merge fix.
 
 =====  ==============  =========  =========  =========  ========  ========  =======  =======
 Run    Level           Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC      Area
@@ -73,6 +77,13 @@ Run    Level           Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC 
 020    detector_1100   release    +22.8      0.0        +9.9      --        0        1,344
 021    detector_1100b  ECO        +22.8      0.0        +9.9      --        0        1,345
 022    detector_1100b  release    +22.8      0.0        +9.9      --        0        1,345
+023    engine_compact  placement  +13.3      0.0        -10.4     0.0986    not run  5,471
+023    engine_compact  glob. rt.  +17.4      0.0        +9.3      0         not run  --
+023    detector_comp.  glob. rt.  -3.9       --         +9.3      0         not run  --
+024    engine_compact  route      +29.6      0.0        +8.3      0         0        --
+024    detector_comp.  route      +20.5      0.0        +10.0     0         0        --
+024    engine_compact  sign-off   +31.8      0.0        +8.7      --        0        5,671
+024    detector_comp.  sign-off   +21.8      0.0        +9.9      --        0        1,330
 =====  ==============  =========  =========  =========  ========  ========  =======  =======
 
 A dash marks a figure that the run's reports did not keep. Runs 003 and 005
