@@ -26,6 +26,8 @@ Release  Commit   Run record  Parts
 1.1      e3f0f53  runs/020    base revision, ECO revision, 1.1 GHz grade
 1.2      83ea5fd  runs/022    base revision, ECO revision, 1.1 GHz grade, grade
                               revision B
+1.3      f2743c5  runs/025    base revision, ECO revision, 1.1 GHz grade, grade
+                              revision B, compact derivative
 =======  =======  ==========  ==================================================
 
 2. Release 1.0
@@ -298,3 +300,63 @@ Released GDS                                     byte for byte               rel
                                                                              files                         runs/022
 Power, workload at 0.909 ns                                                  247.2 mW, estimate            runs/022
 ===============================================  ==========================  ============================  ========================
+
+5. Release 1.3
+==============
+
+Release 1.3 adds the compact derivative, the base revision's frozen RTL at
+1.05 GHz in a 4:1 outline of 61,877 um2 (specification, section 16), and
+rebuilds releases 1.0 to 1.2 unchanged. ``make signoff THREADS=8
+SIGNOFF_OPTIONS=--release`` on commit f2743c5, in a fresh clone with an
+empty build folder and an empty HOME, built every part to GDS and hand-off
+views, ran the nine sign-off runs, every own script, the reset-window bench
+and the ten hand-off folders, and exited with 0 after 102 minutes
+(runs/025). Its first seven GDS equal release 1.2's byte for byte (``make
+release-gds`` after each build), and runs/025 lists all nine sums.
+
+5.1 Verdicts
+------------
+
+The nine sign-off runs of runs/025 ended with the verdicts below.
+
+=====================================================  ============================================================
+Run                                                    Verdict
+=====================================================  ============================================================
+engine, engine_eco, engine_1100, release               SIGNOFF PASS, 29, 30 and 29 checks
+engine_compact, release                                SIGNOFF PASS, 29 checks
+detector, detector_eco, detector_1100b, release        SIGNOFF PASS, 30, 31 and 31 checks
+detector_1100, without --release (its row in           SIGNOFF OPEN, 29 checks passed, goals open on the
+signoff/pending)                                       throughput, as released in 1.1
+detector_compact, release                              SIGNOFF PASS, 30 checks
+=====================================================  ============================================================
+
+5.2 Compact derivative
+----------------------
+
+The compact derivative's targets and results are given in the table below,
+from runs/025 unless a row names another run.
+
+===============================  ============================  ==================================  =====================
+Target                           Specification                 Measured                            Run
+===============================  ============================  ==================================  =====================
+Die                              at most 61,942 um2, 4:1       497.124 x 124.470 um, 61,877 um2    runs/025
+Throughput, latency (workload)   at least 8,400 Mb/s, at most  8,403.4 Mb/s, 208 cycles            runs/025, sign-off
+                                 210 cycles                                                        bench
+Engine setup and hold, routed    not negative, every mode      +31.8 ps and +8.7 ps                runs/025
+                                 and corner
+Top setup and hold, routed       not negative, every mode      +21.8 ps and +9.9 ps                runs/025
+                                 and corner
+Flat setup and hold              not negative, func and shift  +29.95 ps and +9.30 ps, port        runs/025, make
+                                                               registers within 6.6 ps             GRADE=compact
+                                                                                                   flat-timing
+Static drop, engine and top      at most 0.5% and 1.5%         0.35% and 0.86%                     runs/025
+Static drop, summed              at most 2%                    1.20% (VSS)                         runs/025
+SLVT share                       at most 32% of instances      19.0% engine, 12.3% top, routed     runs/024
+Router and DRC violations        none                          0 and 0, both levels                runs/025
+DRC windows drawn                                              94 of 132 engine, 402 of 650 top    runs/024
+Scan shift                       every chain                   every chain, both levels            runs/025
+Equivalence, routed to RTL       proven                        both levels                         runs/025
+Released GDS                     byte for byte                 releases 1.0 to 1.2, seven files    runs/025
+Power, workload at 0.952 ns                                    237.1 mW, estimate                  runs/025
+===============================  ============================  ==================================  =====================
+

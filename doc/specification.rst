@@ -1294,8 +1294,8 @@ in place of 12 and 33 bump sites in place of 36 (17 VDD, 16 VSS). The
 middle row lies at y = 62.235 um, the row centre at the die's middle, and
 the others 43.2 um above and below. flow/bump_sites.py writes the feed
 points of both outlines from these rules and reproduces the base's list
-exactly. The engines' power is the base's, so with fewer bumps the top's
-share of the drop rises slightly; its figure is given in section 16.5.
+exactly. The engines' power is the base's. The top's share of the drop is
+given in section 16.5.
 
 16.5 Closure
 ------------
@@ -1311,5 +1311,19 @@ priori skid buffer, read -3.9 ps (the base's +26.3 ps), since the skid's
 longer relative to the tiles' pins; routed on extracted wires it is
 positive.
 
-The closure figures of both levels are recorded in runs/024 and the
-release run in runs/025.
+Routed and signed off, the engine keeps +31.8 ps of setup at SS and
++8.7 ps of hold at FF (the base's +34.8 and +8.3 ps), and the top +21.8
+and +9.9 ps (the base's +50.4 and +10.3 ps). Flat timing with the four
+engines reads +29.9 ps and +9.3 ps, with the port registers within 6.6 ps
+of their mean. The static drop is 0.35% in the engine, 0.86% at the top
+and 1.20% summed. The top's drop lies below the base's 0.93% although
+three bump sites go; the cause was not traced. runs/024 records the
+closure and runs/025 the release run.
+
+The top's first sign-off run found one GDS fault that the derivative
+exposed. The top and the engine each define a supply via named
+VIA56_3_2_66_58, with different M6 enclosures, and the GDS merge joins
+cells of one name, so the top's via took the engine's taller enclosure
+and broke the deck's M6.AUX.3 rule. The finishing stage now gives a via of
+the top that a block defines otherwise a name of its own. The released
+parts share only vias of equal shapes, and their GDS does not change.

@@ -94,7 +94,8 @@ Line / branch coverage, top            99.9% / 99.7%   99.9% / 99.7%
 Mutants, all / control, top            97% / 85%       97% / 85%
 =====================================  ==============  ==============
 
-The top's drop falls with the shorter straps although three bump sites go.
+The top's drop lies below the base's although three bump sites go; the
+cause was not traced.
 
 Own checks
 ==========
@@ -129,10 +130,12 @@ flow/drc_windows.py counts the distinct windows:
 Level         Draws       Result     Windows covered         Share
 ============  ==========  =========  ======================  ======
 engine        seeds 2-7   each pass  94 of 132               71.2%
-detector      seeds 2-5   see below  see below               --
+detector      seeds 2-7   each pass  402 of 650              61.8%
 ============  ==========  =========  ======================  ======
 
-The other windows were not checked.
+Each draw reported 3 of 3 items passed, in 424 to 464 s (engine) and
+1,343 to 2,018 s (top), beside other runs. The other windows were not
+checked.
 
 Released layouts
 ================

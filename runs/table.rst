@@ -22,7 +22,8 @@ release run of release 1.2, gave the six rows of run 020 again. Levels named _co
 (detector_comp.) are the compact derivative; run 023's global-route rows
 are after the repair at that stage, and its top's DRC count was not taken
 before routing. Run 024's detector_compact sign-off row is its second run,
-after the GDS merge fix.
+after the GDS merge fix. Run 025, the release run of release 1.3, gave
+the rows of runs 022 and 024 again.
 
 =====  ==============  =========  =========  =========  ========  ========  =======  =======
 Run    Level           Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC      Area
@@ -84,6 +85,8 @@ Run    Level           Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC 
 024    detector_comp.  route      +20.5      0.0        +10.0     0         0        --
 024    engine_compact  sign-off   +31.8      0.0        +8.7      --        0        5,671
 024    detector_comp.  sign-off   +21.8      0.0        +9.9      --        0        1,330
+025    engine_compact  release    +31.8      0.0        +8.7      --        0        5,671
+025    detector_comp.  release    +21.8      0.0        +9.9      --        0        1,330
 =====  ==============  =========  =========  =========  ========  ========  =======  =======
 
 A dash marks a figure that the run's reports did not keep. Runs 003 and 005

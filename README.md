@@ -9,18 +9,17 @@ sector, between the sample buffer (north) and the LDPC decoder (south).
 
 ![The routed strip: four engine tiles in lane order, channel cells north and south and in the west column, M9 supply straps, signal pins by side](doc/images/detector.svg)
 
-The engine tile ([doc/images/engine.svg](doc/images/engine.svg)) holds the
-sample memories along its north edge, the a priori memories along its south
-edge and the forward-metric memories facing each other across the central
-column. The compact derivative's strip and tile are drawn in
-[doc/images/detector_compact.svg](doc/images/detector_compact.svg) and
-[doc/images/engine_compact.svg](doc/images/engine_compact.svg).
+The engine tile holds its sample memories along the north edge, its a
+priori memories along the south edge and its forward-metric memories across
+the central column ([engine](doc/images/engine.svg); compact
+[strip](doc/images/detector_compact.svg) and [tile](doc/images/engine_compact.svg)).
 
 ## Parts
 
-Four parts ship. Their figures come from release 1.2's run (runs/022, commit
-83ea5fd) for the first three and from the compact derivative's closure
-(runs/024) for the fourth. Earlier releases and their full tables are in
+Four parts ship. Their figures come from release 1.3's run, `make signoff
+THREADS=8 SIGNOFF_OPTIONS=--release` on commit f2743c5 from an empty build
+folder (runs/025), which gave the figures of runs/022 for the first three
+again. Earlier releases and their full tables are in
 [doc/release_history.rst](doc/release_history.rst).
 
 **Base revision**, 1.05 GHz, frozen at f7562f4 (specification, sections 1 to 12).
@@ -55,7 +54,7 @@ a register access one reg_clk cycle shorter, patched into the routed top
 | Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.37%, 0.96%, 1.32% |
 
 **Compact derivative**, the base in a shorter strip, configurations
-engine_compact and detector_compact (section 16, runs/023 and runs/024).
+engine_compact and detector_compact (section 16, runs/023 to runs/025).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -70,13 +69,14 @@ engine_compact and detector_compact (section 16, runs/023 and runs/024).
 
 ## Status
 
-Signed off: the base, the ECO revision and revision B in release 1.2
-(runs/022). The compact derivative passes both sign-off runs with --record
-and every own check (runs/024); its release run is open. The 1.1 GHz
-grade of release 1.1 keeps its throughput row in signoff/pending as
-released, since revision B takes its place: the host's register traffic,
-not the layout, bounds it at 8,123.9 Mb/s. A local run of .ci/run on a
-clean clone of 83ea5fd with an empty HOME passed in 21.8 min.
+Release 1.3 (runs/025, commit f2743c5) signs off all four parts with
+--release (engine, detector, engine_eco, detector_eco, engine_1100,
+detector_1100b, engine_compact, detector_compact), every own check and the
+ten hand-off folders, and rebuilds releases 1.0 to 1.2 byte for byte.
+Nothing of them is open. detector_1100, the grade of release 1.1 that
+revision B replaces, keeps its throughput row in signoff/pending as
+released (8,123.9 Mb/s, bound by the host's register traffic). A local
+.ci/run on a clean clone of 9551197 with an empty HOME passed in 21.0 min.
 
 ## Weaknesses
 
@@ -86,7 +86,7 @@ clean clone of 83ea5fd with an empty HOME passed in 21.8 min.
   drift (runs/014).
 - DRC is checked on draws of 10 um windows: 64.7% of the base engine, 63.5%
   of the base top, 62.7% of the grade's top, 71.2% of the compact engine
-  (runs/018, 020, 024). The grade's engine and revision B's top had only
+  and 61.8% of the compact top (runs/018, 020, 024). The grade's engine and revision B's top had only
   their sign-off draw. The other windows were not checked.
 - The memories have typical-only timing views, so power and drop are
   estimates.
@@ -111,10 +111,9 @@ numpy and pytest. Synthesis, placement and routing, simulation and
 equivalence use the team's tools, listed with their steps in
 [tools/README.rst](tools/README.rst).
 
-The test command, which CI runs, is `make ci`. In four streams it runs the
-model's tests and the benches, and takes the base, the 1.1 GHz grade and
-the compact derivative through detailed routing with the route gate and
-equivalence, with the ECO revision's and revision B's ECO stages.
+The test command, which CI runs, is `make ci`: the model's tests, the
+benches, and the base, grade and compact derivative through detailed
+routing with the route gate, equivalence and the ECO stages.
 
 | Command | What it does |
 |---|---|
@@ -126,5 +125,4 @@ equivalence, with the ECO revision's and revision B's ECO stages.
 | `make check LEVEL=...` | a placed level against the floorplan and scan targets |
 
 The other targets stand in the Makefile. doc/ holds the specification,
-interface, integration notes, design review and release history, runs/
-the run table and records.
+interface, integration notes, design review and release history.
