@@ -144,7 +144,7 @@ runs/release-1.2.sha256 holds the seven GDS sums of runs/022. ``make
 release-gds`` with one character of revision B's sum altered in a copy::
 
     build/revb/flow/detector/detector.gds: FAILED
-    release-gds: /tmp/h3probe/release-1.2-altered.sha256 not met
+    release-gds: /tmp/release-1.2-altered.sha256 not met
 
 The ECO revision's engine patch finds the released reset and the
 first-step flag by the load pins that join them (eco_joined_net in
