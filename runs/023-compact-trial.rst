@@ -55,7 +55,9 @@ Utilization of the core, placed (DPL)         67.0%        75.5%
 Global placer's last overflow                 0.0994       0.0986
 Cells and cell area, placed                   39,561,      39,964,
                                               5,448 um2    5,471 um2
+Placement density                             0.62         0.74
 Setup at SS, placed, ideal clock              +18.3 ps     +13.3 ps
+Hold at FF, placed, ideal clock               -9.6 ps      -10.4 ps
 Clock tree latency, skew                      224.5-236.9  228.9-232.2
                                               ps, 12.5 ps  ps, 3.4 ps
 Setup at SS, global route, before repair      -15.3 ps     -18.5 ps
@@ -67,7 +69,8 @@ Of them in the central column                 4            11
 Edges without a free track (overflow)         0            0
 ============================================  ===========  ===========
 
-The central column lies between the forward-metric macros' hold rooms,
+Hold at placement is read with an ideal clock, before the tree and its
+repair. The central column lies between the forward-metric macros' hold rooms,
 38.4 to 84.3 um in the base and 38.4 to 77.6 um in the compact tile (39.2
 um wide). Its edges over the adjusted capacity sit on one band of rows at
 x = 66 to 69 um and y = 52 to 62 um, where the backward recursion meets
@@ -84,7 +87,9 @@ Top
 Top                                           Base         Compact
 ============================================  ===========  ===========
 Utilization of the core, placed (DPL)         88.6%        88.2%
+Placement density                             0.62         0.74
 Setup at SS, placed, ideal clock              +80.2 ps     +78.7 ps
+Hold at FF, placed, ideal clock               +14.6 ps     +13.6 ps
 Setup at SS, global route, after repair       +26.3 ps     -3.9 ps
 Hold at FF, global route, after repair        +10.0 ps     +9.3 ps
 Gcell edges over adjusted capacity            0            0
