@@ -1265,6 +1265,8 @@ Placement density                      0.62        0.74
 =====================================  ==========  ==========
 
 The density keeps five points over the cells' start, as the base's did.
+The top's own placement in the channels and the column takes the same
+setting, which placed its cells with the base's timing (runs/023).
 The tile's core starts at 73.3% with its macros, and the outline at 64.4%
 flat (57.7% in the base), which the floorplan check holds to 63% to 74%.
 
