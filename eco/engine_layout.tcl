@@ -7,10 +7,13 @@
 # registers: u_config._042_ is the TRACK_CTRL write enable, _043_ its
 # complement, _013_ the complement of a register read and
 # u_forward.u_terms._0589_ the tracking gate. The reset released and the
-# first-step flag reach their loads through buffers that placement numbers
-# in its own order, so each is found by load pins that share its net: the
-# reset by its term in the read decodes of rdata[0] to rdata[3], the flag by
-# its term in the tracking gate and two other loads.
+# first-step flag reach their loads through buffers and inverters that
+# placement and repair insert in their own order, so each is taken at one
+# load pin and its other loads must trace back to the same driver. The
+# reset is taken at its term in the read decode of rdata[0]. The flag is
+# taken at a forward-unit load, not at the tracking gate, whose copy of the
+# flag can lie behind two inverters and lies on the loop's critical path
+# (runs/026).
 
 set sdff SDFHx1_ASAP7_75t_R
 
@@ -20,7 +23,7 @@ set sdff SDFHx1_ASAP7_75t_R
 
 set write_enable   u_config._042_
 set write_disable  u_config._043_
-set released       [eco_joined_net {u_config._051_/C u_config._057_/A2 u_config._059_/A2 u_config._061_/A2}]
+set released       [eco_traced_net u_config._051_/C {u_config._057_/A2 u_config._059_/A2 u_config._061_/A2}]
 set no_read        u_config._013_
 
 set neighbour [flop {u_config.track_en$_SDFFE_PP1P_}]
@@ -120,7 +123,7 @@ set step_n {}
 foreach bit {3 4 5} {
   lappend step_n [qn "u_forward.fwd_step\[$bit\]\$_SDFF_PP0_"]
 }
-set first [eco_joined_net {u_forward.u_terms._1919_/A1 u_forward._16625_/A1 u_forward._17755_/A}]
+set first [eco_traced_net u_forward._16625_/A1 {u_forward.u_terms._1919_/A1 u_forward._17755_/A}]
 foreach bit {0 1 2} {
   eco_spare 3 INVx1_ASAP7_75t_R [list A eco_forward_${bit}_n Y eco_field_$bit]
 }

@@ -3,6 +3,7 @@
 # ============================================================================
 
 set ::eco_added    {}
+set ::eco_anchors  [dict create]
 set ::eco_spares   {}
 set ::eco_rewired  {}
 set ::eco_touched  [dict create]
@@ -38,38 +39,82 @@ proc eco_pin_net {inst_name pin} {
   return [[$iterm getNet] getName]
 }
 
-# The one net joining every pin, each given as instance/pin. Placement
-# numbers the nets it buffers in its own order, so a patch finds such a net
-# by the pins it reaches and stops when they do not share one.
-proc eco_joined_net {pins} {
-  if {[llength $pins] == 0} {
-    error "eco: no pins given to find a net by"
+# Net on a pin given as instance/pin
+proc eco_load_net {entry} {
+  set slash [string last / $entry]
+  if {$slash < 1} {
+    error "eco: $entry is not instance/pin"
   }
-  set found [dict create]
-  foreach entry $pins {
-    set slash [string last / $entry]
-    if {$slash < 1} {
-      error "eco: $entry is not instance/pin"
-    }
-    set inst_name [string range $entry 0 [expr {$slash - 1}]]
-    set pin [string range $entry [expr {$slash + 1}] end]
-    set iterm [[eco_inst $inst_name] findITerm $pin]
-    if {$iterm eq "NULL"} {
-      error "eco: $inst_name has no pin $pin"
-    }
-    if {[$iterm getNet] eq "NULL"} {
-      error "eco: no net joins $pins, $entry is unconnected"
-    }
-    dict lappend found [[$iterm getNet] getName] $entry
+  return [[eco_inst [string range $entry 0 [expr {$slash - 1}]]] findITerm [string range $entry [expr {$slash + 1}] end]]
+}
+
+# Buffers and inverters that a lookup may pass
+proc eco_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB)} $master]} {
+    return buffer
   }
-  if {[dict size $found] > 1} {
-    set nets {}
-    dict for {name joined} $found {
-      lappend nets "$name ($joined)"
-    }
-    error "eco: no one net joins $pins, they lie on [dict size $found] nets: [join $nets {; }]"
+  if {[regexp {^INV} $master]} {
+    return inverter
   }
-  return [lindex [dict keys $found] 0]
+  return ""
+}
+
+# Driver of a net behind buffers and inverters, and whether it arrives
+# inverted
+proc eco_source {net} {
+  set inverted 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      set ports [$net getBTerms]
+      if {[llength $ports] != 1} {
+        error "eco: net [$net getName] has no driver"
+      }
+      return [list "port [[lindex $ports 0] getName]" $inverted]
+    }
+    set inst [$driver getInst]
+    set kind [eco_repeater $inst]
+    if {$kind eq ""} {
+      return [list "[$inst getName]/[[$driver getMTerm] getName]" $inverted]
+    }
+    if {$kind eq "inverter"} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      error "eco: [$inst getName] has no input net"
+    }
+  }
+}
+
+# The net at a named load pin. Placement and repair buffer a signal in
+# their own order, so the other pins need only reach the same driver
+# through buffers and inverters, with the same polarity.
+proc eco_traced_net {pin others} {
+  set iterm [eco_load_net $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no net on $pin"
+  }
+  set net [$iterm getNet]
+  lassign [eco_source $net] driver inverted
+  foreach other $others {
+    set load [eco_load_net $other]
+    if {$load eq "NULL" || [$load getNet] eq "NULL"} {
+      error "eco: no net on $other"
+    }
+    lassign [eco_source [$load getNet]] source polarity
+    if {$source ne $driver || $polarity != $inverted} {
+      set shown [expr {$polarity ? "inverted " : ""}]
+      error "eco: $other traces back to $shown$source, not to the driver of $pin ($driver[expr {$inverted ? ", inverted" : ""}])"
+    }
+  }
+  return [$net getName]
 }
 
 proc touch {net} {
@@ -115,6 +160,7 @@ proc eco_cell {name master_name anchor pins} {
     connect_pin $inst $pin $net
   }
   lappend ::eco_added $name
+  dict set ::eco_anchors $name $anchor
   return $inst
 }
 
@@ -155,30 +201,81 @@ proc eco_flop {name master_name neighbour d qn} {
   }
   set inst [eco_cell $name $master_name $neighbour [list D $d QN $qn CLK [$clock getName] SE [$enable getName]]]
 
-  # The next flop's scan input moves to the new flop.
-  set moved 0
-  foreach iterm [$link getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ne $inst} {
-      connect_pin [$iterm getInst] SI $qn
-      incr moved
+  # The next flop's scan input moves to the new flop. Repair may have put
+  # buffers in the chain link, so the new flop goes in front of the scan
+  # input that the link reaches and takes the buffered net.
+  set reached {}
+  set nets [list $link]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set next [$iterm getInst]
+      if {![$iterm isInputSignal] || $next eq $inst} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend reached [list $next $net]
+      } elseif {[eco_repeater $next] eq "buffer"} {
+        lappend nets [[$next findITerm Y] getNet]
+      }
     }
   }
-  if {$moved != 1} {
-    error "eco: $neighbour feeds $moved scan inputs directly, not one"
+  if {[llength $reached] != 1} {
+    error "eco: $neighbour reaches [llength $reached] scan inputs, not one"
   }
-  connect_pin $inst SI [$link getName]
+  lassign [lindex $reached 0] next feed
+  connect_pin $next SI $qn
+  connect_pin $inst SI [$feed getName]
   dict set ::eco_chain_after [$near getName] [$inst getName]
   return $inst
+}
+
+# Placed cells locked while new ones are legalized
+proc eco_lock {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  return $held
+}
+
+proc eco_unlock {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Old wires of every net whose pins changed, so the router takes them anew
+proc eco_drop_wires {} {
+  foreach name [dict keys $::eco_touched] {
+    set wire [[dict get $::eco_touched $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
 }
 
 # Cells added, spares taken and pins moved
 proc eco_record {path} {
   set block [ord::get_db_block]
   set record [open $path w]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set farthest {0 ""}
   foreach name $::eco_added {
     set inst [$block findInst $name]
-    puts $record "added $name [[$inst getMaster] getName] [$inst getLocation]"
+    set anchor [dict get $::eco_anchors $name]
+    lassign [$inst getLocation] x y
+    lassign [[$block findInst $anchor] getLocation] anchor_x anchor_y
+    set distance [expr {double(abs($x - $anchor_x) + abs($y - $anchor_y)) / $unit}]
+    puts $record "added $name [[$inst getMaster] getName] $x $y, [format %.2f $distance] um from $anchor"
+    if {$distance > [lindex $farthest 0]} {
+      set farthest [list $distance $name]
+    }
   }
+  puts $record "farthest [lindex $farthest 1], [format %.2f [lindex $farthest 0]] um from its anchor"
   foreach name $::eco_spares {
     puts $record "spare $name [[[$block findInst $name] getMaster] getName]"
   }
@@ -204,8 +301,8 @@ proc eco_endpoints {} {
 }
 
 # Hold at the fast corner on the changed endpoints, written to a report.
-# The stage stops on a miss, since the ECO runs no hold repair.
-proc eco_hold_check {path} {
+# The stage stops on a miss unless a hold step follows.
+proc eco_hold_check {path {repair_follows 0}} {
   set pins [get_pins [eco_endpoints]]
   report_checks -path_delay min -to $pins -scenes [setting FAST_CORNER] -format end \
     -group_path_count 1000 -endpoint_path_count 1 -digits 1 > $path
@@ -217,7 +314,45 @@ proc eco_hold_check {path} {
     }
   }
   puts "eco hold: [llength $pins] changed endpoints, worst [format %.1f $worst] ps, in $path"
-  if {$worst < 0} {
+  if {$worst < 0 && !$repair_follows} {
     error "eco: hold missed on a changed endpoint, see $path"
+  }
+}
+
+# Hold buffers in front of the changed endpoints that miss at the fast
+# corner, each placed beside its endpoint and listed with the patch's
+# cells. Every other cell stays where it is.
+proc eco_hold_repair {} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set missed {}
+    foreach pin [eco_endpoints] {
+      set mterm [[eco_load_net $pin] getMTerm]
+      if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
+        continue
+      }
+      if {[get_property [get_pins $pin] slack_min] < 0} {
+        lappend missed $pin
+      }
+    }
+    puts "eco hold repair, round $round: [llength $missed] changed endpoints miss"
+    if {[llength $missed] == 0} {
+      return
+    }
+
+    global_route -start_incremental
+    set held [eco_lock]
+    foreach pin $missed {
+      set iterm [eco_load_net $pin]
+      set inst [$iterm getInst]
+      set name eco_hold_[llength [lsearch -all $::eco_added eco_hold_*]]
+      eco_cell $name [setting HOLD_BUF_CELL] [$inst getName] [list A [[$iterm getNet] getName] Y ${name}_net]
+      connect_pin $inst [[$iterm getMTerm] getName] ${name}_net
+      puts "eco hold repair: $name in front of $pin"
+    }
+    detailed_placement
+    eco_unlock $held
+    eco_drop_wires
+    global_route -end_incremental
+    estimate_parasitics -global_routing
   }
 }

@@ -25,13 +25,7 @@ set_routing_layers -signal $signal -clock [setting MIN_CLK_ROUTING_LAYER]-[setti
 global_route -start_incremental
 
 # Every placed cell stays where it is.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
+set held [eco_lock]
 
 # ----------------------------------------------------------------------------
 # Patch
@@ -41,19 +35,9 @@ source [setting ECO_PATCH]
 
 # New cells into free sites, nothing else moves
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+eco_unlock $held
 check_placement -verbose
-
-# Wires of every net whose pins changed
-foreach name [dict keys $::eco_touched] {
-  set net [dict get $::eco_touched $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+eco_drop_wires
 global_route -end_incremental
 
 # Hold on the changed endpoints before routing. Timing the design here
@@ -61,7 +45,11 @@ global_route -end_incremental
 # released layout leaves this out.
 if {[setting ECO_HOLD_BEFORE_ROUTE 0]} {
   estimate_parasitics -global_routing
-  eco_hold_check $folder/12_eco_hold_placed.rpt
+  eco_hold_check $folder/12_eco_hold_placed.rpt [setting ECO_HOLD_REPAIR 0]
+  if {[setting ECO_HOLD_REPAIR 0]} {
+    eco_hold_repair
+    eco_hold_check $folder/12_eco_hold_repaired.rpt
+  }
 }
 
 detailed_route -output_drc $folder/12_eco_drc.rpt -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
