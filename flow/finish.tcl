@@ -18,44 +18,7 @@ save_stage 12_final
 # Vias of one name in the top and in a block become one cell in the GDS,
 # with the shapes of both. A via of the top that a block's DEF defines
 # with other shapes therefore gets a name of its own.
-proc def_vias {path} {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  set start [string first "\nVIAS " $text]
-  set end [string first "\nEND VIAS" $text]
-  set vias [dict create]
-  if {$start < 0} {
-    return $vias
-  }
-  foreach entry [split [string range $text $start $end] ";"] {
-    if {[regexp {^\s*-\s+(\S+)\s+(.*)$} [string trim $entry] -> name body]} {
-      dict set vias $name [regsub -all {\s+} $body " "]
-    }
-  }
-  return $vias
-}
-
-proc rename_via {block via name} {
-  set copy [odb::dbVia_create $block $name]
-  foreach box [$via getBoxes] {
-    odb::dbBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-  set moved 0
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] && [$box getBlockVia] eq $via} {
-          lassign [$box getViaXY] x y
-          odb::dbSBox_create $swire $copy $x $y [$box getWireShapeType]
-          odb::dbSBox_destroy $box
-          incr moved
-        }
-      }
-    }
-  }
-  return $moved
-}
+source flow/vias.tcl
 
 set ours [def_vias $folder/12_final.def]
 set renamed {}
