@@ -78,7 +78,8 @@ test:
 # stage on the grade's top and proves it equal to revision B's RTL; the
 # function stream runs revision B's bench and the reset-window test. A
 # fourth stream takes the compact derivative's two levels through detailed
-# routing with the floorplan check, the gate and the equivalence check. Each
+# routing with the floorplan check, the gate and the equivalence check, then
+# builds the ECO stage on its engine with the gate and equivalence. Each
 # stream's makes run one goal
 # at a time, since a goal such as route-gate reads what the one before it
 # builds.
@@ -130,6 +131,7 @@ ci-compact:
 	$(MAKE) -j1 GRADE=compact LEVEL=detector VIEWS_FROM=finish place check route route-gate
 	$(MAKE) -j1 GRADE=compact LEVEL=engine handoff-views equiv
 	$(MAKE) -j1 GRADE=compact LEVEL=detector VIEWS_FROM=finish handoff-views equiv
+	$(MAKE) -j1 GRADE=compact eco-engine eco-route-gate eco-equiv
 
 .PHONY: check early test ci ci-function ci-layout ci-grade ci-compact
 
@@ -138,9 +140,9 @@ ci-compact:
 # ----------------------------------------------------------------------------
 
 # Every part to GDS and hand-off views (the base and ECO revisions, the
-# 1.1 GHz grade and its revision B, the compact derivative), the nine whole
-# sign-off runs, three at a time (a top's after its engine's), every own
-# script and the hand-off folders.
+# 1.1 GHz grade and its revision B, the compact derivative and its ECO
+# revision), the eleven whole sign-off runs, three at a time (a top's after
+# its engine's), every own script and the hand-off folders.
 # SIGNOFF_OPTIONS can add --record or --release, which a run with a row of
 # its own in signoff/pending leaves out.
 SIGNOFF_OUT      = build/signoff
@@ -160,7 +162,9 @@ signoff:
 	$(MAKE) release-gds RELEASE_GDS_SUMS="runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256"
 	$(MAKE) GRADE=compact LEVEL=engine VIEWS_FROM=finish views handoff-views
 	$(MAKE) GRADE=compact LEVEL=detector VIEWS_FROM=finish handoff-views
-	$(MAKE) release-gds RELEASE_GDS_SUMS="runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256"
+	$(MAKE) release-gds RELEASE_GDS_SUMS="$(RELEASE_GDS_SUMS)"
+	$(MAKE) GRADE=compact eco
+	$(MAKE) release-gds RELEASE_GDS_SUMS="$(RELEASE_GDS_SUMS)"
 	$(MAKE) --no-print-directory -j $(SIGNOFF_STREAMS) -O signoff-runs
 	$(MAKE) LEVEL=engine check route-gate equiv scan-shift
 	$(MAKE) LEVEL=detector VIEWS_FROM=finish check route-gate equiv scan-shift
@@ -178,12 +182,14 @@ signoff:
 	$(MAKE) GRADE=compact LEVEL=detector VIEWS_FROM=finish check route-gate equiv scan-shift
 	$(MAKE) GRADE=compact flat-timing
 	$(MAKE) GRADE=compact summed-drop ENGINE_SIGNOFF=$(SIGNOFF_OUT)/engine_compact DETECTOR_SIGNOFF=$(SIGNOFF_OUT)/detector_compact
+	$(MAKE) GRADE=compact eco-check eco-equiv eco-scan-shift eco-flat-timing
+	$(MAKE) GRADE=compact eco-summed-drop eco-count ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)
 	$(MAKE) window-test
 	$(MAKE) handoff SIGNOFF_OUT=$(SIGNOFF_OUT)
 
 # One sign-off run a target; a top's run reads its engine's report.
-SIGNOFF_RUNS = engine engine_eco engine_1100 engine_compact detector detector_eco detector_1100 detector_1100b \
-               detector_compact
+SIGNOFF_RUNS = engine engine_eco engine_1100 engine_compact engine_eco_compact detector detector_eco detector_1100 \
+               detector_1100b detector_compact detector_eco_compact
 
 signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
@@ -192,6 +198,7 @@ signoff-run-detector_eco: signoff-run-engine_eco
 signoff-run-detector_1100: signoff-run-engine_1100
 signoff-run-detector_1100b: signoff-run-engine_1100
 signoff-run-detector_compact: signoff-run-engine_compact
+signoff-run-detector_eco_compact: signoff-run-engine_eco_compact
 
 # A run with a row of its own in signoff/pending cannot meet the release
 # bars, so it runs without --release and ends OPEN at best.
@@ -206,8 +213,9 @@ signoff-base: signoff-run-engine signoff-run-detector
 signoff-eco: signoff-run-engine_eco signoff-run-detector_eco
 signoff-grade: signoff-run-engine_1100 signoff-run-detector_1100 signoff-run-detector_1100b
 signoff-compact: signoff-run-engine_compact signoff-run-detector_compact
+signoff-eco-compact: signoff-run-engine_eco_compact signoff-run-detector_eco_compact
 
-.PHONY: signoff signoff-runs signoff-base signoff-eco signoff-grade signoff-compact $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+.PHONY: signoff signoff-runs signoff-base signoff-eco signoff-grade signoff-compact signoff-eco-compact $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
 # ----------------------------------------------------------------------------
 # Released GDS
@@ -216,13 +224,15 @@ signoff-compact: signoff-run-engine_compact signoff-run-detector_compact
 # The GDS files in the build folder against the released sha256 sums:
 # release 1.0's base and ECO GDS as built on commit eaf71df (runs/018),
 # release 1.1's six, the same four and the grade's two, as built on commit
-# e3f0f53 (runs/020), and release 1.2's seven, the same six and revision B's
-# top, as built on commit 83ea5fd (runs/022). The builds share flow scripts,
-# so a rebuild must give the same files byte for byte; a missing or
-# different file fails. make signoff checks release 1.0 once the base and
-# ECO are built, releases 1.0 and 1.1 once the grade is, and all three once
-# revision B is.
-RELEASE_GDS_SUMS ?= runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256
+# e3f0f53 (runs/020), release 1.2's seven, the same six and revision B's
+# top, as built on commit 83ea5fd (runs/022), and release 1.3's nine, the
+# same seven and the compact derivative's two, as built on commit f2743c5
+# (runs/025). The builds share flow scripts, so a rebuild must give the
+# same files byte for byte; a missing or different file fails. make
+# signoff checks release 1.0 once the base and ECO are built, releases 1.0
+# and 1.1 once the grade is, 1.0 to 1.2 once revision B is, and every
+# release after the compact derivative and after its ECO revision.
+RELEASE_GDS_SUMS ?= runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256
 
 release-gds:
 	for sums in $(RELEASE_GDS_SUMS); do \

@@ -25,3 +25,13 @@ export PLACE_DENSITY     = 0.74
 # Sign-off's die figure is the bounding box; the floorplan check holds the
 # top to the cap as well.
 export TOP_DIE_AREA_MAX  = 61942
+
+# ----------------------------------------------------------------------------
+# ECO stage
+# ----------------------------------------------------------------------------
+
+# The denser tile leaves the patch's cells farther from their anchors, so
+# hold on the changed endpoints is timed at the fast corner before routing
+# and the endpoints that miss get hold buffers (section 16.6).
+export ECO_HOLD_BEFORE_ROUTE = 1
+export ECO_HOLD_REPAIR       = 1

@@ -2,7 +2,8 @@
 # eco_checks.mk -- own checks of the ECO revision
 # ============================================================================
 
-ECO_OWN_DIR     = build/own/eco
+ECO_OWN_DIR     = build/own/eco$(GRADE_SUFFIX)
+ECO_NAME        = _eco$(GRADE_SUFFIX)
 ECO_SIGNOFF_OUT ?= build/signoff
 
 # ----------------------------------------------------------------------------
@@ -25,12 +26,23 @@ eco-scan-shift:
 	  --block-lef $(ECO_ENGINE_LEFS) --blocks stand-in --out $(ECO_OWN_DIR)/scan_shift/detector
 
 # ----------------------------------------------------------------------------
-# Equivalence, reset, flat timing, drop and size
+# Floorplan, routing, equivalence, reset, flat timing, drop and size
 # ----------------------------------------------------------------------------
+
+# The ECO stage routes the changed nets itself, so the gate reads its DRC
+# report and log; pending rows go by route_drc_engine_eco and the like.
+eco-route-gate:
+	python3 flow/route_gate.py --level engine$(ECO_NAME) --folder $(ECO_BUILD)/engine --corners $(REPAIR_CORNERS) \
+	  --pending signoff/pending --drc-report 12_eco_drc.rpt --log 12_final.log
+
+# The patched engine's finished DEF against the floorplan rules; its place
+# stage is never built.
+eco-check:
+	$(ECO_ENGINE) -o place check CHECK_DEF=$(ECO_BUILD)/engine/12_final.def
 
 eco-equiv:
 	$(MAKE) --no-print-directory LEVEL=engine BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) \
-	  EQUIV_OUT=build/eco/equiv VIEWS_FROM=finish -o finish equiv
+	  EQUIV_OUT=build/eco/equiv$(GRADE_SUFFIX) VIEWS_FROM=finish -o finish equiv
 
 eco-reset-sim:
 	$(MAKE) --no-print-directory reset-sim RESET_ROOT=$(ECO_SOURCE) RESET_OUT=$(ECO_OWN_DIR)/reset_sim
@@ -40,7 +52,7 @@ eco-flat-timing:
 
 eco-summed-drop:
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) summed-drop \
-	  ENGINE_SIGNOFF=$(ECO_SIGNOFF_OUT)/engine_eco DETECTOR_SIGNOFF=$(ECO_SIGNOFF_OUT)/detector_eco
+	  ENGINE_SIGNOFF=$(ECO_SIGNOFF_OUT)/engine$(ECO_NAME) DETECTOR_SIGNOFF=$(ECO_SIGNOFF_OUT)/detector$(ECO_NAME)
 
 # Specification, section 10.6: at most 300 instances added or moved in the
 # whole detector
@@ -48,10 +60,10 @@ ECO_INSTANCE_LIMIT = 300
 
 eco-count:
 	mkdir -p $(ECO_OWN_DIR)
-	python3 flow/eco_count.py --engine $(ECO_SIGNOFF_OUT)/engine_eco/report.json \
-	  --top $(ECO_SIGNOFF_OUT)/detector_eco/report.json --engines $(N_ENGINES) \
+	python3 flow/eco_count.py --engine $(ECO_SIGNOFF_OUT)/engine$(ECO_NAME)/report.json \
+	  --top $(ECO_SIGNOFF_OUT)/detector$(ECO_NAME)/report.json --engines $(N_ENGINES) \
 	  --top-def $(ECO_BUILD)/detector/12_final.def --base-top-def $(BASE_BUILD)/detector/12_final.def \
 	  --limit $(ECO_INSTANCE_LIMIT) > $(ECO_OWN_DIR)/count.txt; \
 	  status=$$?; cat $(ECO_OWN_DIR)/count.txt; exit $$status
 
-.PHONY: eco-scan-shift eco-equiv eco-reset-sim eco-flat-timing eco-summed-drop eco-count
+.PHONY: eco-check eco-route-gate eco-scan-shift eco-equiv eco-reset-sim eco-flat-timing eco-summed-drop eco-count

@@ -16,7 +16,7 @@ figure as the gate reads it.
 Rows of the project's own checks have keys without a colon. This gate
 reads two for each level:
 
-  route_drc_LEVEL     violations in 11_route_drc.rpt or at the router's last
+  route_drc_LEVEL     violations in 11_route_drc.rpt (or --drc-report) or at the router's last
                       check, such as route_drc_engine, with the count
   route_slack_LEVEL   negative setup or hold slack in ps, such as
                       route_slack_detector, with each worst figure as printed
@@ -146,11 +146,14 @@ def main():
     parser.add_argument("--folder", required=True, type=Path, help="the level's results, such as build/flow/engine")
     parser.add_argument("--corners", required=True, nargs="+", help="corners in the order the route stage reports them")
     parser.add_argument("--pending", default=Path("signoff/pending"), type=Path)
+    parser.add_argument("--drc-report", default="11_route_drc.rpt",
+                        help="the router's report in the folder, 12_eco_drc.rpt for an ECO stage")
+    parser.add_argument("--log", default="11_route.log", help="the routing stage's log, 12_final.log for an ECO stage")
     options = parser.parse_args()
 
     try:
-        reported = read_drc(options.folder / "11_route_drc.rpt")
-        router, slack = read_log(options.folder / "11_route.log", options.corners)
+        reported = read_drc(options.folder / options.drc_report)
+        router, slack = read_log(options.folder / options.log, options.corners)
         pending = read_pending(options.pending)
     except Unreadable as error:
         print(f"route gate {options.level}: {error}")
@@ -158,7 +161,7 @@ def main():
         return 1
 
     print(f"route gate {options.level}, {options.folder}")
-    print(f"  drc        {reported:6d} in 11_route_drc.rpt, {router} at the router's last check")
+    print(f"  drc        {reported:6d} in {options.drc_report}, {router} at the router's last check")
     for (corner, kind), (value, text, endpoint, group) in slack.items():
         print(f"  {kind:5s} {corner:4s} {text:>6s} ps  {group}  {endpoint}")
 

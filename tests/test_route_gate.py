@@ -217,3 +217,36 @@ def test_log_without_router_count_fails(tmp_path):
     result = gate(tmp_path)
     assert result.returncode == 1
     assert "DRT-0199" in result.stdout
+
+
+# ----------------------------------------------------------------------------
+# ECO stage
+# ----------------------------------------------------------------------------
+
+def eco_gate(folder):
+    (folder / "pending").write_text("")
+    command = [sys.executable, str(ROOT / "flow" / "route_gate.py"), "--level", "engine_eco_compact",
+               "--folder", str(folder), "--corners", *CORNERS, "--pending", str(folder / "pending"),
+               "--drc-report", "12_eco_drc.rpt", "--log", "12_final.log"]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+    print(result.stdout, result.stderr)
+    return result
+
+
+def test_eco_stage_files_are_read(tmp_path):
+    write_results(tmp_path)
+    (tmp_path / "11_route_drc.rpt").rename(tmp_path / "12_eco_drc.rpt")
+    (tmp_path / "11_route.log").rename(tmp_path / "12_final.log")
+    result = eco_gate(tmp_path)
+    assert result.returncode == 0
+    assert "0 in 12_eco_drc.rpt" in result.stdout
+    assert gate(tmp_path).returncode == 1
+
+
+def test_eco_stage_violation_fails(tmp_path):
+    write_results(tmp_path, drc=VIOLATION, router=2)
+    (tmp_path / "11_route_drc.rpt").rename(tmp_path / "12_eco_drc.rpt")
+    (tmp_path / "11_route.log").rename(tmp_path / "12_final.log")
+    result = eco_gate(tmp_path)
+    assert result.returncode == 1
+    assert "route_drc_engine_eco_compact: fails with 2 and is not pending" in result.stdout
