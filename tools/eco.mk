@@ -3,15 +3,19 @@
 # ============================================================================
 
 # The ECO revision builds under its own root with the same stage names, so
-# the base revision's files and folders stay as they are.
-BASE_BUILD   ?= build/flow
-ECO_BUILD    ?= build/eco/flow
-ECO_DESIGN    = eco/designs/engine.json
+# the base revision's files and folders stay as they are. With
+# GRADE=compact the same patch goes onto the compact derivative's engine
+# (specification, section 17) under build/eco/flow_compact.
+BASE_BUILD   ?= build/flow$(GRADE_SUFFIX)
+ECO_BUILD    ?= build/eco/flow$(GRADE_SUFFIX)
+ECO_DESIGN    = eco/designs/engine$(GRADE_SUFFIX).json
 ECO_PATCH     = eco/engine_layout.tcl
 ECO_ENGINE    = $(MAKE) --no-print-directory LEVEL=engine BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
-ECO_DETECTOR  = $(MAKE) --no-print-directory LEVEL=detector BUILD=$(ECO_BUILD) DESIGN_JSON=design.json
+ECO_DETECTOR  = $(MAKE) --no-print-directory LEVEL=detector BUILD=$(ECO_BUILD)
 
-ECO_SETTINGS  = $(ROUTE_SETTINGS) FILL_CELLS GDS_FILES GDS_LAYER_TECH
+# The hold step before routing is off for release 1.0's ECO, whose GDS
+# must not move.
+ECO_SETTINGS  = $(ROUTE_SETTINGS) FILL_CELLS GDS_FILES GDS_LAYER_TECH HOLD_BUF_CELL ECO_HOLD_BEFORE_ROUTE ECO_HOLD_REPAIR
 
 # ----------------------------------------------------------------------------
 # Engine
@@ -31,6 +35,7 @@ eco-stage:
 	    $(RESULTS_DIR)/scan_chains.txt $(RESULTS_DIR)/eco_cells.txt -- \
 	  env INPUT_DB=$(BASE_BUILD)/engine/12_final.odb ECO_PATCH=$(ECO_PATCH) \
 	    ECO_BASE_CHAINS=$(BASE_BUILD)/engine/scan_chains.txt DET_SDC_MODE=layout \
+	    ECO_HOLD_BEFORE_ROUTE=$(ECO_HOLD_BEFORE_ROUTE) ECO_HOLD_REPAIR=$(ECO_HOLD_REPAIR) \
 	    CORNERS="$(REPAIR_CORNERS)" $(LAYOUT) flow/eco_stage.tcl
 
 eco-engine: eco-synth
@@ -45,8 +50,9 @@ eco-engine: eco-synth
 # The base top's layout, merged with the ECO engine's GDS
 eco-merge:
 	$(STAGE) --name 12_final --folder $(RESULTS_DIR) \
-	  --inputs $(BASE_BUILD)/detector/12_final.odb flow/eco_merge.tcl $(LAYOUT_INPUTS) $(BLOCK_GDS_FILES) \
-	  --settings $(LAYOUT_SETTINGS) GDS_FILES GDS_LAYER_TECH BLOCK_GDS_FILES \
+	  --inputs $(BASE_BUILD)/detector/12_final.odb flow/eco_merge.tcl flow/vias.tcl $(LAYOUT_INPUTS) \
+	    $(BLOCK_GDS_FILES) $(BLOCK_DEF_FILES) \
+	  --settings $(LAYOUT_SETTINGS) GDS_FILES GDS_LAYER_TECH BLOCK_GDS_FILES BLOCK_DEF_FILES \
 	  --outputs $(RESULTS_DIR)/12_final.odb $(RESULTS_DIR)/12_final.def $(RESULTS_DIR)/detector.gds -- \
 	  env INPUT_DB=$(BASE_BUILD)/detector/12_final.odb DET_SDC_MODE=layout $(LAYOUT) flow/eco_merge.tcl
 
@@ -55,9 +61,10 @@ eco-detector: eco-engine
 	$(ECO_DETECTOR) eco-merge
 	$(ECO_DETECTOR) VIEWS_FROM=finish -o finish handoff-views
 
-# The ECO engine's log lines, into tools/logs/engine_eco.txt
+# The ECO engine's log lines, into tools/logs/engine_eco.txt or
+# engine_eco_compact.txt
 eco-log-excerpts:
-	$(ECO_ENGINE) EXCERPT_NAME=engine_eco log-excerpts
+	$(ECO_ENGINE) EXCERPT_NAME=engine_eco$(GRADE_SUFFIX) log-excerpts
 
 eco: eco-source
 	$(MAKE) --no-print-directory eco-detector

@@ -194,7 +194,7 @@ route: global_route
 	$(call routed_stage,11_route,$(RESULTS_DIR)/10_global_route.odb,flow/route.tcl,$(ROUTE_SETTINGS))
 
 finish: route
-	$(call routed_stage,12_final,$(RESULTS_DIR)/11_route.odb,flow/finish.tcl,$(FINISH_SETTINGS),$(RESULTS_DIR)/$(DESIGN_TOP).gds,$(BLOCK_GDS_FILES) $(BLOCK_DEF_FILES))
+	$(call routed_stage,12_final,$(RESULTS_DIR)/11_route.odb,flow/finish.tcl,$(FINISH_SETTINGS),$(RESULTS_DIR)/$(DESIGN_TOP).gds,flow/vias.tcl $(BLOCK_GDS_FILES) $(BLOCK_DEF_FILES))
 
 gds: finish
 
