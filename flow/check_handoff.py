@@ -21,6 +21,9 @@ LIBERTY_TOKEN = re.compile(
     re.S,
 )
 CLOCK_EDGES = {"rising_edge", "falling_edge"}
+CHECKS = ("setup_rising", "hold_rising")
+SCAN_ENABLE = "scan_en"
+SCAN_CLOCK = "det_clk"
 
 
 class Unreadable(Exception):
@@ -76,10 +79,12 @@ def numbers(items):
     return [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", items)]
 
 
-# Direction of each pin, and the quickest delay of each clock arc of each output
+# Direction of each pin, the quickest delay of each clock arc of each output,
+# and the largest value of each setup and hold arc of each input
 def pins_of(cell):
     directions = {}
     arcs = {}
+    checks = {}
     for group in cell.groups:
         if group.kind not in ("pin", "bus"):
             continue
@@ -88,14 +93,25 @@ def pins_of(cell):
             direction = pin.values.get("direction", group.values.get("direction", ""))
             directions[pin.name] = direction
             for timing in pin.groups:
-                if timing.kind != "timing" or timing.values.get("timing_type") not in CLOCK_EDGES:
+                if timing.kind != "timing":
+                    continue
+                kind = timing.values.get("timing_type")
+                if kind in CHECKS:
+                    limits = [value for table in timing.groups if table.kind in ("rise_constraint", "fall_constraint")
+                              for value in numbers(table.tables.get("values", ""))]
+                    if not limits:
+                        raise Unreadable(f"{pin.name}: {kind} arc without values")
+                    key = (pin.name, timing.values.get("related_pin", ""), kind)
+                    checks[key] = max(limits + [checks.get(key, limits[0])])
+                    continue
+                if kind not in CLOCK_EDGES:
                     continue
                 delays = [value for table in timing.groups if table.kind in ("cell_rise", "cell_fall")
                           for value in numbers(table.tables.get("values", ""))]
                 if not delays:
                     raise Unreadable(f"{pin.name}: clock arc without delays")
                 arcs.setdefault(pin.name, []).append(min(delays))
-    return directions, arcs
+    return directions, arcs, checks
 
 
 def read_view(path, level):
@@ -103,13 +119,22 @@ def read_view(path, level):
     cells = [group for group in library.groups if group.kind == "cell"]
     if [cell.name for cell in cells] != [level]:
         raise Unreadable(f"{path}: cells {[cell.name for cell in cells]}, expected {level} alone")
-    directions, arcs = pins_of(cells[0])
+    directions, arcs, checks = pins_of(cells[0])
     outputs = sorted(name for name, direction in directions.items() if direction == "output")
     missing = [name for name in outputs if name not in arcs]
     if missing:
         raise Unreadable(f"{path}: output {missing[0]} has no clock arc ({len(missing)} outputs without)")
+
+    # Scan enable into the capture after a shift
+    if directions.get(SCAN_ENABLE) != "input":
+        raise Unreadable(f"{path}: no input pin {SCAN_ENABLE}")
+    lacking = [kind for kind in CHECKS if (SCAN_ENABLE, SCAN_CLOCK, kind) not in checks]
+    if lacking:
+        raise Unreadable(f"{path}: {SCAN_ENABLE} has no {' and no '.join(lacking)} arc related to {SCAN_CLOCK}")
+    scan = [checks[(SCAN_ENABLE, SCAN_CLOCK, kind)] for kind in CHECKS]
+
     # Earliest and latest clock-to-output at the lightest load and quickest slew
-    return set(directions), {name: (min(arcs[name]), max(arcs[name])) for name in outputs}
+    return set(directions), {name: (min(arcs[name]), max(arcs[name])) for name in outputs}, scan
 
 
 # ----------------------------------------------------------------------------
@@ -181,8 +206,9 @@ def main():
     try:
         pins = read_abstract(folder / f"{level}.lef", level)
         views = {}
+        scan = {}
         for corner in options.corners:
-            view_pins, views[corner] = read_view(folder / f"{level}_{corner}.lib", level)
+            view_pins, views[corner], scan[corner] = read_view(folder / f"{level}_{corner}.lib", level)
             if view_pins != pins:
                 extra = sorted(view_pins ^ pins)
                 raise Unreadable(f"{level}_{corner}.lib and {level}.lef differ in {len(extra)} pins, first {extra[0]}")
@@ -203,7 +229,8 @@ def main():
     for corner in options.corners:
         latest = max(views[corner].values(), key=lambda pair: pair[1])[1]
         earliest = min(views[corner].values(), key=lambda pair: pair[0])[0]
-        print(f"{level} {corner}: {len(views[corner])} outputs, clock to output {earliest:.1f} to {latest:.1f} ps")
+        print(f"{level} {corner}: {len(views[corner])} outputs, clock to output {earliest:.1f} to {latest:.1f} ps, "
+              f"{SCAN_ENABLE} setup {scan[corner][0]:.1f} ps and hold {scan[corner][1]:.1f} ps at {SCAN_CLOCK}")
     print(f"{level}: {len(pins)} signal pins in the abstract and every view, sign-off verdict {verdict}")
     if failures:
         for failure in failures[:10]:

@@ -18,17 +18,28 @@ ALONE = {name: value for name, value in os.environ.items() if name not in ("MAKE
 
 CORNERS = ("SS", "TT", "FF")
 CLOCK_TO_OUTPUT = {"SS": 320.0, "TT": 230.0, "FF": 170.0}
+SCAN_SETUP = {"SS": 410.0, "TT": 300.0, "FF": 220.0}
 
 
-def liberty(level, corner, outputs=("q[0]", "q[1]"), without_arc=()):
-    pins = ['    pin(clk) {\n      direction : input;\n      clock : true;\n    }\n',
-            '    pin(d) {\n      direction : input;\n    }\n']
+def liberty(level, corner, outputs=("q[0]", "q[1]"), without_arc=(), scan_checks=("setup_rising", "hold_rising"),
+            scan_clock="det_clk"):
+    checks = ""
+    for kind in scan_checks:
+        limit = SCAN_SETUP[corner] if kind == "setup_rising" else 40.0
+        checks += (f'      timing() {{\n        related_pin : "{scan_clock}";\n        timing_type : {kind};\n'
+                   f'        rise_constraint(template_2) {{\n values("{limit - 5:.2f},{limit:.2f}");\n        }}\n'
+                   f'        fall_constraint(template_2) {{\n values("{limit - 8:.2f},{limit - 3:.2f}");\n        }}\n'
+                   '      }\n')
+    pins = ['    pin(det_clk) {\n      direction : input;\n      clock : true;\n    }\n',
+            '    pin(reg_clk) {\n      direction : input;\n      clock : true;\n    }\n',
+            '    pin(d) {\n      direction : input;\n    }\n',
+            f'    pin(scan_en) {{\n      direction : input;\n{checks}    }}\n']
     for index, name in enumerate(outputs):
         arcs = ""
         if name not in without_arc:
             late = CLOCK_TO_OUTPUT[corner] + index
             for early, condition in ((late - 20, '        sdf_cond : "1\'b1";\n'), (late, "")):
-                arcs += ('      timing() {\n        related_pin : "clk";\n        timing_type : rising_edge;\n'
+                arcs += ('      timing() {\n        related_pin : "det_clk";\n        timing_type : rising_edge;\n'
                          f'{condition}        cell_rise(template_1) {{\n'
                          f' values("{early:.2f},{early + 10:.2f}",\\\n "{early + 5:.2f},{early + 15:.2f}");\n'
                          '        }\n      }\n')
@@ -37,7 +48,7 @@ def liberty(level, corner, outputs=("q[0]", "q[1]"), without_arc=()):
             f"  cell ({level}) {{\n{''.join(pins)}  }}\n}}\n")
 
 
-def abstract(level, pins=("clk", "d", "q[0]", "q[1]")):
+def abstract(level, pins=("det_clk", "reg_clk", "d", "scan_en", "q[0]", "q[1]")):
     body = "".join(f"  PIN {name}\n    DIRECTION INPUT ;\n    USE SIGNAL ;\n  END {name}\n" for name in pins)
     body += "  PIN VDD\n    USE POWER ;\n  END VDD\n"
     return f"VERSION 5.8 ;\nMACRO {level}\n  CLASS BLOCK ;\n{body}END {level}\n"
@@ -69,7 +80,8 @@ def check(handoff):
 def test_ordered_views_pass(folder):
     result = check(folder)
     assert result.returncode == 0
-    assert "engine FF: 2 outputs, clock to output 150.0 to 171.0 ps" in result.stdout
+    assert "engine FF: 2 outputs, clock to output 150.0 to 171.0 ps, scan_en setup 220.0 ps and hold 40.0 ps" \
+        in result.stdout
     assert "pass" in result.stdout
 
 
@@ -88,8 +100,27 @@ def test_output_without_clock_arc_fails(folder):
     assert "output q[1] has no clock arc" in result.stderr
 
 
+@pytest.mark.parametrize("checks, clock, missing", [
+    ((), "det_clk", "no setup_rising and no hold_rising arc"),
+    (("setup_rising",), "det_clk", "no hold_rising arc"),
+    (("setup_rising", "hold_rising"), "reg_clk", "no setup_rising and no hold_rising arc"),
+])
+def test_view_without_scan_enable_checks_fails(folder, checks, clock, missing):
+    (folder / "engine_TT.lib").write_text(liberty("engine", "TT", scan_checks=checks, scan_clock=clock))
+    result = check(folder)
+    assert result.returncode == 1
+    assert f"engine_TT.lib: scan_en has {missing} related to det_clk" in result.stderr
+
+
+def test_view_without_scan_enable_pin_fails(folder):
+    (folder / "engine_SS.lib").write_text(liberty("engine", "SS").replace("pin(scan_en)", "pin(scan_enable)"))
+    result = check(folder)
+    assert result.returncode == 1
+    assert "engine_SS.lib: no input pin scan_en" in result.stderr
+
+
 def test_view_with_other_pins_fails(folder):
-    (folder / "engine.lef").write_text(abstract("engine", ("clk", "d", "q[0]")))
+    (folder / "engine.lef").write_text(abstract("engine", ("det_clk", "reg_clk", "d", "scan_en", "q[0]")))
     result = check(folder)
     assert result.returncode == 1
     assert "differ in 1 pins, first q[1]" in result.stderr
