@@ -357,8 +357,8 @@ SHA256SUMS                  checksums of the files above, written after the chec
 
 The SoC takes the detector's folder. The top's abstract and timing views
 are of the whole block, and read each engine as a hardened block from the
-engine's own views of the same revision. The engine's folder serves the
-flat timing of the block with its four engines.
+engine's hand-off views of the same revision. The engine's folder serves
+the flat timing of the block with its four engines.
 
 9.2 Corners
 -----------
@@ -379,10 +379,12 @@ FF      ASAP7 FF     0.77 V  0 C
 checksums. The abstract and the three views must name the same signal
 pins, every output must have a clock-to-output arc at each corner, and at
 every output that arc must be faster at FF than at TT and at TT than at
-SS. A view written with several corners loaded would carry the slow
-clock-to-output into the fast view and hide hold misses in the SoC. The
-check also requires that the sign-off report names the GDS of the folder,
-and at the top the engine's GDS, with their present content.
+SS. In every view the input scan_en must have a setup_rising and a
+hold_rising arc related to det_clk. A view written with several corners
+loaded would carry the slow clock-to-output into the fast view and hide
+hold misses in the SoC. The check also requires that the sign-off report
+names the GDS of the folder, and at the top the engine's GDS, with their
+present content.
 
 9.3 Caveats
 -----------
@@ -394,10 +396,32 @@ times them from that view, derated by 10% early and late in place of the
 The extraction rules hold a single model, so the three SPEF files of a
 level carry the same parasitics.
 
-The timing views are written in the flow's own mode, which leaves scan_en
-free and untimed at the function mode's clocks. They have no arcs on
-scan_en, and the shift mode is timed from the netlist, the SPEF and its
-own constraints.
+The timing views of a folder are written in the function mode with the
+case on scan_en lifted, so that scan_en is timed at det_clk like the other
+det_clk inputs. Each view at SS, TT and FF carries a setup and a hold arc
+on scan_en related to det_clk, and the top's views take in the engines'
+own arcs. The top's views also carry scan_en arcs on reg_clk, from the
+reg_clk flops that scan_en reaches. The flow reads views of its own,
+written in its layout mode with scan_en untimed, and these are not handed
+off. The shift mode is timed from the netlist, the SPEF and its own
+constraints.
+
+The flow buffers scan_en for slew and load only, so its setup at det_clk
+is long. The SoC must settle scan_en at the pin that long before the
+first capture edge after a shift, which at SS is more than one det_clk
+period. The table gives the largest value of the top's scan_en arcs over
+input and clock slew in the compact and 1100b folders.
+
+=======  ======  =========  ========
+Folder   Corner  Setup, ps  Hold, ps
+=======  ======  =========  ========
+compact  SS      1,839.8    443.2
+compact  TT      1,205.0    333.4
+compact  FF      859.6      270.9
+1100b    SS      1,538.7    514.9
+1100b    TT      1,017.6    389.7
+1100b    FF      730.8      318.4
+=======  ======  =========  ========
 
 The views are written from constraints without driving cells, so the SoC's
 own drivers set the input slews.

@@ -90,8 +90,9 @@ released (8,123.9 Mb/s, bound by the host's register traffic). A local
   their sign-off draw. The other windows were not checked.
 - The memories have typical-only timing views, so power and drop are
   estimates.
-- The hand-off timing views carry no arcs on scan_en (doc/integration.rst,
-  section 9.3).
+- At SS the top's scan_en needs more than one det_clk period of setup in
+  the hand-off views, since the flow buffers it for slew and load only
+  (doc/integration.rst, section 9.3).
 - A det-domain request within about one reg_clk cycle after det_rst_n
   falls (two in revision B) is acknowledged without being done; the
   interface states a two-cycle window for every revision.
