@@ -145,16 +145,6 @@ views: $(VIEWS_FROM)
 	$(call engine_view,$(FAST_CORNER))
 	$(call engine_view,$(TYPICAL_CORNER))
 
-# The whole top's views for its hand-off, in the same way
-# top_view FOLDER, DATABASE, CORNER
-define top_view
-	$(STAGE) --name view_$(3) --folder $(1) \
-	  --inputs $(2) flow/top_views.tcl $(LAYOUT_INPUTS) \
-	  --settings $(LAYOUT_SETTINGS) VIEWS_FROM RCX_RULES \
-	  --outputs $(1)/$(DESIGN_TOP)_$(3).lib $(1)/$(DESIGN_TOP).lef -- \
-	  env INPUT_DB=$(2) CORNER=$(3) DET_SDC_VIEWS=1 $(LAYOUT) flow/top_views.tcl
-endef
-
 .PHONY: synth floorplan macros pins grid scan global stitch place report views engine_views
 
 # ----------------------------------------------------------------------------
@@ -222,7 +212,34 @@ endef
 handoff-views: finish
 	$(level_handoff)
 
-.PHONY: handoff-views
+# The hand-off's abstract and Liberty, one session a corner from the
+# finished level, in func with scan_en's case lifted, so that scan_en
+# carries setup and hold arcs at det_clk. The flow's own views stay as they
+# are. The top reads each engine from the engine's hand-off views, which
+# the engine's handoff-timing writes first.
+ifeq ($(LEVEL),detector)
+HANDOFF_BLOCK_LIBS  = $(foreach corner,$(SLOW_CORNER) $(FAST_CORNER) $(TYPICAL_CORNER),$(ENGINE_DIR)/handoff/engine_$(corner).lib)
+HANDOFF_BLOCK_ENV   = BLOCK_SLOW_LIB_FILES=$(ENGINE_DIR)/handoff/engine_$(SLOW_CORNER).lib \
+                      BLOCK_FAST_LIB_FILES=$(ENGINE_DIR)/handoff/engine_$(FAST_CORNER).lib \
+                      BLOCK_TYPICAL_LIB_FILES=$(ENGINE_DIR)/handoff/engine_$(TYPICAL_CORNER).lib
+endif
+
+# handoff_view CORNER
+define handoff_view
+	$(STAGE) --name handoff_view_$(1) --folder $(HANDOFF_DIR) \
+	  --inputs $(RESULTS_DIR)/12_final.odb flow/handoff_views.tcl $(LAYOUT_INPUTS) $(HANDOFF_BLOCK_LIBS) \
+	  --settings $(LAYOUT_SETTINGS) RCX_RULES \
+	  --outputs $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).lib $(HANDOFF_DIR)/$(DESIGN_TOP).lef -- \
+	  env INPUT_DB=$(RESULTS_DIR)/12_final.odb CORNER=$(1) DET_SDC_MODE=func DET_SDC_VIEWS=1 $(HANDOFF_BLOCK_ENV) \
+	  $(LAYOUT) flow/handoff_views.tcl
+endef
+
+handoff-timing: finish
+	$(call handoff_view,$(SLOW_CORNER))
+	$(call handoff_view,$(FAST_CORNER))
+	$(call handoff_view,$(TYPICAL_CORNER))
+
+.PHONY: handoff-views handoff-timing
 
 # ----------------------------------------------------------------------------
 # Four-state simulation

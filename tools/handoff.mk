@@ -49,8 +49,8 @@ SIGNOFF_REPORT  = $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/report.json
 HANDOFF_CORNERS = $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
 HANDOFF_GDS     = $(RESULTS_DIR)/$(DESIGN_TOP).gds
 HANDOFF_INPUTS  = $(RESULTS_DIR)/12_final.odb $(HANDOFF_GDS) $(BLOCK_VIEWS) $(BLOCK_GDS_FILES) $(SIGNOFF_REPORT)
-HANDOFF_FILES   = $(HANDOFF_GDS) $(RESULTS_DIR)/$(DESIGN_TOP).lef \
-                  $(foreach corner,$(HANDOFF_CORNERS),$(RESULTS_DIR)/$(DESIGN_TOP)_$(corner).lib) $(HANDOFF_VIEWS)
+HANDOFF_FILES   = $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib) $(HANDOFF_VIEWS)
 
 handoff-level:
 	@rm -rf $(HANDOFF_FOLDER)
@@ -59,11 +59,9 @@ handoff-level:
 	done; \
 	test $$missing -eq 0 || { echo "handoff $(REVISION) $(LEVEL): FAIL, inputs missing, nothing handed off"; exit 1; }
 	$(level_handoff)
-ifeq ($(LEVEL),detector)
-	$(call top_view,$(RESULTS_DIR),$(RESULTS_DIR)/12_final.odb,$(SLOW_CORNER))
-	$(call top_view,$(RESULTS_DIR),$(RESULTS_DIR)/12_final.odb,$(FAST_CORNER))
-	$(call top_view,$(RESULTS_DIR),$(RESULTS_DIR)/12_final.odb,$(TYPICAL_CORNER))
-endif
+	$(call handoff_view,$(SLOW_CORNER))
+	$(call handoff_view,$(FAST_CORNER))
+	$(call handoff_view,$(TYPICAL_CORNER))
 	mkdir -p $(HANDOFF_FOLDER)
 	cp $(HANDOFF_FILES) $(HANDOFF_FOLDER)/
 	cp $(SIGNOFF_REPORT) $(HANDOFF_FOLDER)/signoff.json
