@@ -286,15 +286,21 @@ proc eco_record {path} {
   close $record
 }
 
-# Register inputs on every net whose pins changed
+# Register data inputs on every net whose pins changed. A clock pin is no
+# endpoint: its slack is that of the paths the register launches.
 proc eco_endpoints {} {
   set pins {}
   foreach name [dict keys $::eco_touched] {
     foreach iterm [[dict get $::eco_touched $name] getITerms] {
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isSequential] && [$iterm isInputSignal]} {
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      set mterm [$iterm getMTerm]
+      if {![[$inst getMaster] isSequential] || ![$iterm isInputSignal]} {
+        continue
       }
+      if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
+        continue
+      }
+      lappend pins "[$inst getName]/[$mterm getName]"
     }
   }
   return [lsort -unique $pins]
@@ -326,10 +332,6 @@ proc eco_hold_repair {} {
   for {set round 1} {$round <= 3} {incr round} {
     set missed {}
     foreach pin [eco_endpoints] {
-      set mterm [[eco_load_net $pin] getMTerm]
-      if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
-        continue
-      }
       if {[get_property [get_pins $pin] slack_min] < 0} {
         lappend missed $pin
       }
