@@ -15,8 +15,9 @@ against the floorplan, timing budgets across the partition boundary and the
 corners, the clock and power plans, and the design's own hazards. A second
 round of cases on the plan followed (S1 to S5), a third on the closure and
 the functional ECO (T1, C1 and E1 to E4), a fourth on the 1.1 GHz speed grade
-(G1 to G4), a fifth on the grade's revision B (H1 to H4) and a sixth on
-the compact derivative (I1 to I4). Each finding that held is listed below
+(G1 to G4), a fifth on the grade's revision B (H1 to H4), a sixth on the
+compact derivative (I1 to I4) and a seventh on the ECO revision in the
+compact outline (J1 to J3). Each finding that held is listed below
 with its fix and the test or run that covers it. No requirement was eased.
 
 Severity is *serious* for a fault that breaks function, throughput or timing
@@ -357,7 +358,7 @@ The table lists every finding with its failing case.
      - The patch finds both nets by the load pins they join
        (eco_joined_net in flow/eco_procs.tcl), and stops when the pins lie
        on no net or on several. The ECO revision in the compact outline
-       stays later work.
+       was left for release 1.4, whose lookups replace this one (J2).
      - The rebuilt ECO engine's GDS against release 1.0's sums (make
        release-gds); the lookup's failures on wrong pins (runs/024).
    * - I4
@@ -371,3 +372,48 @@ The table lists every finding with its failing case.
      - The derivative's placement record, 69.0% of the free area at the
        start (runs/023); hold at FF at placement, global route and after
        routing (runs/023, runs/024).
+   * - J1
+     - The hand-off views are written in the flow's own mode, where scan_en
+       is a false path, and the sign-off modes hold it constant, so no view
+       has an arc on scan_en and an SoC cannot time the scan enable into
+       the capture after a shift. Views written in shift mode would carry
+       none either, since that mode holds scan_en at 1.
+     - serious
+     - Every hand-off folder, the released ones included, gets Liberty at
+       SS, TT and FF written from the finished level in func with the case
+       on scan_en lifted (flow/handoff_views.tcl), so scan_en has setup and
+       hold arcs at det_clk, and the top's views read the engines' hand-off
+       views. The views that the flow reads, and every released GDS, stay
+       as they were. The check requires the arcs.
+     - flow/check_handoff.py on every folder in make signoff. Its tests
+       fail a view without the arcs, with one arc, or with arcs on another
+       clock (tests/test_check_handoff.py), and a real folder's view with
+       the arcs cut out fails (runs/026). make release-gds.
+   * - J2
+     - The ECO patch finds the released reset by four load pins that share
+       one net and the first-step flag by three, and stitches a new flop
+       only where the neighbour's output feeds the next scan input
+       directly. In the compact engine the flag's loads lie on two nets
+       and track_en's chain link passes a hold buffer, so the stage stops.
+     - serious
+     - Each signal is taken at one named load pin, and the other pins must
+       trace back through buffers and inverters to the same driver with
+       the same polarity (eco_traced_net in flow/eco_procs.tcl). A new
+       flop goes in front of the scan input that its neighbour reaches
+       through buffers.
+     - The compact ECO stage, where both cases occur, and the lookup
+       stopping on a pin of another signal (runs/026). The base ECO GDS
+       against release 1.0's sums.
+   * - J3
+     - The ECO stage runs no hold repair and stops on a miss, and a buffer
+       added in the shared layout script would also land in release 1.0's
+       ECO engine and move its GDS.
+     - minor
+     - A hold step behind ECO_HOLD_REPAIR, set for the compact ECO alone,
+       puts a hold buffer in front of each changed endpoint that misses at
+       FF before routing, lists it with the patch's cells and counts it
+       against the 75.
+     - The compact ECO stage's hold reports before and after routing and
+       engine_eco_compact's count goal. A trial with 22 ps more hold
+       uncertainty, in which the step buffers the one endpoint that misses
+       (runs/026).

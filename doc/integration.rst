@@ -316,8 +316,9 @@ report is missing fails and writes no folder, and a folder without
 SHA256SUMS is incomplete. The folders are built in ``build/handoff/`` and
 are never committed. The 1.1 GHz grade's folders stand under 1100
 (section 10), and ``make handoff REVISIONS=1100`` writes them alone. Grade
-revision B's stand under 1100b (section 11), and the compact derivative's
-under compact (section 12). Their layout is as follows::
+revision B's stand under 1100b (section 11), the compact derivative's
+under compact (section 12) and its ECO revision's under eco_compact
+(section 12.4). Their layout is as follows::
 
     build/handoff/
       base/
@@ -333,6 +334,9 @@ under compact (section 12). Their layout is as follows::
         engine/      the grade's engine again
         detector/
       compact/
+        engine/
+        detector/
+      eco_compact/
         engine/
         detector/
 
@@ -572,8 +576,9 @@ build/handoff/1100b/engine with engine_1100's report.
 The compact derivative is the base revision in a shorter strip of the same
 4:1 shape, 497.124 x 124.470 um (61,877 um2, 89.9% of the base's), for a
 chip that gives the detector less length (specification, section 16). It
-is the base's frozen RTL at 1.05 GHz laid out again. Release 1.3 has no
-ECO revision in the compact outline.
+is the base's frozen RTL at 1.05 GHz laid out again. From release 1.4 the
+ECO revision of section 8 is also delivered in the compact outline
+(section 12.4).
 
 12.1 What differs
 -----------------
@@ -640,3 +645,16 @@ The derivative's folders are written as in section 9 from the layouts in
 build/flow_compact and the sign-off runs engine_compact and
 detector_compact, and go through the same checks. Its top reads its own
 engine's views. The caveats of section 9.3 hold for it as well.
+
+12.4 ECO revision in the compact outline
+----------------------------------------
+
+The ECO revision in the compact outline is the compact derivative with the
+suspension field of section 8, patched into the compact engine's routed
+layout as the base's ECO revision is into the base engine (specification,
+section 16.6). Its pins, abstract outline, bumps and top layout are those
+of the compact derivative, and software tells it from the compact base by
+the TRACK_CTRL probe of section 8. Its hand-off folder
+build/handoff/eco_compact is written and checked as in section 9, from the
+layouts in build/eco/flow_compact and the sign-off runs engine_eco_compact
+and detector_eco_compact. The top reads the ECO engine's hand-off views.
