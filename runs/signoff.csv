@@ -77,6 +77,22 @@ detector_eco,setup_slack_ns,0.050432
 detector_eco,synth_cells,5224
 detector_eco,timed_endpoints,7570
 detector_eco,wire_length_um,82698.9
+detector_eco_compact,bench_latency_cycles,208
+detector_eco_compact,bench_throughput_mbps,8403.4
+detector_eco_compact,cell_area_um2,1330.37
+detector_eco_compact,core_area_um2,59210.4
+detector_eco_compact,die_area_um2,61877
+detector_eco_compact,eco_top_instances,0
+detector_eco_compact,excepted_endpoints,252
+detector_eco_compact,exceptions,10
+detector_eco_compact,hold_slack_ns,0.00987
+detector_eco_compact,max_delays_ns,18.952
+detector_eco_compact,period_ns,0.952
+detector_eco_compact,power_mw,237.213
+detector_eco_compact,setup_slack_ns,0.021787
+detector_eco_compact,synth_cells,5249
+detector_eco_compact,timed_endpoints,7570
+detector_eco_compact,wire_length_um,79336.7
 engine,bench_latency_cycles,208
 engine,bench_throughput_mbps,8403.4
 engine,cell_area_um2,5598.53
@@ -134,3 +150,18 @@ engine_eco,setup_slack_ns,0.035268
 engine_eco,synth_cells,37193
 engine_eco,timed_endpoints,17740
 engine_eco,wire_length_um,299260
+engine_eco_compact,bench_latency_cycles,208
+engine_eco_compact,bench_throughput_mbps,8403.4
+engine_eco_compact,cell_area_um2,5677.29
+engine_eco_compact,core_area_um2,12274.8
+engine_eco_compact,die_area_um2,12758.2
+engine_eco_compact,eco_instances,26
+engine_eco_compact,excepted_endpoints,0
+engine_eco_compact,exceptions,2
+engine_eco_compact,hold_slack_ns,0.008702
+engine_eco_compact,period_ns,0.952
+engine_eco_compact,power_mw,58.0239
+engine_eco_compact,setup_slack_ns,0.018052
+engine_eco_compact,synth_cells,37193
+engine_eco_compact,timed_endpoints,17740
+engine_eco_compact,wire_length_um,276062
