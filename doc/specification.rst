@@ -1329,3 +1329,54 @@ cells of one name, so the top's via took the engine's taller enclosure
 and broke the deck's M6.AUX.3 rule. The finishing stage now gives a via of
 the top that a block defines otherwise a name of its own. The released
 parts share only vias of equal shapes, and their GDS does not change.
+
+16.6 ECO revision in the compact outline
+----------------------------------------
+
+The ECO revision of section 13 is made a second time on the compact
+derivative's routed engine of release 1.3, so that both revisions pass
+sign-off in the compact outline as they do in the base's. The patches in
+eco/ (RTL, model and testbench), the layout script eco/engine_layout.tcl
+and the targets are those of section 13. ``make GRADE=compact eco``
+builds it in build/eco/flow_compact, and its sign-off configurations
+``engine_eco_compact`` and ``detector_eco_compact`` include the compact
+derivative's limits. Their frozen tables compare the engine with the
+compact engine's routed DEF and the top's netlist with the compact top's
+hand-off netlist, and make eco-count requires the top's DEF to equal the
+compact top's byte for byte.
+
+The compact netlist is the base's, so the synthesized names that the
+patch uses are the same. The trees that placement and repair build are
+not. The patch therefore finds two signals, and the chain links, by
+structure rather than by net:
+
+=======================  ==============================================
+Lookup                   Rule
+=======================  ==============================================
+Released reset           taken at u_config._051_/C; the decodes of
+                         rdata[3:1] must reach the same driver
+First-step flag          taken at u_forward._16625_/A1; the tracking
+                         gate's term and u_forward._17755_ must reach
+                         the same driver
+Chain link               the new flop goes in front of the scan input
+                         that the neighbour's output reaches, directly
+                         or through buffers, and takes the net found there
+=======================  ==============================================
+
+A load reaches a driver when the net at its pin traces back through
+buffers and inverters to that driver with the same number of inversions.
+The stage stops on any other outcome. In the base all these pins share one
+net and every link is direct, so release 1.0's ECO GDS does not change.
+The flag is taken at a forward-unit load because the tracking gate's copy
+can lie behind two inverters of repair, which the patch's compare would
+add to the loop's critical path.
+
+Each new flop takes its neighbour's clock leaf, as in section 13. Hold at
+FF on every changed endpoint is timed before routing and again after it.
+A hold step, on for the compact ECO and off for the base's, puts a
+BUFx2 in front of each changed endpoint that misses, beside it, and
+repeats up to three times. The buffers are listed with the patch's cells
+and count against the 75 instances of an engine. The stage stops when a
+changed endpoint still misses. The ECO merge at the top compares the
+top's vias in use with the ECO engine's DEF and stops on a via of one name
+with other shapes, since the top's DEF cannot change.
