@@ -608,7 +608,7 @@ top adds M8 straps 2 um wide at 6 um, the widest that the deck allows, and
 M9 straps 1.7 um wide at 5.4 um over the whole strip. The static drop is
 shared as 0.5% inside the engine and 1.5% at the top, counting 3 mW for each
 64x256 macro and 1 mW for each smaller one. At the top each engine draws the
-power of its own sign-off run (58.6 mW, 38.3 mW of it in its memories), so
+power of its own sign-off run (58.1 mW, 38.3 mW of it in its memories), so
 the top's analysis carries the engines' current through M8 and M9. The feed points are
 the SoC's bumps on M9, VDD and VSS on alternate sites of a 43.2 um grid
 (eight M9 strap pitches) in three rows. Each is a 16 um pad over three M9
@@ -1299,6 +1299,26 @@ points of both outlines from these rules and reproduces the base's list
 exactly. The engines' power is the base's. The top's share of the drop is
 given in section 16.5.
 
+The top's drop does not follow the number of sites. Each engine's current
+enters the top's grid through its M7 supply pins along a line at the
+tile's mid-height, within about 1 um of the middle bump row, and about 95%
+of the worst drop comes from that engine's own current. What sets it is
+how many middle-row sites of the net lie over the engine's pin line. With
+two sites an engine reads 3.0 to 4.7 mV from its own current, with one
+4.2 to 6.3 mV. Each net repeats every 86.4 um along a row, so the count
+follows the engines' pitch against that period. The base's pitch of
+127.44 um leaves engines 1 and 3 with one VSS site each, and engine 3, at
+the east end, has no site beyond it. The derivative's pitch of 120.528 um
+spreads the engines over the pattern, and the VSS site at x = 373.26 um
+falls in the gap between engines 2 and 3 and feeds both. A grid moved east
+in 16 steps of 5.4 um under the same rules gives 5.68 to 6.69 mV in the
+base and 5.98 to 7.12 mV (1.02%) in the derivative. The west-anchored grid
+is the derivative's best position and lies near the worst of the base's
+range, so the derivative's lower figure is a matter of alignment and not
+a margin that a smaller outline brings (runs/026). An outline planned
+from these figures must count the sites of each net over each engine's
+pins.
+
 16.5 Closure
 ------------
 
@@ -1319,8 +1339,9 @@ and +9.9 ps (the base's +50.4 and +10.3 ps). Flat timing with the four
 engines reads +29.9 ps and +9.3 ps, with the port registers within 6.6 ps
 of their mean. The static drop is 0.35% in the engine, 0.86% at the top
 and 1.20% summed. The top's drop lies below the base's 0.93% although
-three bump sites go; the cause was not traced. runs/024 records the
-closure and runs/025 the release run.
+three bump sites go, because of where the grid falls against the engines
+(section 16.4). runs/024 records the closure and runs/025 the release
+run.
 
 The top's first sign-off run found one GDS fault that the derivative
 exposed. The top and the engine each define a supply via named

@@ -140,3 +140,67 @@ engine's DEF::
     each defined alike
 
 and the top's DEF equals the compact top's byte for byte.
+
+The compact top's drop
+======================
+
+Release 1.3's compact top read 0.86% against the base top's 0.93%,
+although it has 33 bump sites in place of 36. Both tops' drop was run
+again alone, ``signoff run ... --only ir -j 2`` with its own ``--out``.
+The base's configuration names the base engine's sign-off report, which
+this build folder did not hold, so the base's run used a copy of
+detector.toml outside the repository that names the engine's power from
+``signoff run signoff/engine.toml --only power`` (58.127 mW, the figure of
+runs/signoff.csv). Given a report without the engine's GDS, the check took
+the engines at 0 W without a note and read 0.27%; the copy sets the power
+itself. Both runs gave the released figures, and the compact's voltage
+maps equal those of its sign-off run. The layout tool wrote each top's
+grid as a resistor network, which a short solve outside the repository
+reproduced within 0.01 mV at every instance node, and which then gave each
+engine's share and the grid moved.
+
+The worst point of each top lies on an engine's current node, which ties
+the engine's whole current (83 mA) to the middle of each of its M7 supply
+pins. The table gives both nets of both tops.
+
+=======  ====  ==========================  ================  ==============================
+Top      Net   Worst point, um             Drop              Nearest feed point of the net
+=======  ====  ==========================  ================  ==============================
+base     VSS   engine 3 (459.873, 62.649)  6.48 mV, 0.926%   0.95 um, middle row x = 459.66
+base     VDD   engine 2 (332.215, 62.950)  5.34 mV, 0.764%   1.34 um, middle row x = 332.76
+compact  VSS   engine 1 (194.519, 59.331)  5.99 mV, 0.856%   1.00 um, middle row x = 200.46
+compact  VDD   engine 3 (436.636, 57.471)  5.12 mV, 0.732%   12.12 um, middle row x = 419.16
+=======  ====  ==========================  ================  ==============================
+
+About 95% of the worst drop comes from the engine's own current. The
+neighbours add 0.12 to 0.29 mV and the top's own cells less than 0.04 mV.
+Of the engine's own share, 30 to 40% lies in its M7 pins up to the next
+M8 strap, a quarter in M8, 15 to 20% in M9 and the rest in vias. Engine 3
+of the base sends 57% of its VSS current into the middle-row site at
+x = 459.66 um, engine 1 of the derivative 58% into the one at x = 200.46
+um. The drop from each engine's own current, with the middle-row sites of
+the net over its pin line:
+
+============  ==================  ==================  ==================  ==================
+Top, net      Engine 0            Engine 1            Engine 2            Engine 3
+============  ==================  ==================  ==================  ==================
+base, VSS     4.74 mV, two sites  5.93 mV, one site   4.33 mV, two sites  6.35 mV, one site
+compact, VSS  3.88 mV, two sites  5.66 mV, one site   5.47 mV, one site   5.87 mV, one site
+base, VDD     5.14 mV, one site   3.17 mV, two sites  5.13 mV, one site   3.05 mV, two sites
+compact, VDD  4.91 mV, one site   3.69 mV, two sites  4.20 mV, one site   4.92 mV, one site
+============  ==================  ==================  ==================  ==================
+
+The causes first suspected do not explain it. The derivative's current
+density is higher (3.83 against 3.45 W/mm2, 21.2 against 18.9 mA a VSS
+site), the engines' power differs by 0.1 mW, both worst points lie about
+1 um from a feed point of their net, and moving the rows 3.24 um against
+the M8 straps changes the worst drop by 0.07 mV at most. The sites that go
+would lie outside the shorter die. The engines' pitch against the grid's
+86.4 um period sets it: in the base engines 1 and 3 each hold one VSS site
+and engine 3 has none beyond its east end, while in the derivative the
+site at x = 373.26 um lies in the gap between engines 2 and 3, 3.8 and
+8.7 um from their pin lines, and feeds both (6.95 and 6.75 mV without
+it). Moved east in 16 steps of 5.4 um, the grid gives 5.68 to 6.69 mV in
+the base and 5.98 to 7.12 mV in the derivative, whose released position
+is its best. The derivation of the grid (specification, section 16.4) now
+states this.
