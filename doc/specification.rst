@@ -1401,3 +1401,24 @@ and count against the 75 instances of an engine. The stage stops when a
 changed endpoint still misses. The ECO merge at the top compares the
 top's vias in use with the ECO engine's DEF and stops on a via of one name
 with other shapes, since the top's DEF cannot change.
+
+The stage adds the 26 cells of section 13.5 to each engine and takes over
+26 spare gates. No hold buffer was needed, and no cell moved. The table
+compares the compact ECO revision with the compact derivative.
+
+=====================================  ==============  ==============
+Figure                                 Compact         Compact ECO
+=====================================  ==============  ==============
+Engine setup at SS / hold at FF        +31.8 / +8.7    +18.1 / +8.7
+Top setup at SS / hold at FF           +21.8 / +9.9    +21.8 / +9.9
+Flat setup / hold, ps                  +29.95 / +9.30  +20.17 / +9.29
+Instances added, an engine / the top   --              26 / 0
+Static drop, summed                    1.20%           1.20%
+Farthest new cell from its anchor      --              12.42 um
+=====================================  ==============  ==============
+
+The engine's setup margin shrinks by 13.7 ps, since its worst path now
+runs from an a priori macro through the first-step decode, the patch's
+compare and the gate into the timing-error registers. In the base the same
+patch left the worst path elsewhere (+35.3 ps against +34.8 ps). runs/026
+records the stage and its attempts.
