@@ -93,16 +93,17 @@ Spare gates taken (groups 1, 2, 3)  26 (9, 8, 9)    26 (9, 8, 9)
 Hold buffers added                  0               0
 Cells moved                         0               0
 Farthest new cell from its anchor   6.10 um         12.42 um
-New cells more than 12 rows away    4               5
+Cells legalized over 12 rows away   4               9
 Nets rerouted (sign-off's figure)   128             134
 Router violations, by iteration     11, 3, 1, 0     24, 3, 0
 Chains                              1,013, 1,016,   1,010, 1,022,
                                     1,013, 1,009    1,010, 1,009
 ==================================  ==============  ==============
 
-The farthest cell is window_suspend[0], 12.42 um from sector_track; the
-compact tile is denser (76.9% routed against 67.9%), so the free sites lie
-farther from the anchors. All twelve flops join chain 1, where the
+The farthest cell is window_suspend[0], 12.42 um from sector_track, and
+the legalizer's warning counts the cells that it moved more than 12 rows
+from where the patch put them. The compact tile is denser (76.9% routed
+against 67.9%), so the free sites lie farther from the anchors. All twelve flops join chain 1, where the
 compact layout stitched track_en, sector_track and track_enable.
 
 Hold at FF on the changed endpoints, the register data inputs on every
