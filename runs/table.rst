@@ -23,7 +23,10 @@ release run of release 1.2, gave the six rows of run 020 again. Levels named _co
 are after the repair at that stage, and its top's DRC count was not taken
 before routing. Run 024's detector_compact sign-off row is its second run,
 after the GDS merge fix. Run 025, the release run of release 1.3, gave
-the rows of runs 022 and 024 again.
+the rows of runs 022 and 024 again. Levels named engine_eco_c. and
+detector_eco_c are engine_eco_compact and detector_eco_compact. Run 026's
+first route row is its second attempt, whose setup miss the third
+attempt's lookup cured, and its sign-off rows are the runs with --record.
 
 =====  ==============  =========  =========  =========  ========  ========  =======  =======
 Run    Level           Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC      Area
@@ -87,6 +90,10 @@ Run    Level           Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC 
 024    detector_comp.  sign-off   +21.8      0.0        +9.9      --        0        1,330
 025    engine_compact  release    +31.8      0.0        +8.7      --        0        5,671
 025    detector_comp.  release    +21.8      0.0        +9.9      --        0        1,330
+026    engine_eco_c.   ECO route  -32.1      --         +8.3      --        0        --
+026    engine_eco_c.   ECO route  +9.3       0.0        +8.3      --        0        --
+026    engine_eco_c.   sign-off   +18.1      0.0        +8.7      --        0        5,677
+026    detector_eco_c  sign-off   +21.8      0.0        +9.9      --        0        1,330
 =====  ==============  =========  =========  =========  ========  ========  =======  =======
 
 A dash marks a figure that the run's reports did not keep. Runs 003 and 005
