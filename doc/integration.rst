@@ -413,19 +413,19 @@ constraints.
 The flow buffers scan_en for slew and load only, so its setup at det_clk
 is long. The SoC must settle scan_en at the pin that long before the
 first capture edge after a shift, which at SS is more than one det_clk
-period. The table gives the largest value of the top's scan_en arcs over
-input and clock slew in the compact and 1100b folders.
+period at the top. The table gives the largest value of the scan_en arcs
+at SS over input and clock slew in each folder (runs/027).
 
-=======  ======  =========  ========
-Folder   Corner  Setup, ps  Hold, ps
-=======  ======  =========  ========
-compact  SS      1,839.8    443.2
-compact  TT      1,205.0    333.4
-compact  FF      859.6      270.9
-1100b    SS      1,538.7    514.9
-1100b    TT      1,017.6    389.7
-1100b    FF      730.8      318.4
-=======  ======  =========  ========
+===========  =================  ================  =================  ================
+Folder       Engine setup, ps   Engine hold, ps   Top setup, ps      Top hold, ps
+===========  =================  ================  =================  ================
+base         782.4              60.2              1,673.3            478.7
+eco          792.9              60.2              1,686.9            478.1
+1100         819.8              85.4              1,538.7            514.9
+1100b        819.8              85.4              1,538.7            514.9
+compact      1,266.6            149.8             1,839.8            443.2
+eco_compact  1,266.7            150.0             1,840.1            443.0
+===========  =================  ================  =================  ================
 
 The views are written from constraints without driving cells, so the SoC's
 own drivers set the input slews.

@@ -28,6 +28,8 @@ Release  Commit   Run record  Parts
                               revision B
 1.3      f2743c5  runs/025    base revision, ECO revision, 1.1 GHz grade, grade
                               revision B, compact derivative
+1.4      6dc7579  runs/027    base revision, ECO revision, 1.1 GHz grade, grade
+                              revision B, compact derivative, compact ECO revision
 =======  =======  ==========  ==================================================
 
 2. Release 1.0
@@ -360,3 +362,66 @@ Released GDS                     byte for byte                 releases 1.0 to 1
 Power, workload at 0.952 ns                                    237.1 mW, estimate                  runs/025
 ===============================  ============================  ==================================  =====================
 
+6. Release 1.4
+==============
+
+Release 1.4 adds the ECO revision in the compact outline, the functional
+ECO of section 13 of the specification made on release 1.3's routed
+compact engine (specification, section 16.6), and hand-off views in which
+scan_en is timed at det_clk, in every folder. It rebuilds releases 1.0 to
+1.3 unchanged. ``make signoff THREADS=8 SIGNOFF_OPTIONS=--release`` on
+commit 6dc7579, in a fresh clone with an empty build folder and an empty
+HOME, built every part to GDS and views, ran the eleven sign-off runs,
+every own script, the reset-window bench and the twelve hand-off folders,
+and exited with 0 after 136 minutes (runs/027). Its first nine GDS
+equal release 1.3's byte for byte (``make release-gds`` after each build),
+and runs/027 lists all eleven sums.
+
+6.1 Verdicts
+------------
+
+The eleven sign-off runs of runs/027 ended with the verdicts below.
+
+=====================================================  ============================================================
+Run                                                    Verdict
+=====================================================  ============================================================
+engine, engine_eco, engine_1100, release               SIGNOFF PASS, 29, 30 and 29 checks
+engine_compact, engine_eco_compact, release            SIGNOFF PASS, 29 and 30 checks
+detector, detector_eco, detector_1100b, release        SIGNOFF PASS, 30, 31 and 31 checks
+detector_1100, without --release (its row in           SIGNOFF OPEN, 29 checks passed, goals open on the
+signoff/pending)                                       throughput, as released in 1.1
+detector_compact, detector_eco_compact, release        SIGNOFF PASS, 30 and 31 checks
+=====================================================  ============================================================
+
+6.2 ECO revision in the compact outline
+---------------------------------------
+
+Its targets and results are given in the table below, from runs/027
+unless a row names another run.
+
+===============================  ============================  ==================================  =====================
+Target                           Specification                 Measured                            Run
+===============================  ============================  ==================================  =====================
+Die                              at most 61,942 um2, 4:1       61,877 um2, the compact top's DEF   runs/027
+Throughput, latency (workload)   at least 8,400 Mb/s, at most  8,403.4 Mb/s, 208 cycles            runs/027, sign-off
+                                 210 cycles                                                        bench
+Engine setup and hold, routed    not negative, every mode      +18.1 ps and +8.7 ps                runs/027
+                                 and corner
+Top setup and hold, routed       not negative, every mode      +21.8 ps and +9.9 ps                runs/027
+                                 and corner
+Flat setup and hold              not negative, func and shift  +20.17 ps and +9.29 ps, port        runs/027
+                                                               registers within 6.6 ps
+Instances added or moved         at most 75 an engine, 300     26 an engine, none at the top,      runs/027, make
+                                 in all, none moved            104 in all, none moved              GRADE=compact
+                                                                                                   eco-count
+Hold on changed endpoints        not negative at FF before     +16.7 ps before, +18.5 ps after,    runs/026
+                                 and after routing             no hold buffer
+Static drop, engine and top      at most 0.5% and 1.5%         0.35% and 0.86%                     runs/027
+Static drop, summed              at most 2%                    1.20% (VSS)                         runs/027
+SLVT share                       at most 32% of instances      18.9% engine, routed                runs/026
+Router and DRC violations        none                          0 and 0, both levels                runs/027
+DRC windows drawn                                              88 of 132 engine, 326 of 650 top    runs/026
+Scan shift                       every chain                   every chain, both levels            runs/027
+Equivalence, routed to RTL       proven                        engine                              runs/027
+Released GDS                     byte for byte                 releases 1.0 to 1.3, nine files     runs/027
+===============================  ============================  ==================================  =====================

@@ -27,6 +27,8 @@ the rows of runs 022 and 024 again. Levels named engine_eco_c. and
 detector_eco_c are engine_eco_compact and detector_eco_compact. Run 026's
 first route row is its second attempt, whose setup miss the third
 attempt's lookup cured, and its sign-off rows are the runs with --record.
+Run 027, the release run of release 1.4, gave the rows of runs 025 and
+026's sign-off again.
 
 =====  ==============  =========  =========  =========  ========  ========  =======  =======
 Run    Level           Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC      Area
@@ -94,6 +96,8 @@ Run    Level           Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC 
 026    engine_eco_c.   ECO route  +9.3       0.0        +8.3      --        0        --
 026    engine_eco_c.   sign-off   +18.1      0.0        +8.7      --        0        5,677
 026    detector_eco_c  sign-off   +21.8      0.0        +9.9      --        0        1,330
+027    engine_eco_c.   release    +18.1      0.0        +8.7      --        0        5,677
+027    detector_eco_c  release    +21.8      0.0        +9.9      --        0        1,330
 =====  ==============  =========  =========  =========  ========  ========  =======  =======
 
 A dash marks a figure that the run's reports did not keep. Runs 003 and 005

@@ -16,9 +16,9 @@ the central column ([engine](doc/images/engine.svg); compact
 
 ## Parts
 
-Four parts ship. Their figures come from release 1.3's run, `make signoff
-THREADS=8 SIGNOFF_OPTIONS=--release` on commit f2743c5 from an empty build
-folder (runs/025), which gave the figures of runs/022 for the first three
+Five parts ship. Their figures come from release 1.4's run, `make signoff
+THREADS=8 SIGNOFF_OPTIONS=--release` on commit 6dc7579 from an empty build
+folder (runs/027), which gave the figures of runs/025 for the first four
 again. Earlier releases and their full tables are in
 [doc/release_history.rst](doc/release_history.rst).
 
@@ -67,16 +67,33 @@ engine_compact and detector_compact (section 16, runs/023 to runs/025).
 | Layers, pins | M1 to M7 signals, pins N/S/W by lane | as specified |
 | Scan shift, equivalence, DRC | every chain; proven; none | every chain; both levels; none |
 
+**ECO revision in the compact outline**, the ECO revision's patch on the
+compact derivative's routed engine, configurations engine_eco_compact and
+detector_eco_compact (section 16.6, runs/026 and runs/027).
+
+| Target | Specification | Measured |
+|---|---|---|
+| Die, throughput, latency, drop | as the compact derivative | 61,877 um2; 8,403.4 Mb/s, 208 cycles; 0.35%, 0.86%, 1.20% |
+| Setup, hold, engine and top | not negative, every mode and corner | +18.1 / +8.7 ps, +21.8 / +9.9 ps |
+| Flat setup, hold | not negative, func and shift | +20.2 / +9.3 ps, port registers within 6.6 ps |
+| Instances added or moved | at most 75 an engine, 300 in all, none moved | 26 an engine, 104 in all, none moved |
+| Hold on changed endpoints, before routing | not negative at FF, buffered where it misses | +16.7 ps, no buffer |
+| SLVT, scan shift, equivalence, DRC | at most 32%; every chain; proven; none | 18.9%; every chain; engine; none |
+
 ## Status
 
-Release 1.3 (runs/025, commit f2743c5) signs off all four parts with
+Release 1.4 (runs/027, commit 6dc7579) signs off all five parts with
 --release (engine, detector, engine_eco, detector_eco, engine_1100,
-detector_1100b, engine_compact, detector_compact), every own check and the
-ten hand-off folders, and rebuilds releases 1.0 to 1.2 byte for byte.
-Nothing of them is open. detector_1100, the grade of release 1.1 that
-revision B replaces, keeps its throughput row in signoff/pending as
-released (8,123.9 Mb/s, bound by the host's register traffic). A local
-.ci/run on a clean clone of 9551197 with an empty HOME passed in 21.0 min.
+detector_1100b, engine_compact, detector_compact, engine_eco_compact,
+detector_eco_compact), every own check and the twelve hand-off folders,
+whose views now time scan_en at det_clk, and rebuilds releases 1.0 to 1.3
+byte for byte. Nothing of them is open. detector_1100, the grade of
+release 1.1 that revision B replaces, keeps its throughput row in
+signoff/pending as released (8,123.9 Mb/s, bound by the host's register
+traffic). A local .ci/run on a clean clone of 2a80f05, whose code and
+scripts 6dc7579 keeps, passed with an empty HOME in 44.9 min at the lowest
+priority beside DRC draws and sign-off runs, so that time says little of
+CI's own.
 
 ## Weaknesses
 
@@ -85,13 +102,15 @@ released (8,123.9 Mb/s, bound by the host's register traffic). A local
   without), and even an offset that follows the drift exactly loses under
   drift (runs/014).
 - DRC is checked on draws of 10 um windows: 64.7% of the base engine, 63.5%
-  of the base top, 62.7% of the grade's top, 71.2% of the compact engine
-  and 61.8% of the compact top (runs/018, 020, 024). The grade's engine and revision B's top had only
-  their sign-off draw. The other windows were not checked.
+  of the base top, 62.8% of the grade's engine, 62.7% of the grade's top,
+  51.8% of revision B's top, 71.2% of the compact engine, 61.8% of the
+  compact top, 66.7% of the compact ECO engine and 50.2% of the compact
+  ECO top (runs/018, 020, 024, 026). The other windows were not checked.
 - The memories have typical-only timing views, so power and drop are
   estimates.
-- At SS the top's scan_en needs more than one det_clk period of setup in
-  the hand-off views, since the flow buffers it for slew and load only
+- The hand-off views time scan_en at det_clk, and at SS the top needs it
+  settled up to 1.84 ns before a capture edge (compact), almost two
+  periods, since the flow buffers scan_en for slew and load only
   (doc/integration.rst, section 9.3).
 - A det-domain request within about one reg_clk cycle after det_rst_n
   falls (two in revision B) is acknowledged without being done; the
@@ -102,7 +121,9 @@ released (8,123.9 Mb/s, bound by the host's register traffic). A local
   (tb/README.rst); they are not rows of tb/pending, which sign-off refuses
   beside signoff/pending, and part of each draw falls in detector.sv,
   since the top module cannot be kept out.
-- The ECO revision is not built in the compact outline.
+- The compact ECO engine keeps +18.1 ps of setup at SS, 13.7 ps less than
+  the compact engine, since the patch's compare lies on the first-step
+  path into the timing-error registers (runs/026).
 
 ## Build and test
 
@@ -114,13 +135,14 @@ equivalence use the team's tools, listed with their steps in
 
 The test command, which CI runs, is `make ci`: the model's tests, the
 benches, and the base, grade and compact derivative through detailed
-routing with the route gate, equivalence and the ECO stages.
+routing with the route gate, equivalence and the ECO stages, the compact
+derivative's ECO stage included.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | every part to GDS, the nine sign-off runs, every own check, the hand-off folders |
+| `make signoff` | every part to GDS, the eleven sign-off runs, every own check, the hand-off folders |
 | `make GRADE=1100 ...`, `make GRADE=compact ...` | any target for the 1.1 GHz grade or the compact derivative |
-| `make eco`, `make revb` | the ECO revision's and revision B's patched layouts |
+| `make eco`, `make GRADE=compact eco`, `make revb` | the ECO revision's patched layouts in both outlines, revision B's |
 | `make handoff` | hand-off folders under build/handoff (doc/integration.rst) |
 | `make release-gds` | the released GDS against each release's checksums |
 | `make check LEVEL=...` | a placed level against the floorplan and scan targets |
