@@ -205,3 +205,69 @@ it). Moved east in 16 steps of 5.4 um, the grid gives 5.68 to 6.69 mV in
 the base and 5.98 to 7.12 mV in the derivative, whose released position
 is its best. The derivation of the grid (specification, section 16.4) now
 states this.
+
+Sign-off
+========
+
+``signoff run signoff/engine_eco_compact.toml -j 6 --record`` and
+``signoff run signoff/detector_eco_compact.toml -j 7 --record`` on this
+build::
+
+    SIGNOFF PASS engine_eco_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS detector_eco_compact: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The engine's frozen check against the compact engine's routed DEF found no
+change to ports, pins, pin order, outline, placement or clock tree beyond
+the twelve flops on their leaves (cells_added 26, cells_moved 0,
+nets_rerouted 134), and its goal held at 26 of 75 instances. The top's
+frozen check against the compact top's hand-off netlist found no change,
+and eco_top_instances is 0. The release run (runs/027) repeats both with
+--release. The engine's setup is +18.1 ps at SS, against +31.8 ps in the
+compact engine, on the path of the section above; hold at FF is +8.7 ps
+as before.
+
+DRC draws
+=========
+
+Besides each sign-off run's draw, ``signoff run SIGNOFF.toml --only drc
+--seed N -j 3`` (engines) and ``-j 4`` (tops) ran with their own ``--out``,
+on the compact ECO revision's GDS (engine 30c036d6, top dad6450c, equal to
+the release run's) and on the grade's released engine and revision B's
+released top (ccdb33e3 and 55394a1f, runs/022). flow/drc_windows.py counts
+the distinct windows with the sign-off draw:
+
+====================  ==========  =========  ======================  ======
+Level                 Draws       Result     Windows covered         Share
+====================  ==========  =========  ======================  ======
+engine_eco_compact    seeds 2-5   each pass  88 of 132               66.7%
+detector_eco_compact  seeds 2-5   each pass  326 of 650              50.2%
+engine_1100           seeds 2-5   each pass  98 of 156               62.8%
+detector_1100b        seeds 2-5   each pass  384 of 742              51.8%
+====================  ==========  =========  ======================  ======
+
+Each draw reported 3 of 3 items passed, in 425 to 738 s (engines) and
+1,549 to 2,310 s (tops), beside other runs. Before these draws the grade's
+engine had 36 windows (23.1%) and revision B's top 149 (20.1%) from their
+sign-off draws. The other windows were not checked.
+
+Hand-off views with scan_en
+===========================
+
+The hand-off check of a real folder (build/handoff/eco_compact/engine)
+with the timing groups of scan_en cut out of its SS view::
+
+    handoff check /tmp/cut: FAIL, /tmp/cut/engine_SS.lib: scan_en has no setup_rising
+    and no hold_rising arc related to det_clk
+
+The flow's own views stayed as they were: the view stages were kept by
+content, and every released GDS rebuilt byte for byte (runs/027).
+
+Released layouts
+================
+
+runs/release-1.3.sha256 holds the nine GDS sums of runs/025. ``make
+release-gds`` with one character of the compact engine's sum altered in a
+copy::
+
+    build/flow_compact/engine/engine.gds: FAILED
+    release-gds: build/sums_example/release-1.3-altered.sha256 not met
