@@ -90,10 +90,9 @@ whose views now time scan_en at det_clk, and rebuilds releases 1.0 to 1.3
 byte for byte. Nothing of them is open. detector_1100, the grade of
 release 1.1 that revision B replaces, keeps its throughput row in
 signoff/pending as released (8,123.9 Mb/s, bound by the host's register
-traffic). A local .ci/run on a clean clone of 2a80f05, whose code and
-scripts 6dc7579 keeps, passed with an empty HOME in 44.9 min at the lowest
-priority beside DRC draws and sign-off runs, so that time says little of
-CI's own.
+traffic). A local .ci/run on a clean clone of 2fe8bbf, whose code and
+scripts are those of 6dc7579, passed with an empty HOME in 1,016 s
+(16.9 min) on an otherwise idle machine.
 
 ## Weaknesses
 
