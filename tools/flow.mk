@@ -40,13 +40,14 @@ export MACRO_LIB_FILES = $(MEMORY_LIB_FILES) $(BLOCK_SLOW_LIB_FILES)
 export MACRO_LEF_FILES = $(MEMORY_LEF_FILES) $(BLOCK_LEF_FILES)
 
 SYNTH_SETTINGS  = DESIGN_TOP DESIGN_FILES LIB_FILES DONT_USE_CELLS RESET_INPUTS SYNTH_BLACKBOXES \
-                  SYNTH_EFFORT SYNTH_LATE_DERATE TECH_LEF SC_LEF DET_CLK_PERIOD_PS SYNTH_CLOCK_PERIOD_PS
+                  SYNTH_EFFORT SYNTH_LATE_DERATE TECH_LEF SC_LEF DET_CLK_PERIOD_PS SYNTH_CLOCK_PERIOD_PS \
+                  SYNTH_POWER SYNTH_ACTIVITY SYNTH_ACTIVITY_SCOPE
 
 synth: $(BLOCK_STAGES)
 	@mkdir -p $(SYNTH_DIR)
 	@printf '%s\n' $(DESIGN_FILES) > $(FILE_LIST)
 	$(STAGE) --name 0_synth --folder $(RESULTS_DIR) \
-	  --inputs $(DESIGN_FILES) $(SDC_FILE) tools/synth.tcl $(MEMORY_LIB_FILES) $(BLOCK_SLOW_LIB_FILES) \
+	  --inputs $(DESIGN_FILES) $(SDC_FILE) tools/synth.tcl $(MEMORY_LIB_FILES) $(BLOCK_SLOW_LIB_FILES) $(SYNTH_ACTIVITY) \
 	  --settings $(SYNTH_SETTINGS) \
 	  --outputs $(SYNTH_DIR)/synth.v -- $(SYNTHESIZE)
 
@@ -54,10 +55,10 @@ synth: $(BLOCK_STAGES)
 # Layout stages
 # ----------------------------------------------------------------------------
 
-LAYOUT_INPUTS   = flow/open.tcl $(SDC_FILE) $(MEMORY_LEF_FILES) $(MEMORY_LIB_FILES) $(BLOCK_VIEWS)
+LAYOUT_INPUTS   = flow/open.tcl $(SDC_FILE) $(MEMORY_LEF_FILES) $(MEMORY_LIB_FILES) $(BLOCK_VIEWS) $(POWER_TEST_VCD)
 LAYOUT_SETTINGS = DESIGN_TOP PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES \
                   LAYOUT_DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER FAST_CORNER TYPICAL_CORNER \
-                  DET_CLK_PERIOD_PS
+                  DET_CLK_PERIOD_PS POWER_TEST_VCD POWER_TEST_SCOPE HOLD_DELAY_CELLS
 
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_MARGIN TOP_CORE_MARGIN N_ENGINES TOP_ASPECT_RATIO ENGINE_CORE_SITES \
                      NORTH_CHANNEL SOUTH_CHANNEL WEST_COLUMN TILE_GAP TAP_CELL_NAME TAP_DISTANCE PLACE_SITE
@@ -183,12 +184,20 @@ global_route: cts
 route: global_route
 	$(call routed_stage,11_route,$(RESULTS_DIR)/10_global_route.odb,flow/route.tcl,$(ROUTE_SETTINGS))
 
-finish: route
-	$(call routed_stage,12_final,$(RESULTS_DIR)/11_route.odb,flow/finish.tcl,$(FINISH_SETTINGS),$(RESULTS_DIR)/$(DESIGN_TOP).gds,flow/vias.tcl $(BLOCK_GDS_FILES) $(BLOCK_DEF_FILES))
+# The low-power revision's recovery on the routed database, where
+# RECOVER_SETUP_FLOOR is set (flow/lp.mk); the finish then starts from it.
+RECOVER_SETTINGS = RECOVER_SETUP_FLOOR RECOVER_HOLD_FLOOR REPAIR_CORNERS RCX_RULES ROUTE_ADJUSTMENT MIN_CLK_ROUTING_LAYER
+ROUTED_STAGE     = $(if $(RECOVER_SETUP_FLOOR),11_recover,11_route)
+
+recover: route
+	$(call routed_stage,11_recover,$(RESULTS_DIR)/11_route.odb,flow/recover.tcl,$(RECOVER_SETTINGS))
+
+finish: $(if $(RECOVER_SETUP_FLOOR),recover,route)
+	$(call routed_stage,12_final,$(RESULTS_DIR)/$(ROUTED_STAGE).odb,flow/finish.tcl,$(FINISH_SETTINGS),$(RESULTS_DIR)/$(DESIGN_TOP).gds,flow/vias.tcl $(BLOCK_GDS_FILES) $(BLOCK_DEF_FILES))
 
 gds: finish
 
-.PHONY: cts global_route route finish gds
+.PHONY: cts global_route route recover finish gds
 
 # ----------------------------------------------------------------------------
 # Hand-off views

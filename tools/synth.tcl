@@ -86,9 +86,21 @@ if {[llength $gates]} {
 # Build and write
 # ----------------------------------------------------------------------------
 
+# A weight on power, with the workload's port activity where it is given
+# (the low-power revision; empty for every other part). The weight would
+# also gate register clocks, which the revision keeps as the base has them.
+set power_options {}
+if {[setting SYNTH_POWER] ne ""} {
+  set_clock_gating -off
+  if {[setting SYNTH_ACTIVITY] ne ""} {
+    read_activity -scope [setting SYNTH_ACTIVITY_SCOPE] [setting SYNTH_ACTIVITY]
+  }
+  lappend power_options -power [setting SYNTH_POWER]
+}
+
 # The stages guide the equivalence check and leave the netlist as it is.
 file delete -force $out/stages
-synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages {*}$power_options
 
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt
