@@ -5,16 +5,18 @@
 LEVEL   ?= engine
 THREADS ?= 5
 # Part: empty for the base at 1.05 GHz, 1100 for the 1.1 GHz grade
-# (specification, section 14) and compact for the compact derivative
-# (section 16); the grade and the derivative build in folders of their own.
+# (specification, section 14), compact for the compact derivative
+# (section 16) and lp for the low-power revision (section 17); each builds
+# in a folder of its own.
 GRADE   ?=
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
 BUILD   ?= build/flow$(GRADE_SUFFIX)
 
 include flow/common.mk
 include flow/$(LEVEL).mk
-# The derivative's floorplan settings replace the base's.
-GRADE_SETTINGS = $(if $(filter compact,$(GRADE)),flow/compact.mk)
+# The derivative's floorplan settings and the low-power revision's settings
+# replace the base's.
+GRADE_SETTINGS = $(if $(filter compact,$(GRADE)),flow/compact.mk)$(if $(filter lp,$(GRADE)),flow/lp.mk)
 ifneq ($(GRADE_SETTINGS),)
 include $(GRADE_SETTINGS)
 endif
@@ -28,6 +30,7 @@ include flow/gate.mk
 include flow/eco_checks.mk
 include flow/revb_checks.mk
 include flow/window.mk
+include flow/power.mk
 include eco/eco.mk
 include revb/revb.mk
 

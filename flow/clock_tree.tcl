@@ -109,7 +109,9 @@ foreach name [setting CORNERS] {
 set_case_analysis 0 $enable
 repair_timing -setup -setup_margin [setting CTS_SETUP_MARGIN]
 unset_case_analysis $enable
+hold_cells 1
 repair_timing -hold -hold_margin [setting CTS_HOLD_MARGIN]
+hold_cells 0
 repair_design
 detailed_placement
 check_placement -verbose

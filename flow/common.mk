@@ -18,8 +18,10 @@ else ifeq ($(GRADE),1100)
 export DET_CLK_PERIOD_PS = 909
 else ifeq ($(GRADE),compact)
 export DET_CLK_PERIOD_PS =
+else ifeq ($(GRADE),lp)
+export DET_CLK_PERIOD_PS =
 else
-$(error GRADE=$(GRADE) names no part; the parts are empty (base), 1100 and compact)
+$(error GRADE=$(GRADE) names no part; the parts are empty (base), 1100, compact and lp)
 endif
 
 # ----------------------------------------------------------------------------
@@ -59,6 +61,16 @@ export DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DL
                            ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 export SYNTH_EFFORT      = high
 export SYNTH_LATE_DERATE = 1.10
+
+# No weight on power, no power-priced layout and no recovery stage but in
+# the low-power revision (flow/lp.mk)
+export SYNTH_POWER          =
+export SYNTH_ACTIVITY       =
+export SYNTH_ACTIVITY_SCOPE =
+export POWER_TEST_VCD       =
+export POWER_TEST_SCOPE     =
+export RECOVER_SETUP_FLOOR  =
+export RECOVER_HOLD_FLOOR   =
 
 # Synthesis reads the SDC at the level's own period. The grade's synthesis
 # runs its clock 75 ps below the period, so that the forward loop arrives at
@@ -130,6 +142,9 @@ export SCAN_OUT          = scan_out
 
 # Layout may resize the scan flops that the scan stage swaps in.
 export LAYOUT_DONT_USE_CELLS = $(filter-out SDF*,$(DONT_USE_CELLS))
+# Delay cells that hold repair alone may use, though a pattern above bars
+# them (flow/lp.mk)
+export HOLD_DELAY_CELLS  =
 
 export PLACE_DENSITY     = 0.62
 export GPL_TIMING_DRIVEN = 1

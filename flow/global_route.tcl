@@ -27,7 +27,9 @@ repair_design
 set_case_analysis 0 $enable
 repair_timing -setup -setup_margin [setting ROUTE_SETUP_MARGIN]
 unset_case_analysis $enable
+hold_cells 1
 repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN]
+hold_cells 0
 detailed_placement
 check_placement -verbose
 

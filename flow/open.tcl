@@ -69,6 +69,26 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Cells and layers for repair
 set_dont_use [setting LAYOUT_DONT_USE_CELLS]
+
+# Delay cells that hold repair alone may use (HOLD_DELAY_CELLS, the
+# low-power revision): hold_cells 1 before repair_timing -hold, 0 after.
+proc hold_cells {on} {
+  set cells [setting HOLD_DELAY_CELLS]
+  if {$cells eq ""} {
+    return
+  }
+  if {$on} {
+    unset_dont_use [get_lib_cells $cells]
+  } else {
+    set_dont_use [get_lib_cells $cells]
+  }
+}
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
+}
+
+# The low-power revision has placement and repair price the workload's
+# power, played from its port activity (specification, section 17.2).
+if {[setting POWER_TEST_VCD] ne ""} {
+  set_power_test -input_vcd [setting POWER_TEST_VCD] -scope [setting POWER_TEST_SCOPE]
 }

@@ -16,6 +16,10 @@ FLAT_TOP_VIEWS   = $(BUILD)/detector/handoff
 FLAT_ENGINE_VIEWS = $(ENGINE_DIR)/handoff
 FLAT_SDC         = constraints/detector.sdc
 PORT_SKEW_LIMIT  = 30
+# Setup floor of func mode at the slow corner, in ps, where a part keeps
+# room for a later ECO (the low-power revision's +18 ps, flow/lp.mk);
+# empty: slack must only not be negative.
+FLAT_SETUP_FLOOR ?=
 
 export FLAT_TOP        = detector
 export ENGINE_MODULE   = engine
@@ -43,9 +47,10 @@ endef
 FLAT_SESSIONS    = func_$(SLOW_CORNER) shift_$(SLOW_CORNER) func_$(FAST_CORNER) shift_$(FAST_CORNER)
 
 # Each session leaves one line of key=value pairs. A session without its
-# line, a field that is not a number, negative slack, an unconstrained
-# endpoint, a driver without parasitics or a port register too far from
-# the port registers' mean arrival fails.
+# line, a field that is not a number, negative slack, setup in func mode
+# below FLAT_SETUP_FLOOR, an unconstrained endpoint, a driver without
+# parasitics or a port register too far from the port registers' mean
+# arrival fails.
 define FLAT_VERDICT
 BEGIN {
   count = split("wns_ps tns_ps failing unconstrained annotated unannotated partial port_registers port_offset_ps seconds", keys, " ")
@@ -73,6 +78,8 @@ BEGIN {
   }
   if (reasons == "") {
     if (value["wns_ps"] + 0 < 0) reasons = reasons ", negative slack"
+    else if (floor != "" && value["mode"] == "func" && value["check"] == "setup" && value["wns_ps"] + 0 < floor + 0)
+      reasons = reasons ", setup " value["wns_ps"] " ps below the floor of " floor " ps"
     if (value["failing"] + 0 > 0) reasons = reasons ", " value["failing"] " failing endpoints"
     if (value["unconstrained"] + 0 > 0) reasons = reasons ", " value["unconstrained"] " unconstrained endpoints"
     if (value["unannotated"] + value["partial"] > 0) reasons = reasons ", drivers without parasitics"
@@ -103,7 +110,7 @@ define flat_verdict
 	@for session in $(FLAT_SESSIONS); do \
 	  test -s $(FLAT_DIR)/$$session.summary || { echo "$$session: no summary in $(FLAT_DIR)"; exit 1; }; \
 	done
-	@awk -v limit=$(PORT_SKEW_LIMIT) "$$FLAT_VERDICT" $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).summary) \
+	@awk -v limit=$(PORT_SKEW_LIMIT) -v floor=$(FLAT_SETUP_FLOOR) "$$FLAT_VERDICT" $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).summary) \
 	  > $(FLAT_DIR)/verdict.txt; status=$$?; cat $(FLAT_DIR)/verdict.txt; exit $$status
 endef
 

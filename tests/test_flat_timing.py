@@ -79,6 +79,27 @@ def test_spoiled_summary_fails(tmp_path, old, new, reason):
     assert "FLAT TIMING FAIL" in result.stdout
 
 
+@pytest.mark.parametrize("session, wns, floor, passes", [
+    ("func_SS", "17.9", "18", False),
+    ("func_SS", "18.0", "18", True),
+    ("shift_SS", "12.0", "18", True),
+    ("func_FF", "9.0", "18", True),
+])
+def test_setup_floor(tmp_path, session, wns, floor, passes):
+    """The low-power revision's floor holds func setup at SS only."""
+    write_summaries(tmp_path, session, "wns_ps=13.9", f"wns_ps={wns}")
+    if session != "func_SS":
+        write_summaries(tmp_path, "func_SS", "wns_ps=13.9", "wns_ps=25.0")
+        text = (tmp_path / f"{session}.summary").read_text()
+        write_summaries(tmp_path, "func_SS", "wns_ps=13.9", "wns_ps=25.0")
+        (tmp_path / f"{session}.summary").write_text(text.replace("wns_ps=13.9", f"wns_ps={wns}"))
+    result = make(f"FLAT_DIR={tmp_path}", f"FLAT_SETUP_FLOOR={floor}", "flat-verdict")
+    assert (result.returncode == 0) == passes
+    if not passes:
+        assert f"setup {wns} ps below the floor of {floor} ps" in verdict_lines(result)[session]
+
+
+
 def test_missing_summary_fails(tmp_path):
     write_summaries(tmp_path)
     (tmp_path / "func_FF.summary").unlink()

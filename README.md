@@ -94,6 +94,20 @@ traffic). A local .ci/run on a clean clone of 2fe8bbf, whose code and
 scripts are those of 6dc7579, passed with an empty HOME in 1,016 s
 (16.9 min) on an otherwise idle machine.
 
+Open, in work: the low-power revision (engine_lp, detector_lp; GRADE=lp,
+flow/lp.mk, specification section 17 to come). Not signed off. Its
+settings (power-weighted synthesis on the workload's port activity,
+power-priced placement and repair, delay cells for hold repair, and a
+recovery stage on the routed engine: flops to their smallest drive and
+threshold swaps down to a floor) have been tried on the engine only.
+The best engine measured so far by sign-off's power check alone
+(--only power,slack, outside the repository's records) drew 57.23 mW
+against the goal of 56.1 and the base's 58.13, with +27.0 ps setup; no
+top has been routed within the floor yet. The shared layout scripts that
+these settings touch were seen to rebuild release 1.0's four GDS files
+byte for byte. Release 1.0's further DRC draws are under way and not yet
+counted.
+
 ## Weaknesses
 
 - Tracking gain: over five seeds at noise 10 the chosen gain loses to a
