@@ -5,8 +5,9 @@
 # base and eco are release 1.0's revisions, 1100 the base at the 1.1 GHz
 # grade (specification, section 14), 1100b the grade's revision B, whose
 # engine is the grade's (section 15), compact the compact derivative
-# (section 16) and eco_compact its ECO revision (section 16.6).
-REVISIONS      ?= base eco 1100 1100b compact eco_compact
+# (section 16), eco_compact its ECO revision (section 16.6) and lp the
+# low-power revision (section 17).
+REVISIONS      ?= base eco 1100 1100b compact eco_compact lp
 HANDOFF_OUT    ?= build/handoff
 HANDOFF_LEVELS  = engine detector
 
@@ -16,15 +17,16 @@ ECO_FOLDERS    ?= $(ECO_BUILD)/%
 GRADE_FOLDERS  ?= build/flow_1100/%
 COMPACT_FOLDERS ?= build/flow_compact/%
 ECO_COMPACT_FOLDERS ?= build/eco/flow_compact/%
+LP_FOLDERS     ?= build/flow_lp/%
 REVB_TOP       ?= $(REVB_BUILD)/detector
 revb_folder     = $(if $(filter detector,$(1)),$(REVB_TOP),$(subst %,$(1),$(GRADE_FOLDERS)))
-folders_of      = $(if $(filter eco,$(1)),$(ECO_FOLDERS),$(if $(filter 1100,$(1)),$(GRADE_FOLDERS),$(if $(filter compact,$(1)),$(COMPACT_FOLDERS),$(if $(filter eco_compact,$(1)),$(ECO_COMPACT_FOLDERS),$(BASE_FOLDERS)))))
+folders_of      = $(if $(filter eco,$(1)),$(ECO_FOLDERS),$(if $(filter 1100,$(1)),$(GRADE_FOLDERS),$(if $(filter compact,$(1)),$(COMPACT_FOLDERS),$(if $(filter eco_compact,$(1)),$(ECO_COMPACT_FOLDERS),$(if $(filter lp,$(1)),$(LP_FOLDERS),$(BASE_FOLDERS))))))
 revision_folder = $(if $(filter 1100b,$(2)),$(call revb_folder,$(1)),$(subst %,$(1),$(call folders_of,$(2))))
 
 # handoff_level LEVEL, REVISION
 define handoff_level
 	$(MAKE) --no-print-directory handoff-level LEVEL=$(1) REVISION=$(2) VIEWS_FROM=finish \
-	  GRADE=$(if $(filter 1100 1100b,$(2)),1100)$(if $(filter compact eco_compact,$(2)),compact) \
+	  GRADE=$(if $(filter 1100 1100b,$(2)),1100)$(if $(filter compact eco_compact,$(2)),compact)$(if $(filter lp,$(2)),lp) \
 	  RESULTS_DIR=$(call revision_folder,$(1),$(2)) ENGINE_DIR=$(call revision_folder,engine,$(2))
 
 endef
@@ -32,8 +34,8 @@ endef
 # Each revision's engine first, since its top reads the engine's views.
 handoff:
 	@test -n "$(strip $(REVISIONS))" || { echo "handoff: REVISIONS names no revision"; exit 1; }
-	@test -z "$(filter-out base eco 1100 1100b compact eco_compact,$(REVISIONS))" || \
-	  { echo "handoff: no revision $(filter-out base eco 1100 1100b compact eco_compact,$(REVISIONS)), only base, eco, 1100, 1100b, compact and eco_compact"; exit 1; }
+	@test -z "$(filter-out base eco 1100 1100b compact eco_compact lp,$(REVISIONS))" || \
+	  { echo "handoff: no revision $(filter-out base eco 1100 1100b compact eco_compact lp,$(REVISIONS)), only base, eco, 1100, 1100b, compact, eco_compact and lp"; exit 1; }
 	$(foreach revision,$(REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level),$(revision))))
 
 # ----------------------------------------------------------------------------
@@ -45,7 +47,7 @@ handoff:
 # never builds them.
 REVISION       ?= base
 HANDOFF_FOLDER  = $(HANDOFF_OUT)/$(REVISION)/$(LEVEL)
-SIGNOFF_NAME    = $(LEVEL)$(if $(filter eco eco_compact,$(REVISION)),_eco)$(if $(filter 1100 1100b,$(REVISION)),_1100)$(if $(filter 1100b,$(REVISION)),$(if $(filter detector,$(LEVEL)),b))$(if $(filter compact eco_compact,$(REVISION)),_compact)
+SIGNOFF_NAME    = $(LEVEL)$(if $(filter eco eco_compact,$(REVISION)),_eco)$(if $(filter 1100 1100b,$(REVISION)),_1100)$(if $(filter 1100b,$(REVISION)),$(if $(filter detector,$(LEVEL)),b))$(if $(filter compact eco_compact,$(REVISION)),_compact)$(if $(filter lp,$(REVISION)),_lp)
 SIGNOFF_REPORT  = $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/report.json
 HANDOFF_CORNERS = $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
 HANDOFF_GDS     = $(RESULTS_DIR)/$(DESIGN_TOP).gds
