@@ -46,6 +46,43 @@ window-test:
 	$(MAKE) --no-print-directory window-run WINDOW_RTL=$(WINDOW_REVB_RTL) WINDOW_REVISION=b WINDOW_PERIOD=0.952 WINDOW_NAME=revb_952
 
 # ----------------------------------------------------------------------------
+# Port drop bench
+# ----------------------------------------------------------------------------
+
+PORT_DROP_OUT       = build/port_drop
+
+# One run, chosen by these four
+PORT_DROP_RTL      ?= rtl
+PORT_DROP_REVISION ?= base
+PORT_DROP_PERIOD   ?= 0.952
+PORT_DROP_NAME     ?= $(PORT_DROP_REVISION)
+
+# The reset window bench's file list with this bench in its place
+define port_drop_files
+{ $(call window_files,$(1)) | grep -vx 'tb/reset_window_tb\.sv'; echo tb/port_drop_tb.sv; }
+endef
+
+port-drop-run:
+	mkdir -p $(PORT_DROP_OUT)/$(PORT_DROP_NAME)
+	$(call port_drop_files,$(PORT_DROP_RTL)) > $(PORT_DROP_OUT)/$(PORT_DROP_NAME)/files.f
+	echo $(WINDOW_CELLS) >> $(PORT_DROP_OUT)/$(PORT_DROP_NAME)/files.f
+	$(SIMULATE) -f $(PORT_DROP_OUT)/$(PORT_DROP_NAME)/files.f --top port_drop_tb --seed 1 \
+	  +revision=$(PORT_DROP_REVISION) +period_ns=$(PORT_DROP_PERIOD) > $(PORT_DROP_OUT)/$(PORT_DROP_NAME)/run.log 2>&1; \
+	  status=$$?; grep '^point' $(PORT_DROP_OUT)/$(PORT_DROP_NAME)/run.log; \
+	  test $$status -eq 0 || { echo "$(PORT_DROP_NAME): simulator failed, see $(PORT_DROP_OUT)/$(PORT_DROP_NAME)/run.log"; exit 1; }
+	tail -1 $(PORT_DROP_OUT)/$(PORT_DROP_NAME)/run.log | grep -qx 'BENCH PASS' \
+	  || { echo "$(PORT_DROP_NAME): no BENCH PASS, see $(PORT_DROP_OUT)/$(PORT_DROP_NAME)/run.log"; exit 1; }
+	@echo "$(PORT_DROP_NAME): BENCH PASS"
+
+# Both revisions with the same outcomes, at both det_clk periods
+port-drop-test:
+	$(MAKE) --no-print-directory revb-source
+	$(MAKE) --no-print-directory port-drop-run PORT_DROP_RTL=rtl PORT_DROP_REVISION=base PORT_DROP_PERIOD=0.952 PORT_DROP_NAME=base_952
+	$(MAKE) --no-print-directory port-drop-run PORT_DROP_RTL=rtl PORT_DROP_REVISION=base PORT_DROP_PERIOD=0.909 PORT_DROP_NAME=base_909
+	$(MAKE) --no-print-directory port-drop-run PORT_DROP_RTL=$(WINDOW_REVB_RTL) PORT_DROP_REVISION=b PORT_DROP_PERIOD=0.909 PORT_DROP_NAME=revb_909
+	$(MAKE) --no-print-directory port-drop-run PORT_DROP_RTL=$(WINDOW_REVB_RTL) PORT_DROP_REVISION=b PORT_DROP_PERIOD=0.952 PORT_DROP_NAME=revb_952
+
+# ----------------------------------------------------------------------------
 # Verilator
 # ----------------------------------------------------------------------------
 
@@ -69,4 +106,4 @@ window-verilator:
 	  echo "$$revision: BENCH PASS"; \
 	done
 
-.PHONY: window-run window-test window-verilator
+.PHONY: window-run window-test window-verilator port-drop-run port-drop-test

@@ -238,8 +238,8 @@ reason = "request level of the four-phase register handshake into det_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_csr_det_domain.cross_ack*", "u_csr_det_domain.cross_idle*", "u_reset_tree.leaf*"]
-reason = "acknowledge and idle levels of the handshake, and the det domain's released reset (a reset-tree leaf) for PORT_STATUS, into reg_clk"
+from   = ["u_csr_det_domain.cross_ack*", "u_csr_det_domain.cross_idle*", "u_csr_det_domain.cross_live*", "u_reset_tree.leaf*"]
+reason = "acknowledge, idle and live levels of the handshake, and the det domain's released reset (a reset-tree leaf) for PORT_STATUS, into reg_clk"
 
 [[crossing]]
 scheme = "qualified"
@@ -249,7 +249,7 @@ reason = "access held stable from before the request is raised until after the a
 [[crossing]]
 scheme = "qualified"
 from   = ["u_csr_det_domain.cross_rdata*"]
-reason = "read data held stable from before the acknowledge is raised until the next request"
+reason = "read data has no reset and changes only with a rising acknowledge of a done access or while the request is seen low, so it holds from before the reg side can see an acknowledge until after the reg side has loaded it and dropped the request, also across a det_clk reset"
 
 # ----------------------------------------------------------------------------
 # Structure

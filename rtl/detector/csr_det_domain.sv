@@ -17,6 +17,7 @@ module csr_det_domain
   input  logic [31:0]                     cross_wdata,
   output logic                            cross_ack,
   output logic                            cross_idle,
+  output logic                            cross_live,
   output logic [31:0]                     cross_rdata,
 
   // advance control
@@ -51,7 +52,8 @@ module csr_det_domain
   state_t               state;
   state_t               state_next;
   logic                 req_sync;
-  logic [1:0]           startup;
+  logic [3:0]           startup;
+  logic                 started;
   logic [1:0]           read_wait;
 
   logic                 access_write;
@@ -78,13 +80,20 @@ module csr_det_domain
   // A request that is still high when the synchronizer has settled after a
   // reset was raised before or during that reset. It is acknowledged
   // without being done, so that it is never done twice.
+  //
+  // STARTUP lasts 16 cycles, with cross_live low, which is longer than a
+  // reg_clk period (10 ns in shift) at either det_clk grade. The reg side
+  // therefore sees every det_clk reset, however short, before it sees the
+  // det side idle after it, and drops the access that waits there.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      startup <= 2'b00;
-    end else begin
-      startup <= {startup[0], 1'b1};
+      startup <= 4'd0;
+    end else if (!started) begin
+      startup <= startup + 4'd1;
     end
   end
+
+  assign started = startup == 4'd15;
 
   // address decode
   assign status_hit    = access_addr == 16'h0010;
@@ -110,9 +119,9 @@ module csr_det_domain
     state_next = state;
     case (state)
       STARTUP: begin
-        if (startup[1] && req_sync) begin
+        if (started && req_sync) begin
           state_next = ACK;
-        end else if (startup[1]) begin
+        end else if (started) begin
           state_next = IDLE;
         end
       end
@@ -153,10 +162,12 @@ module csr_det_domain
       state      <= STARTUP;
       cross_ack  <= 1'b0;
       cross_idle <= 1'b0;
+      cross_live <= 1'b0;
     end else begin
       state      <= state_next;
       cross_ack  <= state_next == ACK;
       cross_idle <= state_next == IDLE;
+      cross_live <= state_next != STARTUP;
     end
   end
 
@@ -203,11 +214,16 @@ module csr_det_domain
     end
   end
 
-  // read data, held while the acknowledge is high
+  // read data
+  // The reg side loads cross_rdata two reg_clk edges after it first sees the
+  // acknowledge, and a det_clk reset can clear or renew the acknowledge
+  // meanwhile. So the data is not reset. It is loaded only with the rising
+  // acknowledge of an access that was done, and cleared only while the
+  // request is seen low, when the reg side is not about to load it. The
+  // acknowledge after a reset leaves it as it stands: the value of a read
+  // done before the reset, or zero.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cross_rdata <= 32'd0;
-    end else if (state != ACK && state_next == ACK) begin
+    if (rst_n && state != STARTUP && state != ACK && state_next == ACK) begin
       cross_rdata <= 32'd0;
       if (state == DECODE && status_hit && !access_write) begin
         cross_rdata <= {sector_count, 13'd0, status_flags};
@@ -215,6 +231,8 @@ module csr_det_domain
       if (state == READ_WAIT) begin
         cross_rdata <= engine_rdata;
       end
+    end else if (rst_n && !req_sync && (state != STARTUP || started)) begin
+      cross_rdata <= 32'd0;
     end
   end
 

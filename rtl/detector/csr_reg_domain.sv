@@ -23,6 +23,7 @@ module csr_reg_domain #(
   output logic [31:0] cross_wdata,
   input  logic        cross_ack,
   input  logic        cross_idle,
+  input  logic        cross_live,
   input  logic [31:0] cross_rdata,
   input  logic        det_running
 );
@@ -39,6 +40,9 @@ module csr_reg_domain #(
   state_t state;
   logic   ack_sync;
   logic   idle_sync;
+  logic   live_sync;
+  logic   live_seen;
+  logic   dropped;
   logic   running_sync;
   logic   engine_register;
   logic   det_register;
@@ -57,6 +61,13 @@ module csr_reg_domain #(
     .rst_n (rst_n),
     .d     (cross_idle),
     .q     (idle_sync)
+  );
+
+  sync_bit u_live_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (cross_live),
+    .q     (live_sync)
   );
 
   sync_bit u_running_sync (
@@ -87,12 +98,28 @@ module csr_reg_domain #(
   // A request is raised only when the det side is seen idle with its
   // acknowledge low. An access that a reset left running there then
   // finishes first, and a late acknowledge cannot close the next one.
+  //
+  // A det_clk reset while an access waits in PENDING drops it, since the
+  // det side cannot tell a waiting access from a new one after its reset.
+  // cross_live stays low for 16 det_clk cycles after any det_clk reset, so
+  // the reg side sees it fall before it can see the det side idle again.
+  // live_seen is sampled from the first PENDING cycle on, so that an
+  // access raised while the det side is already seen in reset waits for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live_seen <= 1'b0;
+    end else begin
+      live_seen <= state == PENDING && (live_seen || live_sync);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state     <= IDLE;
       cross_req <= 1'b0;
       csr_ack   <= 1'b0;
       csr_rdata <= 32'd0;
+      dropped   <= 1'b0;
     end else begin
       csr_ack <= 1'b0;
       case (state)
@@ -106,7 +133,16 @@ module csr_reg_domain #(
           end
         end
         PENDING: begin
-          if (idle_sync && !ack_sync) begin
+          if (dropped) begin
+            if (live_sync) begin
+              state     <= RELEASE;
+              dropped   <= 1'b0;
+              csr_ack   <= 1'b1;
+              csr_rdata <= 32'd0;
+            end
+          end else if (live_seen && !live_sync) begin
+            dropped <= 1'b1;
+          end else if (idle_sync && !ack_sync) begin
             state     <= CROSSING;
             cross_req <= 1'b1;
           end

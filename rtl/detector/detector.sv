@@ -112,6 +112,7 @@ module detector
   logic [31:0]                          cross_wdata;
   logic                                 cross_ack;
   logic                                 cross_idle;
+  logic                                 cross_live;
   logic [31:0]                          cross_rdata;
 
   // ==========================================================================
@@ -331,6 +332,7 @@ module detector
     .cross_wdata (cross_wdata),
     .cross_ack   (cross_ack),
     .cross_idle  (cross_idle),
+    .cross_live  (cross_live),
     .cross_rdata (cross_rdata),
     .det_running (top_rst_n)
   );
@@ -346,6 +348,7 @@ module detector
     .cross_wdata        (cross_wdata),
     .cross_ack          (cross_ack),
     .cross_idle         (cross_idle),
+    .cross_live         (cross_live),
     .cross_rdata        (cross_rdata),
     .settings_busy      (settings_busy),
     .sample_dropped     (sample_dropped),
