@@ -5,9 +5,10 @@
 # base and eco are release 1.0's revisions, 1100 the base at the 1.1 GHz
 # grade (specification, section 14), 1100b the grade's revision B, whose
 # engine is the grade's (section 15), compact the compact derivative
-# (section 16), eco_compact its ECO revision (section 16.6) and lp the
-# low-power revision (section 17).
-REVISIONS      ?= base eco 1100 1100b compact eco_compact lp
+# (section 16) and eco_compact its ECO revision (section 16.6). lp, the
+# low-power revision (section 17), is made only when named, since it is not
+# yet signed off.
+REVISIONS      ?= base eco 1100 1100b compact eco_compact
 HANDOFF_OUT    ?= build/handoff
 HANDOFF_LEVELS  = engine detector
 
