@@ -68,7 +68,7 @@ test:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Four streams side by side after the ECO and revision B sources are made. The function
+# Five streams side by side after the ECO and revision B sources are made. The function
 # stream runs the model's tests and, through sign-off, the testbench,
 # coverage and mutants of both levels and the ECO revision's bench, then the
 # four-state reset and testbench simulations. The layout stream takes both
@@ -79,19 +79,21 @@ test:
 # stream takes the 1.1 GHz grade through detailed routing at both levels
 # with the gate and the equivalence check, then builds revision B's ECO
 # stage on the grade's top and proves it equal to revision B's RTL; the
-# function stream runs revision B's bench and the reset-window test. A
-# fourth stream takes the compact derivative's two levels through detailed
-# routing with the floorplan check, the gate and the equivalence check, then
-# builds the ECO stage on its engine with the gate and equivalence. Each
-# stream's makes run one goal
-# at a time, since a goal such as route-gate reads what the one before it
-# builds.
+# function stream runs revision B's bench, the reset-window test and the
+# port drop bench. A fourth stream takes the compact derivative's two levels
+# through detailed routing with the floorplan check, the gate and the
+# equivalence check, then builds the ECO stage on its engine with the gate
+# and equivalence. A fifth takes the low-power revision's engine through
+# detailed routing with the gate, its recovery stage and views, then its
+# top through detailed routing with the gate, and checks both for
+# equivalence. Each stream's makes run one goal at a time, since a goal
+# such as route-gate reads what the one before it builds.
 CI_OUT           = build/ci
 FUNCTION_THREADS = 4
 
 ci:
 	$(MAKE) --no-print-directory eco-source revb-source
-	$(MAKE) --no-print-directory -j 4 -O ci-function ci-layout ci-grade ci-compact
+	$(MAKE) --no-print-directory -j 5 -O ci-function ci-layout ci-grade ci-compact ci-lp
 
 ci-function:
 	python3 -m pytest -q tests/test_model.py tests/test_eco_count.py
@@ -102,6 +104,8 @@ ci-function:
 	signoff run signoff/detector_1100b.toml -j $(FUNCTION_THREADS) --only lock,design,bench --out $(CI_OUT)/detector_1100b_function
 	$(MAKE) -j1 --no-print-directory window-test
 	python3 -m pytest -q tests/test_reset_window.py
+	$(MAKE) -j1 --no-print-directory port-drop-test
+	python3 -m pytest -q tests/test_port_drop.py
 	$(MAKE) -j1 --no-print-directory reset-sim
 	$(MAKE) -j1 --no-print-directory bench-sim
 
@@ -136,7 +140,13 @@ ci-compact:
 	$(MAKE) -j1 GRADE=compact LEVEL=detector VIEWS_FROM=finish handoff-views equiv
 	$(MAKE) -j1 GRADE=compact eco-engine eco-route-gate eco-equiv
 
-.PHONY: check early test ci ci-function ci-layout ci-grade ci-compact
+ci-lp:
+	$(MAKE) -j1 GRADE=lp LEVEL=engine route route-gate
+	$(MAKE) -j1 GRADE=lp LEVEL=detector VIEWS_FROM=finish route route-gate
+	$(MAKE) -j1 GRADE=lp LEVEL=engine handoff-views equiv
+	$(MAKE) -j1 GRADE=lp LEVEL=detector VIEWS_FROM=finish handoff-views equiv
+
+.PHONY: check early test ci ci-function ci-layout ci-grade ci-compact ci-lp
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -145,7 +155,8 @@ ci-compact:
 # Every part to GDS and hand-off views (the base and ECO revisions, the
 # 1.1 GHz grade and its revision B, the compact derivative and its ECO
 # revision), the eleven whole sign-off runs, three at a time (a top's after
-# its engine's), every own script and the hand-off folders.
+# its engine's), every own script and the hand-off folders. The low-power
+# revision is not yet part of it (README).
 # SIGNOFF_OPTIONS can add --record or --release, which a run with a row of
 # its own in signoff/pending leaves out.
 SIGNOFF_OUT      = build/signoff
@@ -188,6 +199,7 @@ signoff:
 	$(MAKE) GRADE=compact eco-check eco-equiv eco-scan-shift eco-flat-timing
 	$(MAKE) GRADE=compact eco-summed-drop eco-count ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)
 	$(MAKE) window-test
+	$(MAKE) port-drop-test
 	$(MAKE) handoff SIGNOFF_OUT=$(SIGNOFF_OUT)
 
 # One sign-off run a target; a top's run reads its engine's report.
@@ -224,22 +236,28 @@ signoff-eco-compact: signoff-run-engine_eco_compact signoff-run-detector_eco_com
 # Released GDS
 # ----------------------------------------------------------------------------
 
-# The GDS files in the build folder against the released sha256 sums:
-# release 1.0's base and ECO GDS as built on commit eaf71df (runs/018),
-# release 1.1's six, the same four and the grade's two, as built on commit
-# e3f0f53 (runs/020), release 1.2's seven, the same six and revision B's
-# top, as built on commit 83ea5fd (runs/022), and release 1.3's nine, the
-# same seven and the compact derivative's two, as built on commit f2743c5
-# (runs/025). The builds share flow scripts, so a rebuild must give the
-# same files byte for byte; a missing or different file fails. make
-# signoff checks release 1.0 once the base and ECO are built, releases 1.0
-# and 1.1 once the grade is, 1.0 to 1.2 once revision B is, and every
-# release after the compact derivative and after its ECO revision.
-RELEASE_GDS_SUMS ?= runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256
+# The engines' GDS files in the build folder against the released sha256
+# sums: release 1.0's base and ECO files as built on commit eaf71df
+# (runs/018), release 1.1's with the grade's, as built on commit e3f0f53
+# (runs/020), release 1.2's, as built on commit 83ea5fd (runs/022), release
+# 1.3's with the compact derivative's, as built on commit f2743c5
+# (runs/025), and release 1.4's with the compact ECO revision's, as built on
+# commit 6dc7579 (runs/027). The builds share flow scripts, so a rebuild
+# must give the same engines byte for byte; a missing or different file
+# fails. The tops of these releases hold the register port that the
+# det_clk reset drop replaced (specification, section 8), so their lines
+# stay in the files as the record and are not checked. make signoff checks
+# release 1.0 once the base and ECO are built, releases 1.0 and 1.1 once
+# the grade is, 1.0 to 1.2 once revision B is, and every release after the
+# compact derivative and after its ECO revision.
+RELEASE_GDS_SUMS  ?= runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256 \
+                     runs/release-1.4.sha256
+RELEASE_GDS_FILES  = /engine/engine.gds
 
 release-gds:
 	for sums in $(RELEASE_GDS_SUMS); do \
-	  echo "$$sums:"; sha256sum --check --strict $$sums || { echo "release-gds: $$sums not met"; exit 1; }; \
+	  echo "$$sums:"; grep -F '$(RELEASE_GDS_FILES)' $$sums | sha256sum --check --strict \
+	    || { echo "release-gds: $$sums not met"; exit 1; }; \
 	done
 
 .PHONY: release-gds

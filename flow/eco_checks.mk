@@ -63,7 +63,7 @@ eco-count:
 	python3 flow/eco_count.py --engine $(ECO_SIGNOFF_OUT)/engine$(ECO_NAME)/report.json \
 	  --top $(ECO_SIGNOFF_OUT)/detector$(ECO_NAME)/report.json --engines $(N_ENGINES) \
 	  --top-def $(ECO_BUILD)/detector/12_final.def --base-top-def $(BASE_BUILD)/detector/12_final.def \
-	  --limit $(ECO_INSTANCE_LIMIT) > $(ECO_OWN_DIR)/count.txt; \
+	  --base-name "$(if $(filter compact,$(GRADE)),compact top's,base's)" --limit $(ECO_INSTANCE_LIMIT) > $(ECO_OWN_DIR)/count.txt; \
 	  status=$$?; cat $(ECO_OWN_DIR)/count.txt; exit $$status
 
 .PHONY: eco-check eco-route-gate eco-scan-shift eco-equiv eco-reset-sim eco-flat-timing eco-summed-drop eco-count

@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--limit", type=int, required=True)
     parser.add_argument("--top-def", required=True, help="the ECO top's DEF")
     parser.add_argument("--base-top-def", required=True, help="the base top's DEF")
+    parser.add_argument("--base-name", default="base's", help="the base top in the report, as a possessive")
     options = parser.parse_args()
 
     try:
@@ -62,7 +63,7 @@ def main():
     top["cells_moved"] = 0
 
     print(f"{'':10} {'added':>7} {'moved':>7} {'removed':>8} {'resized':>8}")
-    print(f"top DEF equal to the base's: {options.top_def}")
+    print(f"top DEF equal to the {options.base_name}: {options.top_def}")
     for name, figures in (("engine", engine), ("top", top)):
         print(f"{name:10} {figures['cells_added']:7} {figures['cells_moved']:7} "
               f"{figures['cells_removed']:8} {figures['cells_resized']:8}")

@@ -21,8 +21,6 @@ export SYNTH_POWER          = 5
 export SYNTH_ACTIVITY       = $(POWER_VCD)
 export SYNTH_ACTIVITY_SCOPE = $(POWER_SCOPE)
 
-synth: $(POWER_VCD)
-
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------

@@ -10,6 +10,11 @@ POWER_VCD      = $(POWER_VCD_DIR)/$(if $(filter detector,$(LEVEL)),detector,engi
 POWER_SCOPE    = $(if $(filter detector,$(LEVEL)),detector_tb/dut,detector_tb/dut/g_engine[0]/u_engine)
 export POWER_VCD POWER_SCOPE
 
+# Synthesis with a power weight reads the level's activity (flow/lp.mk).
+ifneq ($(SYNTH_ACTIVITY),)
+synth: $(SYNTH_ACTIVITY)
+endif
+
 $(POWER_VCD_DIR)/%.vcd: flow/power_vcd.sv design.json $(wildcard tb/*.sv rtl/*/*.sv macros/*.sv)
 	mkdir -p $(POWER_VCD_DIR)
 	python3 -c 'import json; d = json.load(open("design.json")); \
