@@ -159,7 +159,9 @@ Reset      Effect
 =========  ==========================================================
 det_rst_n  Sectors in flight are dropped, smp_ready, apr_ready and
            ext_valid are low from the second det_clk edge, and the
-           det-domain registers take their reset values. After the
+           det-domain registers take their reset values. A det-domain
+           access raised before the fall and not yet done is
+           acknowledged after the reset without being done. After the
            release, sample beats are dropped up to the next beat with
            ``first`` set and a priori beats up to apr_step 0.
 reg_rst_n  csr_ack stays low and the detector runs on with its
@@ -242,10 +244,12 @@ of all by broadcast, is held without csr_ack while a sector's first beat
 waits in the sample skid buffer, and for 8 det_clk cycles after the
 detector takes it. The sector thus keeps the settings it was offered
 under. A write that is acknowledged before a sector's first beat is offered
-applies from that sector. One acknowledged while the beat is offered and
-not yet taken applies from that sector or the next, which is free. Each
-access takes about seven reg_clk cycles, so a sector of 256 beats leaves
-room for four writes (interface, sections 2.3, 3 and 4).
+applies from that sector. One raised before the beat is taken and
+acknowledged after it is offered applies from that sector or the next,
+which is free, since the det side does the write before its acknowledge.
+One raised after the beat is taken applies from the next sector. Each
+access takes seven reg_clk cycles, so a sector of 256 beats leaves room
+for four writes (interface, sections 2.3, 3 and 4).
 
 7.2 Order of the streams
 ------------------------
@@ -542,7 +546,8 @@ names. The table lists what a host and its firmware see.
 =================================  ===============================  ===============================
 Item                               1.1 GHz grade                    Grade revision B
 =================================  ===============================  ===============================
-Det-domain access, csr_ack         in the fifth reg_clk cycle       in the fourth reg_clk cycle
+Det-domain access, csr_ack         in cycle 5, csr_req rising in    in cycle 4, csr_req rising in
+                                   cycle 0                          cycle 0
 Access to the next csr_req         7 cycles, 56 ns                  6 cycles, 48 ns
 Four settings writes               224 ns                           192 ns
 Workload throughput at 0.909 ns    8,123.9 Mb/s (open)              8,800.9 Mb/s

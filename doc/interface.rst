@@ -80,20 +80,22 @@ The host raises csr_req with csr_write, csr_addr and csr_wdata stable, and
 keeps them stable until csr_ack. The port answers with csr_ack high for one cycle, with csr_rdata on a read, and
 the host lowers csr_req in the cycle after csr_ack or later. The next request
 may be raised in the cycle after csr_req is seen low. Accesses to det-domain
-registers cross to det_clk by a four-phase handshake. The table gives their
-length from csr_req to the next possible csr_req, with the host answering
-at once.
+registers cross to det_clk by a four-phase handshake. The table gives the
+length of an access from csr_req to the next possible csr_req, with the
+host answering at once. Cycles count from the reg_clk cycle in which
+csr_req rises, as cycle 0. The reg domain answers ID, PORT_STATUS and
+unmapped addresses itself.
 
 ==============================  ==================  ===================  ==============
-Revision                        csr_ack in cycle    Access               Four writes
+Access, revision                csr_ack in cycle    Access               Four writes
 ==============================  ==================  ===================  ==============
-base, ECO, 1.1 GHz grade        5                   7 cycles, 56 ns      224 ns
-grade revision B                4                   6 cycles, 48 ns      192 ns
+det domain, base, ECO, 1.1 GHz  5                   7 cycles, 56 ns      224 ns
+det domain, grade revision B    4                   6 cycles, 48 ns      192 ns
+reg domain, every revision      1                   3 cycles, 24 ns
 ==============================  ==================  ===================  ==============
 
 A sector of 256 beats leaves room for four register writes at 1.05 GHz in
-every revision, and at 1.1 GHz in revision B only. Accesses to ID and
-PORT_STATUS take the same number of cycles in every revision.
+every revision, and at 1.1 GHz in revision B only.
 
 3. Outcomes where requests meet
 ===============================
@@ -103,34 +105,51 @@ The outcome is defined, or stated to be free, for each case below.
 ==========================================  ====================================================
 Case                                        Outcome
 ==========================================  ====================================================
-Register write during a sector              the value is pending; it applies from the next
-                                            sector whose first beat is taken after csr_ack
-Register write acknowledged while a         applies from that sector or from the next one;
-sector's first beat is offered and not      which is free
-yet taken
+Register write raised after a sector's      the value is pending; it applies from the next
+first beat is taken                         sector
+Register write raised before a sector's     applies from that sector or from the next one;
+first beat is taken and acknowledged after  which is free (the det side does the write before
+that beat is offered                        csr_ack)
 Two writes before a sector                  the last one applies
 Read of a register written during a         returns the pending (last written) value
 sector
 Access to a det-domain register while       waits without csr_ack until the det domain is out
 det_clk is in reset, raised more than two   of reset, then completes
 reg_clk cycles after det_rst_n falls
-det_clk reset while a det-domain request    the access is acknowledged after the reset ends
-is raised across to the det domain          without being done: a read returns zero and a
+Det-domain access raised before det_rst_n   acknowledged after the reset ends without being
+falls and not done by then                  done, however short the reset is and whatever the
+                                            access waits for: a read returns zero and a
                                             written register keeps its reset value
+Det-domain access done by the det side      csr_ack can come while det_clk is in reset, up to
+just before det_rst_n falls                 about four reg_clk cycles after the fall; a read
+                                            returns the value before the reset
 Det-domain access raised within two         counts as in flight at the reset: acknowledged
 reg_clk cycles after det_rst_n falls        after the reset ends, and either done as after
-                                            the reset or not done, as in the row above;
-                                            which is free
+                                            the reset or not done; which is free
+Det-domain access raised within two         acknowledged after that further reset, and done
+reg_clk cycles after det_rst_n rises, met   or not done; which is free
+by a further det_clk reset before csr_ack
+Det-domain access raised before the fourth  acknowledged after that reset, and done or not
+reg_clk edge after reg_rst_n rises, met by  done; which is free
+a det_clk reset before csr_ack
 Access to ID or PORT_STATUS while           completes normally
 det_clk is in reset
 Access while reg_clk is in reset            not taken; csr_ack stays low
 reg_clk reset with an access in flight      the access is completed or not done at all in the
                                             det domain; it is never done twice, provided the
                                             host lowers csr_req while reg_rst_n is low
+Det-domain access after a reg_clk reset     waits until the det side has finished the access
+                                            that the reset cut off, a read as well as a
+                                            write, or until a det_clk reset drops that one;
+                                            an engine write held by a first beat holds it as
+                                            long
 A priori beat offered before its sector     waits in the a priori skid buffer
 A priori beat with a wrong step index       taken and used; APR_STEP_ERR and the window's
                                             status bit are set
-A priori beats after a det_clk reset        dropped until apr_step is zero
+A priori beats after a det_clk reset        dropped up to the next beat with apr_step zero;
+                                            a beat offered in place of step 0 with another
+                                            step index is dropped too, with its sector's
+                                            later a priori beats, and sets no step error
 Sample beats after a det_clk reset          dropped until a beat with ``first`` set
 ext_ready low during a drain                the drain stops with the rotation and resumes
 Sample beat of the next sector waiting      a drain slot starts at the slot boundary
@@ -160,13 +179,17 @@ A write to an engine register waits while a sector's first beat is in the
 sample skid buffer and for 8 det_clk cycles after it is taken, so that the
 sector keeps the settings it was offered under. The host must therefore
 never make the a priori beats of a sector wait for the acknowledge of a
-register write, or the two wait for each other.
+register write, or the two wait for each other. The same holds for any
+det-domain access raised after a reg_clk reset that cut off such a write,
+since that access waits until the write is done (section 3).
 
 ================  =============  ======  ======  =============================================
 Address           Name           Domain  Access  Description
 ================  =============  ======  ======  =============================================
 0x0000            ID             reg     R       0x4454_01NN, NN = N_ENGINES
-0x0004            PORT_STATUS    reg     R       bit 0: det domain in reset
+0x0004            PORT_STATUS    reg     R       bit 0: det domain in reset, det_rst_n through
+                                                 synchronizers, within 4 det_clk and 3 reg_clk
+                                                 cycles of either edge
 0x0010            DET_STATUS     det     R/W1C   bit 0 APR_STEP_ERR, bit 1 APR_DROPPED,
                                                  bit 2 SMP_DROPPED; bits 31:16 sector count (R)
 0x0100 + 0x10 k   TRACK_CTRL k   det     R/W     bit 0 TRACK_EN (reset 1); bits 3:1 reserved
@@ -180,9 +203,13 @@ Address           Name           Domain  Access  Description
 ================  =============  ======  ======  =============================================
 
 APR_DROPPED and SMP_DROPPED are set when a beat is dropped after a det_clk
-reset. The sector count counts first beats taken, modulo 65,536. Engine
-registers for k of N_ENGINES or more are unmapped. The broadcast addresses
-read as zero.
+reset. The sector count counts, modulo 65,536, the first beats that the
+detector takes from the sample skid buffer, so a first beat that waits
+there for its a priori beat is not yet counted. After a reg_clk reset,
+PORT_STATUS bit 0 reads 1 for an access raised before the fourth reg_clk
+edge after reg_rst_n rises, while its synchronizer restarts from low.
+Engine registers for k of N_ENGINES or more are unmapped. The broadcast
+addresses read as zero.
 
 SUSPEND exists only in the ECO revision, where it suspends the engine's
 offset updates for the first 8 x SUSPEND steps of each share (specification,
@@ -203,11 +230,12 @@ Reset              Effect
 det_rst_n          sectors in flight are dropped; smp_ready, apr_ready and
                    ext_valid are low from the second det_clk edge after
                    det_rst_n falls; det-domain registers take their reset
-                   values; after release, beats are dropped as section 3 states
+                   values; a det-domain access raised before the fall and
+                   not yet done is dropped; after release, beats are dropped
+                   as section 3 states
 reg_rst_n          csr_ack is low; the detector runs on with its configuration;
-                   PORT_STATUS reads 1 for an access taken in the first two
-                   reg_clk cycles after release, while its synchronizer
-                   restarts from low
+                   PORT_STATUS reads 1 for an access raised before the fourth
+                   reg_clk edge after reg_rst_n rises
 =================  ============================================================
 
 The sources must restart at the same sector after a det_clk reset.

@@ -510,11 +510,38 @@ The sources must restart at the same sector after a det_clk reset. A priori
 step 0 of a sector can already sit in the skid buffer when the reset drops it,
 so the a priori rule alone can pair a sector with the a priori of a later one.
 
+A det-domain register access raised before det_rst_n falls and not yet
+done by the det side is dropped by the reset, however short the reset is
+and whatever the access waits for. It is acknowledged after the reset, a
+read with zero. A request that the reg side has raised across is still high
+when the det side's synchronizer has settled after the reset, and the det
+side acknowledges it without doing it. An access that waits in PENDING,
+behind one that a reg_clk reset cut off, has not been raised across, and
+the det side cannot tell it from a new one. The det side therefore holds
+cross_live low in reset and for 16 det_clk cycles after release, which is
+longer than a reg_clk period at both grades, also in shift. The reg side
+sees cross_live fall before it can see the det side idle again, drops the
+waiting access and acknowledges it with zero data once cross_live is high
+again. PENDING samples cross_live from its first cycle on, so an access
+raised while the reset is already seen waits for the det side and is done.
+
 A det-domain register access whose request rises within two reg_clk
 cycles after det_rst_n falls counts as in flight at the reset, in every
 revision. It is acknowledged after the reset ends and is done or not done,
 which is free (interface, section 3). Where it is not done, the reg side
 has raised the request across before its synchronizer showed the reset.
+The outcome is free in the same way for an access raised within two
+reg_clk cycles after det_rst_n rises, and for one raised before the fourth
+reg_clk edge after reg_rst_n rises, where a det_clk reset meets it before
+csr_ack. In both the reg side cannot yet see the det domain.
+
+The reg side loads the read data two reg_clk edges after its synchronizer
+first catches the acknowledge, and a det_clk reset can clear or renew the
+acknowledge meanwhile. cross_rdata is therefore not reset. It is loaded
+only with the rising acknowledge of an access that was done, and cleared
+only while the det side sees the request low, so it cannot change at the
+edge where the reg side loads it. A read that the det side finished before
+the reset returns its value.
 
 A reg_clk reset alone leaves the detector running on its configuration and
 holds csr_ack low. The register crossing uses a four-phase handshake on
@@ -526,6 +553,10 @@ flight.
 
 The datapath settings are the initial offset and the tracking enable of each
 engine. A sector uses the values written before its first beat is accepted.
+The det side does a write before its acknowledge, so a write raised before
+a sector's first beat is taken and acknowledged after that beat is offered
+applies from that sector or from the next one, which is free. A write
+raised after the first beat is taken applies from the next sector.
 The write unit takes the values with the sector's first beat, and they travel
 with the sector's windows, so every unit uses them at its own first step of
 the sector and keeps the previous sector's values until then.
@@ -801,12 +832,15 @@ det_clk reset in mid-sector            The sector in flight is dropped and SUSPE
                                        value 0. The restarted sector uses the value written after
                                        the reset, or 0.
 reg_clk reset                          SUSPEND keeps its value, and the engines run on.
-Write during a sector                  The value is pending and applies from the next sector whose
-                                       first beat is taken after csr_ack.
+Write during a sector                  The value is pending and applies from the next sector. A
+                                       write raised before a first beat is taken and acknowledged
+                                       after it is offered applies from that sector or the next.
 Write while det_clk is in reset        The access waits without csr_ack until the det domain
                                        leaves reset, and is then done.
 det_clk reset during a write           The write is acknowledged after the reset without being
-                                       done, so SUSPEND keeps its reset value 0.
+                                       done, so SUSPEND keeps its reset value 0. This holds for a
+                                       write raised before det_rst_n falls, also one that waits
+                                       behind a write that a reg_clk reset cut off (section 8).
 Write while reg_clk is in reset        The request is not taken, and SUSPEND keeps its value.
 reg_clk reset during a write           The write is done once or not at all.
 =====================================  ==========================================================
