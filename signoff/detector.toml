@@ -23,6 +23,17 @@ name = "shift"
 sdc  = ["constraints/detector.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port drop bench
+# ----------------------------------------------------------------------------
+
+# Drops of waiting accesses by a det_clk reset, which the locked bench does
+# not raise; it counts for the bench and mutants outside a release.
+[[extra_bench]]
+top      = "port_drop_tb"
+files    = ["tb/detector_tb_pkg.sv", "tb/port_drop_tb.sv"]
+plusargs = ["+revision=base"]
+
+# ----------------------------------------------------------------------------
 # Port budgets beside the locked ones
 # ----------------------------------------------------------------------------
 

@@ -36,12 +36,17 @@ stage  = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into chains after global placement"
 
 # ----------------------------------------------------------------------------
-# Reset window bench
+# Reset window and port drop benches
 # ----------------------------------------------------------------------------
 
 [[extra_bench]]
 top      = "reset_window_tb"
 files    = ["tb/detector_tb_pkg.sv", "tb/reset_window_tb.sv"]
+plusargs = ["+revision=b"]
+
+[[extra_bench]]
+top      = "port_drop_tb"
+files    = ["tb/detector_tb_pkg.sv", "tb/port_drop_tb.sv"]
 plusargs = ["+revision=b"]
 
 # ----------------------------------------------------------------------------
