@@ -176,7 +176,8 @@ signoff:
 	$(MAKE) release-gds RELEASE_GDS_SUMS="runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256"
 	$(MAKE) GRADE=compact LEVEL=engine VIEWS_FROM=finish views handoff-views
 	$(MAKE) GRADE=compact LEVEL=detector VIEWS_FROM=finish handoff-views
-	$(MAKE) release-gds RELEASE_GDS_SUMS="$(RELEASE_GDS_SUMS)"
+	$(MAKE) release-gds RELEASE_GDS_SUMS="runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256 \
+	  runs/release-1.3.sha256"
 	$(MAKE) GRADE=compact eco
 	$(MAKE) release-gds RELEASE_GDS_SUMS="$(RELEASE_GDS_SUMS)"
 	$(MAKE) --no-print-directory -j $(SIGNOFF_STREAMS) -O signoff-runs
@@ -248,8 +249,8 @@ signoff-eco-compact: signoff-run-engine_eco_compact signoff-run-detector_eco_com
 # det_clk reset drop replaced (specification, section 8), so their lines
 # stay in the files as the record and are not checked. make signoff checks
 # release 1.0 once the base and ECO are built, releases 1.0 and 1.1 once
-# the grade is, 1.0 to 1.2 once revision B is, and every release after the
-# compact derivative and after its ECO revision.
+# the grade is, 1.0 to 1.2 once revision B is, 1.0 to 1.3 once the compact
+# derivative is, and every release after its ECO revision.
 RELEASE_GDS_SUMS  ?= runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256 \
                      runs/release-1.4.sha256
 RELEASE_GDS_FILES  = /engine/engine.gds
