@@ -52,8 +52,9 @@ module csr_det_domain
   state_t               state;
   state_t               state_next;
   logic                 req_sync;
-  logic [3:0]           startup;
-  logic                 started;
+  logic [1:0]           startup;
+  logic [3:0]           live_count;
+  logic                 live_done;
   logic [1:0]           read_wait;
 
   logic                 access_write;
@@ -81,19 +82,24 @@ module csr_det_domain
   // reset was raised before or during that reset. It is acknowledged
   // without being done, so that it is never done twice.
   //
-  // STARTUP lasts 16 cycles, with cross_live low, which is longer than a
-  // reg_clk period (10 ns in shift) at either det_clk grade. The reg side
-  // therefore sees every det_clk reset, however short, before it sees the
-  // det side idle after it, and drops the access that waits there.
+  // cross_live stays low for 16 cycles after release, longer than a reg_clk
+  // period (10 ns in shift) at either det_clk grade, and 14 cycles beyond
+  // the rise of cross_idle. The reg side therefore sees every det_clk
+  // reset, however short, no later than it sees the det side idle after
+  // it, and drops the access that waits in PENDING.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      startup <= 4'd0;
-    end else if (!started) begin
-      startup <= startup + 4'd1;
+      startup    <= 2'b00;
+      live_count <= 4'd0;
+    end else begin
+      startup <= {startup[0], 1'b1};
+      if (!live_done) begin
+        live_count <= live_count + 4'd1;
+      end
     end
   end
 
-  assign started = startup == 4'd15;
+  assign live_done = live_count == 4'd15;
 
   // address decode
   assign status_hit    = access_addr == 16'h0010;
@@ -119,9 +125,9 @@ module csr_det_domain
     state_next = state;
     case (state)
       STARTUP: begin
-        if (started && req_sync) begin
+        if (startup[1] && req_sync) begin
           state_next = ACK;
-        end else if (started) begin
+        end else if (startup[1]) begin
           state_next = IDLE;
         end
       end
@@ -167,7 +173,7 @@ module csr_det_domain
       state      <= state_next;
       cross_ack  <= state_next == ACK;
       cross_idle <= state_next == IDLE;
-      cross_live <= state_next != STARTUP;
+      cross_live <= live_done;
     end
   end
 
@@ -231,7 +237,7 @@ module csr_det_domain
       if (state == READ_WAIT) begin
         cross_rdata <= engine_rdata;
       end
-    end else if (rst_n && !req_sync && (state != STARTUP || started)) begin
+    end else if (rst_n && !req_sync && (state != STARTUP || startup[1])) begin
       cross_rdata <= 32'd0;
     end
   end
