@@ -418,7 +418,9 @@ The flow buffers scan_en for slew and load only, so its setup at det_clk
 is long. The SoC must settle scan_en at the pin that long before the
 first capture edge after a shift, which at SS is more than one det_clk
 period at the top. The table gives the largest value of the scan_en arcs
-at SS over input and clock slew in each folder (runs/027).
+at SS over input and clock slew in each folder of release 1.4 (runs/027).
+The hand-off folders of the mended tops (runs/029) have not been written
+yet, and their top figures will differ.
 
 ===========  =================  ================  =================  ================
 Folder       Engine setup, ps   Engine hold, ps   Top setup, ps      Top hold, ps

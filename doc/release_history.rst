@@ -15,7 +15,11 @@ fresh clone with an empty build folder. It builds the release's parts to
 GDS and hand-off views and runs their sign-off runs, the check scripts and
 the hand-off folders. A run with a row in signoff/pending runs without the
 release bars. Each later release rebuilds the GDS of the earlier ones and
-checks them byte for byte with ``make release-gds``.
+checks them byte for byte with ``make release-gds``. After release 1.4 the
+register port of every top was mended (specification, section 8;
+runs/029), so the tops of releases 1.0 to 1.4 cannot be rebuilt from the
+tree any more, and ``make release-gds`` checks their engines alone. The
+mended tops are signed off but not yet released.
 
 The releases are listed in the table below, oldest first.
 

@@ -737,6 +737,14 @@ RTL, constraints and scripts stay as they are, and make rebuilds its
 database from them. The functional change of section 10.6 is made as an
 ECO on the routed database, not in rtl/.
 
+One later change reached the frozen RTL: the register port's drop of a
+waiting access at a det_clk reset and the held read data (section 8), in
+csr_reg_domain, csr_det_domain and the top that joins them, for a fault
+that every revision carried. The engine's RTL stays frozen and its GDS
+files are rebuilt byte for byte. Every top was laid out again from the
+mended RTL with the same scripts, and revision B's patch and ECO stage
+apply to it unchanged (runs/029).
+
 13. Functional ECO revision
 ===========================
 

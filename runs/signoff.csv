@@ -1,19 +1,19 @@
 name,figure,value
 detector,bench_latency_cycles,208
 detector,bench_throughput_mbps,8403.4
-detector,cell_area_um2,1318.25
+detector,cell_area_um2,1351.73
 detector,core_area_um2,66011.1
 detector,die_area_um2,68825.2
 detector,excepted_endpoints,256
 detector,exceptions,10
-detector,hold_slack_ns,0.009742
+detector,hold_slack_ns,0.009892
 detector,max_delays_ns,18.952
 detector,period_ns,0.952
-detector,power_mw,237.528
-detector,setup_slack_ns,0.020428
-detector,synth_cells,5264
-detector,timed_endpoints,7598
-detector,wire_length_um,87011.6
+detector,power_mw,237.894
+detector,setup_slack_ns,0.048395
+detector,synth_cells,5243
+detector,timed_endpoints,7606
+detector,wire_length_um,90665.7
 detector_1100,bench_latency_cycles,208
 detector_1100,bench_throughput_mbps,8123.9
 detector_1100,cell_area_um2,1371.83

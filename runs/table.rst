@@ -98,6 +98,15 @@ Run    Level           Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC 
 026    detector_eco_c  sign-off   +21.8      0.0        +9.9      --        0        1,330
 027    engine_eco_c.   release    +18.1      0.0        +8.7      --        0        5,677
 027    detector_eco_c  release    +21.8      0.0        +9.9      --        0        1,330
+028    engine_lp       route      +30.6      0.0        +8.5      0         0        --
+028    engine_lp       sign-off   +23.2      --         +7.9      --        not run  --
+028    detector_lp     route      +27.7      0.0        +9.8      0         0        --
+029    detector        route      +43.2      0.0        +10.1     0         0        --
+029    detector        sign-off   +48.4      0.0        +9.9      --        0        1,352
+029    detector_1100   route      +18.8      0.0        +8.9      0         0        --
+029    detector_1100b  slack chk  +19.7      --         +9.1      --        not run  --
+029    detector_comp.  route      +13.0      0.0        +9.5      0         0        --
+029    detector_comp.  slack chk  +0.7       --         +9.3      --        not run  --
 =====  ==============  =========  =========  =========  ========  ========  =======  =======
 
 A dash marks a figure that the run's reports did not keep. Runs 003 and 005

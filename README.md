@@ -16,21 +16,24 @@ the central column ([engine](doc/images/engine.svg); compact
 
 ## Parts
 
-Five parts ship. Their figures come from release 1.4's run, `make signoff
-THREADS=8 SIGNOFF_OPTIONS=--release` on commit 6dc7579 from an empty build
-folder (runs/027), which gave the figures of runs/025 for the first four
-again. Earlier releases and their full tables are in
+Five parts ship. Every top carries the register port as mended after
+release 1.4 (specification, section 8; runs/029). The tops' figures come
+from sign-off runs with --record on commit f46a15d, the engines' from the
+release run on commit 4fa868b, whose engines are release 1.4's GDS byte
+for byte. No release run has been made of the mended parts yet. Earlier
+releases and their full tables are in
 [doc/release_history.rst](doc/release_history.rst).
 
-**Base revision**, 1.05 GHz, frozen at f7562f4 (specification, sections 1 to 12).
+**Base revision**, 1.05 GHz, frozen at f7562f4 but for the register port
+(specification, sections 1 to 12).
 
 | Target | Specification | Measured |
 |---|---|---|
 | Throughput, latency (workload) | at least 8,400 Mb/s, at most 210 cycles | 8,403.4 Mb/s, 208 cycles |
-| Setup, hold, engine and top | not negative, every mode and corner | +34.8 / +8.3 ps, +50.4 / +10.3 ps |
+| Setup, hold, engine and top | not negative, every mode and corner | +34.8 / +8.3 ps, +48.4 / +9.9 ps |
 | Die | 524.502 x 131.220 um, 4:1 | 68,825 um2 |
-| Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.35%, 0.93%, 1.27% |
-| SLVT, DRC, equivalence | at most 32%; none; proven | 15.9% / 6.6%; none; both levels |
+| Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.35%, 0.93%, summed not yet read on the mended top |
+| SLVT, DRC, equivalence | at most 32% | 15.9% / 6.2% placed; none; both levels |
 
 **ECO revision**, the base with a 3-bit suspension field in each engine's
 TRACK_CTRL, patched into the routed engine (section 13).
@@ -38,8 +41,8 @@ TRACK_CTRL, patched into the routed engine (section 13).
 | Target | Specification | Measured |
 |---|---|---|
 | Throughput, latency, drop | as the base | as the base |
-| Setup, hold, engine and top | not negative | +35.3 / +8.3 ps, +50.4 / +10.3 ps |
-| Instances added or moved | at most 300 | 104 added, none moved |
+| Setup, hold, engine and top | not negative | +35.3 / +8.3 ps, +48.4 / +9.9 ps |
+| Instances added or moved | at most 300 | 104 added, none moved (the top's DEF equal to the base's) |
 | Equivalence with the ECO RTL | proven | proven |
 
 **Grade revision B**, the 1.1 GHz part: the grade's engine and its top with
@@ -49,9 +52,9 @@ a register access one reg_clk cycle shorter, patched into the routed top
 | Target | Specification | Measured |
 |---|---|---|
 | Throughput, latency at 0.909 ns | at least 8,800 Mb/s, at most 210 cycles | 8,800.9 Mb/s, 208 cycles |
-| Setup, hold, engine and top | not negative, every mode and corner | +36.8 / +9.8 ps, +22.8 / +9.9 ps |
+| Setup, hold, engine and top | not negative, every mode and corner | +36.8 / +9.8 ps, +19.7 / +9.1 ps |
 | Cells added, removed, moved at the top | at most 40, none moved | 6, 0, 0 |
-| Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.37%, 0.96%, 1.32% |
+| Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.37%, 0.96% and 1.32% (release 1.4), not yet read on the mended top |
 
 **Compact derivative**, the base in a shorter strip, configurations
 engine_compact and detector_compact (section 16, runs/023 to runs/025).
@@ -60,10 +63,10 @@ engine_compact and detector_compact (section 16, runs/023 to runs/025).
 |---|---|---|
 | Die | at most 61,942 um2, 4:1 | 497.124 x 124.470 um, 61,877 um2 |
 | Throughput, latency (workload) | at least 8,400 Mb/s, at most 210 cycles | 8,403.4 Mb/s, 208 cycles |
-| Setup, hold, engine and top | not negative, every mode and corner | +31.8 / +8.7 ps, +21.8 / +9.9 ps |
-| Flat setup, hold | not negative, func and shift | +29.9 / +9.3 ps, port registers within 6.6 ps |
-| Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.35%, 0.86%, 1.20% |
-| SLVT share, routed | at most 32% | 19.0% engine, 12.3% top |
+| Setup, hold, engine and top | not negative, every mode and corner | +31.8 / +8.7 ps, +0.7 / +9.3 ps |
+| Flat setup, hold | not negative, func and shift | +17.8 / +9.3 ps, port registers within 19.4 ps |
+| Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.35%, 0.86% and 1.20% (release 1.4), not yet read on the mended top |
+| SLVT share | at most 32% | 19.0% engine routed, 7.2% top placed |
 | Layers, pins | M1 to M7 signals, pins N/S/W by lane | as specified |
 | Scan shift, equivalence, DRC | every chain; proven; none | every chain; both levels; none |
 
@@ -73,40 +76,50 @@ detector_eco_compact (section 16.6, runs/026 and runs/027).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Die, throughput, latency, drop | as the compact derivative | 61,877 um2; 8,403.4 Mb/s, 208 cycles; 0.35%, 0.86%, 1.20% |
-| Setup, hold, engine and top | not negative, every mode and corner | +18.1 / +8.7 ps, +21.8 / +9.9 ps |
-| Flat setup, hold | not negative, func and shift | +20.2 / +9.3 ps, port registers within 6.6 ps |
-| Instances added or moved | at most 75 an engine, 300 in all, none moved | 26 an engine, 104 in all, none moved |
-| Hold on changed endpoints, before routing | not negative at FF, buffered where it misses | +16.7 ps, no buffer |
+| Die, throughput, latency, drop | as the compact derivative | 61,877 um2; 8,403.4 Mb/s, 208 cycles; as the compact derivative |
+| Setup, hold, engine and top | not negative, every mode and corner | +18.1 / +8.7 ps, +0.7 / +9.3 ps |
+| Flat setup, hold | not negative, func and shift | +18.2 / +9.3 ps, port registers within 19.4 ps |
+| Instances added or moved | at most 75 an engine, 300 in all, none moved | 26 an engine, 104 in all, none moved (the top's DEF equal to the compact top's) |
+| Hold on changed endpoints, before routing | not negative at FF, buffered where it misses | +16.7 ps, no buffer (runs/026) |
 | SLVT, scan shift, equivalence, DRC | at most 32%; every chain; proven; none | 18.9%; every chain; engine; none |
 
 ## Status
 
-Release 1.4 (runs/027, commit 6dc7579) signs off all five parts with
---release (engine, detector, engine_eco, detector_eco, engine_1100,
-detector_1100b, engine_compact, detector_compact, engine_eco_compact,
-detector_eco_compact), every own check and the twelve hand-off folders,
-whose views now time scan_en at det_clk, and rebuilds releases 1.0 to 1.3
-byte for byte. Nothing of them is open. detector_1100, the grade of
-release 1.1 that revision B replaces, keeps its throughput row in
-signoff/pending as released (8,123.9 Mb/s, bound by the host's register
-traffic). A local .ci/run on a clean clone of 2fe8bbf, whose code and
-scripts are those of 6dc7579, passed with an empty HOME in 1,016 s
-(16.9 min) on an otherwise idle machine.
+The mended register port is not yet signed off. On commit f46a15d every
+top was laid out again and its routed netlist proven equal to its RTL,
+the route gates, floorplan checks, flat timing and scan shift of every
+revision pass, the locked bench passes on the base at 0.952 and 0.909 ns
+and on revision B at 0.909 ns, and the port drop and reset window benches
+pass on both revisions (runs/029). The top sign-off runs on that commit
+are incomplete. detector passed 28 checks with --record and failed only
+levels, since the engines' reports (the release run on 4fa868b, same
+engine GDS) predate the change to csr_det_domain.sv, which the engines'
+configurations also list. The runs of detector_compact, detector_1100b,
+detector_eco_compact and detector_1100 were stopped, two by the memory
+limit with six runs side by side, after every check they reached had
+passed (23 to 26 each, slack among them). The engines need fresh
+sign-off runs on f46a15d and every top a whole run after them.
+runs/signoff.csv holds detector's figures from f46a15d; the other tops'
+rows are from the first mend's layouts (commit aa2e861) and need
+recording again. The top setup figures in the tables above come from the
+slack checks of these runs.
+
+The engines are release 1.4's, signed off with --release in the run on
+4fa868b (engine, engine_eco, engine_1100, engine_compact and
+engine_eco_compact, SIGNOFF PASS), and make release-gds rebuilds them
+byte for byte. detector_1100, the grade of release 1.1 that revision B
+replaces, keeps its throughput row in signoff/pending as released
+(8,123.9 Mb/s, bound by the host's register traffic).
 
 Open, in work: the low-power revision (engine_lp, detector_lp; GRADE=lp,
-flow/lp.mk, specification section 17 to come). Not signed off. Its
-settings (power-weighted synthesis on the workload's port activity,
-power-priced placement and repair, delay cells for hold repair, and a
-recovery stage on the routed engine: flops to their smallest drive and
-threshold swaps down to a floor) have been tried on the engine only.
-The best engine measured so far by sign-off's power check alone
-(--only power,slack, outside the repository's records) drew 57.23 mW
-against the goal of 56.1 and the base's 58.13, with +27.0 ps setup; no
-top has been routed within the floor yet. The shared layout scripts that
-these settings touch were seen to rebuild release 1.0's four GDS files
-byte for byte. Release 1.0's further DRC draws are under way and not yet
-counted.
+flow/lp.mk, specification section 17 to come), not signed off. Its best
+engine drew 57.22 mW by sign-off's power check against the goal of
+56.1 mW and the base's 58.13, with +23.2 ps of setup (runs/028), and
+every cell lever together is bounded at 6% of the logic against the 10%
+that the goal needs. Its top routes at +27.7 ps, but the flat timing of
+the recovered engines fails by 86.5 ps in the layout tool's one-corner
+timing where sign-off's reads +36.7 ps on the same path; the cause is not
+traced. CI takes both levels through detailed routing with equivalence.
 
 ## Weaknesses
 
@@ -114,29 +127,41 @@ counted.
   fixed offset (337 against 299 bit errors under drift, 166 against 143
   without), and even an offset that follows the drift exactly loses under
   drift (runs/014).
-- DRC is checked on draws of 10 um windows: 64.7% of the base engine, 63.5%
-  of the base top, 62.8% of the grade's engine, 62.7% of the grade's top,
-  51.8% of revision B's top, 71.2% of the compact engine, 61.8% of the
-  compact top, 66.7% of the compact ECO engine and 50.2% of the compact
-  ECO top (runs/018, 020, 024, 026). The other windows were not checked.
+- DRC is checked on draws of 10 um windows. The engines keep release
+  1.4's GDS and their draws: 64.7% of the base engine, 62.8% of the
+  grade's engine, 71.2% of the compact engine and 66.7% of the compact ECO
+  engine (runs/018, 020, 024, 026). The mended tops have only their
+  sign-off draw each, 149 of 742 windows of the base top (runs/029); the other mended tops have none yet. The other windows were not checked.
 - The memories have typical-only timing views, so power and drop are
   estimates.
 - The hand-off views time scan_en at det_clk, and at SS the top needs it
-  settled up to 1.84 ns before a capture edge (compact), almost two
-  periods, since the flow buffers scan_en for slew and load only
-  (doc/integration.rst, section 9.3).
+  settled almost two periods before a capture edge, since the flow
+  buffers scan_en for slew and load only (doc/integration.rst, section
+  9.3).
 - A det-domain request within about one reg_clk cycle after det_rst_n
   falls (two in revision B) is acknowledged without being done; the
   interface states a two-cycle window for every revision.
-- PORT_STATUS reads 1 for an access in the first two reg_clk cycles after
-  reg_rst_n is released.
+- PORT_STATUS reads 1 for an access raised before the fourth reg_clk edge
+  after reg_rst_n rises.
 - Register port mutants of revision B leave survivors that no port shows
   (tb/README.rst); they are not rows of tb/pending, which sign-off refuses
   beside signoff/pending, and part of each draw falls in detector.sv,
-  since the top module cannot be kept out.
+  since the top module cannot be kept out. With the mended port, the base
+  configuration's draw leaves one survivor in the drop path
+  (csr_reg_domain.sv line 136, the arm 'if (dropped)' never taken), which
+  the locked bench does not raise. The port drop bench runs as an extra
+  bench, which sign-off counts outside a release only, and it does not
+  catch this one either (runs/029): the reg_clk reset before each of its
+  drops leaves the read data at zero already.
+- The compact top keeps +0.7 ps of setup at SS in sign-off's slack check
+  (+13.0 ps at the route gate, +17.8 ps in flat timing), on apr_valid into
+  the a priori skid; the mended base top keeps +48.4 ps.
 - The compact ECO engine keeps +18.1 ps of setup at SS, 13.7 ps less than
   the compact engine, since the patch's compare lies on the first-step
   path into the timing-error registers (runs/026).
+- The tops of releases 1.0 to 1.4 carry the register port as released and
+  cannot be rebuilt from this tree; make release-gds checks the engines of
+  those releases only.
 
 ## Build and test
 
@@ -147,17 +172,18 @@ equivalence use the team's tools, listed with their steps in
 [tools/README.rst](tools/README.rst).
 
 The test command, which CI runs, is `make ci`: the model's tests, the
-benches, and the base, grade and compact derivative through detailed
-routing with the route gate, equivalence and the ECO stages, the compact
+benches (the reset window and port drop benches among them), and the base,
+grade, compact derivative and low-power revision through detailed routing
+with the route gate, equivalence and the ECO stages, the compact
 derivative's ECO stage included.
 
 | Command | What it does |
 |---|---|
 | `make signoff` | every part to GDS, the eleven sign-off runs, every own check, the hand-off folders |
-| `make GRADE=1100 ...`, `make GRADE=compact ...` | any target for the 1.1 GHz grade or the compact derivative |
+| `make GRADE=1100 ...`, `make GRADE=compact ...`, `make GRADE=lp ...` | any target for the 1.1 GHz grade, the compact derivative or the low-power revision |
 | `make eco`, `make GRADE=compact eco`, `make revb` | the ECO revision's patched layouts in both outlines, revision B's |
 | `make handoff` | hand-off folders under build/handoff (doc/integration.rst) |
-| `make release-gds` | the released GDS against each release's checksums |
+| `make release-gds` | the engines' GDS against each release's checksums |
 | `make check LEVEL=...` | a placed level against the floorplan and scan targets |
 
 The other targets stand in the Makefile. doc/ holds the specification,
