@@ -191,5 +191,5 @@ def test_missing_compact_fails_and_names_inputs(tmp_path):
 def test_unknown_revision_fails(tmp_path):
     result = handoff(tmp_path, "base final")
     assert result.returncode != 0
-    assert "handoff: no revision final, only base, eco, 1100, 1100b, compact and eco_compact" in result.stdout
+    assert "handoff: no revision final, only base, eco, 1100, 1100b, compact, eco_compact and lp" in result.stdout
     assert not (tmp_path / "handoff").exists()
