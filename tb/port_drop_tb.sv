@@ -92,20 +92,27 @@ module port_drop_tb;
   // det_rst_n falls point_delay reg_clk cycles after the second request
   // rises. A point_det_low of zero marks a control point without a det_clk
   // reset, where the a priori beats are released at that time instead.
-  localparam int POINTS = 12;
+  //
+  // A point_id_read point reads ID after reg_rst_n rises, so that a dropped
+  // read returning the last read's data in place of zero is caught. Without
+  // that read the last data is the zero that the reg_clk reset leaves.
+  localparam int POINTS = 15;
 
-  int          point_reg_low [POINTS] = '{2,  4,  6,  2,  4,  6,  2,  4,  6,  4,  4, 4};
-  int          point_delay   [POINTS] = '{3,  6,  10, 10, 3,  6,  6,  10, 3,  6,  6, 6};
-  int          point_det_low [POINTS] = '{16, 23, 30, 23, 30, 16, 30, 16, 23, 23, 0, 0};
-  bit          point_write   [POINTS] = '{1,  1,  1,  1,  1,  1,  0,  0,  0,  0,  1, 0};
+  int          point_reg_low [POINTS] = '{2,  4,  6,  2,  4,  6,  2,  4,  6,  4,  4, 4, 4,  2,  6};
+  int          point_delay   [POINTS] = '{3,  6,  10, 10, 3,  6,  6,  10, 3,  6,  6, 6, 10, 3,  6};
+  int          point_det_low [POINTS] = '{16, 23, 30, 23, 30, 16, 30, 16, 23, 23, 0, 0, 30, 16, 23};
+  bit          point_write   [POINTS] = '{1,  1,  1,  1,  1,  1,  0,  0,  0,  0,  1, 0, 0,  0,  0};
+  bit          point_id_read [POINTS] = '{0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0, 0, 1,  1,  1};
   logic [15:0] point_addr    [POINTS] = '{16'h0104, 16'h0104, 16'h0104, 16'h0104, 16'h0104, 16'h0104,
-                                          16'h0104, 16'h0104, 16'h0120, 16'h0134, 16'h0104, 16'h0104};
+                                          16'h0104, 16'h0104, 16'h0120, 16'h0134, 16'h0104, 16'h0104,
+                                          16'h0104, 16'h0010, 16'h0110};
 
   localparam logic [31:0] HELD_DATA    = 32'h0000_002B;
   localparam logic [31:0] DROP_DATA    = 32'h0000_0018;
   localparam int          HELD_CYCLES  = 12;
   localparam int          RAISE_CYCLES = 18;
   localparam int          QUIET_CYCLES = 6;
+  localparam int          ID_CYCLES    = RAISE_CYCLES - QUIET_CYCLES - 2;
   localparam int          ACK_LIMIT    = 200;
   localparam int          DRAIN_LIMIT  = 2000;
 
@@ -139,6 +146,12 @@ module port_drop_tb;
   endfunction
 
   function automatic string register_name(logic [15:0] addr);
+    if (addr == ADDR_ID) begin
+      return "ID";
+    end
+    if (addr == ADDR_DET_STATUS) begin
+      return "DET_STATUS";
+    end
     for (int k = 0; k < LANES; k++) begin
       if (addr == addr_track(k)) begin
         return $sformatf("TRACK_CTRL %0d", k);
@@ -312,6 +325,36 @@ module port_drop_tb;
     end
   endtask
 
+  // The reg side answers ID itself, with csr_ack in the cycle after csr_req.
+  // The caller stands at a falling edge, and the read ends QUIET_CYCLES + 2
+  // falling edges later.
+  task automatic host_read_id();
+    bit          acked;
+    logic [31:0] value;
+    realtime     raised_at;
+    realtime     acked_at;
+    int          acks;
+    acks      = ack_total;
+    raised_at = $realtime;
+    host_raise(1'b0, ADDR_ID, '0);
+    host_wait(acked, value, acked_at);
+    if (!acked) begin
+      bench_error($sformatf("no csr_ack for the read of ID after %0d reg_clk cycles", ACK_LIMIT));
+    end else begin
+      if (acked_at - raised_at > 1.5 * reg_period_ns) begin
+        bench_error($sformatf("csr_ack for the read of ID %0d reg_clk cycles after csr_req, expected 1",
+                              $rtoi((acked_at - raised_at) / reg_period_ns + 0.5)));
+      end
+      if (value !== ID_VALUE) begin
+        bench_error($sformatf("ID returned %08h, expected %08h", value, ID_VALUE));
+      end
+    end
+    host_lower();
+    if (acked && ack_total - acks != 1) begin
+      bench_error($sformatf("%0d acknowledges for the read of ID", ack_total - acks));
+    end
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -346,6 +389,7 @@ module port_drop_tb;
     int          delay;
     int          det_low;
     bit          write;
+    bit          id_read;
     logic [15:0] addr;
     bit          control;
     int          errors_before;
@@ -365,6 +409,7 @@ module port_drop_tb;
     delay         = point_delay[index];
     det_low       = point_det_low[index];
     write         = point_write[index];
+    id_read       = point_id_read[index];
     addr          = point_addr[index];
     control       = det_low == 0;
     point_label   = $sformatf("point %0d", index + 1);
@@ -401,7 +446,14 @@ module port_drop_tb;
     csr_addr  = 16'hFFFF;
     repeat (reg_low - 1) @(negedge reg_clk);
     reg_rst_n = 1'b1;
-    repeat (RAISE_CYCLES) @(negedge reg_clk);
+
+    // ID read, the second access still RAISE_CYCLES after reg_rst_n rises
+    if (id_read) begin
+      repeat (ID_CYCLES) @(negedge reg_clk);
+      host_read_id();
+    end else begin
+      repeat (RAISE_CYCLES) @(negedge reg_clk);
+    end
 
     // Second access, then the det_clk reset or the a priori release
     acks = ack_total;
@@ -485,8 +537,8 @@ module port_drop_tb;
       setting = $sformatf("reg_rst_n low %0d cycles, no det_clk reset, a priori %0d cycles after csr_req",
                           reg_low, delay);
     end else begin
-      setting = $sformatf("reg_rst_n low %0d cycles, det_rst_n low %0d det_clk cycles from %0d cycles after csr_req",
-                          reg_low, det_low, delay);
+      setting = $sformatf("reg_rst_n low %0d cycles, %sdet_rst_n low %0d det_clk cycles from %0d cycles after csr_req",
+                          reg_low, id_read ? "ID read, " : "", det_low, delay);
     end
     if (!acked) begin
       outcome = "no csr_ack";

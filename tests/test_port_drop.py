@@ -12,8 +12,9 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 REVB_RTL = "build/revb/source/rtl"
 PATCHES = ROOT / "tests" / "port"
-POINTS = set(range(1, 13))
-RESET_POINTS = set(range(1, 11))
+POINTS = set(range(1, 16))
+ID_READ_POINTS = {13, 14, 15}
+RESET_POINTS = set(range(1, 11)) | ID_READ_POINTS
 
 
 @pytest.fixture(scope="module", autouse=True)
@@ -93,3 +94,16 @@ def test_released_port_fails(released_copy, revision, patches):
     assert set(verdicts) == POINTS
     assert {point for point, verdict in verdicts.items() if verdict != "pass"} == RESET_POINTS
     assert error_points(log) == RESET_POINTS
+
+
+def test_kept_rdata_fails(released_copy):
+    apply_patch(released_copy, "rdata_kept.patch")
+    result, log = port_drop_run(released_copy / "rtl", "base", "0.952", "rdata_kept")
+    assert result.returncode != 0
+    assert log.strip().splitlines()[-1].startswith("BENCH FAIL")
+
+    # Only the points that read ID first see the stale read data.
+    verdicts = point_verdicts(log)
+    assert set(verdicts) == POINTS
+    assert {point for point, verdict in verdicts.items() if verdict != "pass"} == ID_READ_POINTS
+    assert error_points(log) == ID_READ_POINTS
