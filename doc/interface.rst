@@ -46,8 +46,8 @@ register port on the rising edge of reg_clk. A beat is transferred in a cycle
 in which valid and ready are both high. valid must stay high, with the data
 stable, until the beat is taken. ready may change in any cycle; it comes from
 a flop and never depends combinationally on valid. ext_data and ext_step are
-undefined while ext_valid is low, and csr_rdata is undefined without
-csr_ack; they are not reset.
+undefined while ext_valid is low and are not reset. csr_rdata is undefined
+without csr_ack; reg_rst_n clears it.
 
 2. Transfers
 ============
@@ -77,10 +77,11 @@ within a few cycles; no beat is lost or repeated.
 -----------------
 
 The host raises csr_req with csr_write, csr_addr and csr_wdata stable, and
-keeps them stable until csr_ack. The port answers with csr_ack high for one cycle, with csr_rdata on a read, and
-the host lowers csr_req in the cycle after csr_ack or later. The next request
-may be raised in the cycle after csr_req is seen low. Accesses to det-domain
-registers cross to det_clk by a four-phase handshake. The table gives the
+keeps them stable until csr_ack. The port answers with csr_ack high for one
+cycle, with csr_rdata on a read, and the host lowers csr_req in the cycle
+after csr_ack or later. The next request may be raised in the cycle after
+csr_req is seen low. Accesses to det-domain registers cross to det_clk by a
+four-phase handshake. The table gives the
 length of an access from csr_req to the next possible csr_req, with the
 host answering at once. Cycles count from the reg_clk cycle in which
 csr_req rises, as cycle 0. The reg domain answers ID, PORT_STATUS and
