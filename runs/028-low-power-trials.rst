@@ -141,10 +141,39 @@ u_backward.gamma[387] to beta[108], with larger delays on the swapped
 full adders (FAx1, 48 to 55 ps where sign-off's timing gives 34 to
 44 ps). Sign-off's timing of the same engine and path reads +41.8 ps
 along the same cells and +36.7 ps at its worst, and the recovery stage,
-which times SS and FF in one session, read +25 ps. The two timings of the
-layout tool disagree on the recovered cells, and the cause was not
-traced. The base's flat timing agrees with sign-off within a few ps, so
-the recovered engines are not signed off until the two agree.
+which times SS and FF in one session, read +25 ps.
+
+Cause
+-----
+
+The layout tool times the inputs of a gate that carry one signal as
+switching together, by default, and adds delay and
+slew for it, where sign-off's timing reads each arc from the Liberty
+tables alone. In func mode, with scan_en held low, the registers
+u_backward.gamma[387] to gamma[392] hold one value, since their D is tied
+low, so the full adders that two of them feed and the carry chain behind
+are timed as switching together. On u_backward._12650_ the arc from A to
+CON takes 41.7 ps from the table and 10.2 ps more for the joint inputs
+(report_dcalc). The flow's stages, the recovery included, time with
+scan_en free, where those registers are not constant, so the recovery
+moved these adders to RVT on slack that func mode does not have. The
+number of corners loaded plays no part. The finished engine, timed on
+this machine:
+
+=============================================  ==========  ==========
+Session on the finished engine                 Path, ps    Worst, ps
+=============================================  ==========  ==========
+Layout tool, func, own extraction              -86.5       -86.5
+Layout tool, scan_en free, own extraction      +27.3       +25.0
+Layout tool, func, sign-off's parasitics       -74.4
+Same, joint inputs off                         +41.4
+Sign-off's timing, func, its parasitics        +41.6       +36.7
+=============================================  ==========  ==========
+
+Before the recovery, the routed engine reads +32.0 ps in func mode in the
+layout tool, so a recovery that judges its floors in func mode would keep
+these adders where they are. That recovery was not run, since the
+revision was deferred.
 
 Not run
 =======

@@ -111,15 +111,17 @@ byte for byte. detector_1100, the grade of release 1.1 that revision B
 replaces, keeps its throughput row in signoff/pending as released
 (8,123.9 Mb/s, bound by the host's register traffic).
 
-Open, in work: the low-power revision (engine_lp, detector_lp; GRADE=lp,
-flow/lp.mk, specification section 17 to come), not signed off. Its best
+Deferred: the low-power revision (engine_lp, detector_lp; GRADE=lp,
+flow/lp.mk), not signed off and without a specification section. Its best
 engine drew 57.22 mW by sign-off's power check against the goal of
 56.1 mW and the base's 58.13, with +23.2 ps of setup (runs/028), and
 every cell lever together is bounded at 6% of the logic against the 10%
 that the goal needs. Its top routes at +27.7 ps, but the flat timing of
-the recovered engines fails by 86.5 ps in the layout tool's one-corner
-timing where sign-off's reads +36.7 ps on the same path; the cause is not
-traced. CI takes both levels through detailed routing with equivalence.
+the recovered engines fails by 86.5 ps: in func mode the layout tool times
+full adders fed by registers of one constant value as switching together,
+which sign-off's timing does not model (+36.7 ps), and the recovery stage,
+timed with scan_en free, had moved those adders to RVT (runs/028). CI
+takes both levels through detailed routing with equivalence.
 
 ## Weaknesses
 
