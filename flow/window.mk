@@ -83,6 +83,42 @@ port-drop-test:
 	$(MAKE) --no-print-directory port-drop-run PORT_DROP_RTL=$(WINDOW_REVB_RTL) PORT_DROP_REVISION=b PORT_DROP_PERIOD=0.952 PORT_DROP_NAME=revb_952
 
 # ----------------------------------------------------------------------------
+# Register map bench
+# ----------------------------------------------------------------------------
+
+REGISTER_MAP_OUT       = build/register_map
+
+# One run, chosen by these four
+REGISTER_MAP_RTL      ?= rtl
+REGISTER_MAP_REVISION ?= base
+REGISTER_MAP_PERIOD   ?= 0.952
+REGISTER_MAP_NAME     ?= $(REGISTER_MAP_REVISION)
+
+# The reset window bench's file list with this bench in its place
+define register_map_files
+{ $(call window_files,$(1)) | grep -vx 'tb/reset_window_tb\.sv'; echo tb/register_map_tb.sv; }
+endef
+
+register-map-run:
+	mkdir -p $(REGISTER_MAP_OUT)/$(REGISTER_MAP_NAME)
+	$(call register_map_files,$(REGISTER_MAP_RTL)) > $(REGISTER_MAP_OUT)/$(REGISTER_MAP_NAME)/files.f
+	echo $(WINDOW_CELLS) >> $(REGISTER_MAP_OUT)/$(REGISTER_MAP_NAME)/files.f
+	$(SIMULATE) -f $(REGISTER_MAP_OUT)/$(REGISTER_MAP_NAME)/files.f --top register_map_tb --seed 1 \
+	  +revision=$(REGISTER_MAP_REVISION) +period_ns=$(REGISTER_MAP_PERIOD) > $(REGISTER_MAP_OUT)/$(REGISTER_MAP_NAME)/run.log 2>&1; \
+	  status=$$?; grep '^check' $(REGISTER_MAP_OUT)/$(REGISTER_MAP_NAME)/run.log; \
+	  test $$status -eq 0 || { echo "$(REGISTER_MAP_NAME): simulator failed, see $(REGISTER_MAP_OUT)/$(REGISTER_MAP_NAME)/run.log"; exit 1; }
+	tail -1 $(REGISTER_MAP_OUT)/$(REGISTER_MAP_NAME)/run.log | grep -qx 'BENCH PASS' \
+	  || { echo "$(REGISTER_MAP_NAME): no BENCH PASS, see $(REGISTER_MAP_OUT)/$(REGISTER_MAP_NAME)/run.log"; exit 1; }
+	@echo "$(REGISTER_MAP_NAME): BENCH PASS"
+
+# The base at 1.05 GHz and revision B at 1.1 GHz, each with its own access
+# length
+register-map-test:
+	$(MAKE) --no-print-directory revb-source
+	$(MAKE) --no-print-directory register-map-run REGISTER_MAP_RTL=rtl REGISTER_MAP_REVISION=base REGISTER_MAP_PERIOD=0.952 REGISTER_MAP_NAME=base_952
+	$(MAKE) --no-print-directory register-map-run REGISTER_MAP_RTL=$(WINDOW_REVB_RTL) REGISTER_MAP_REVISION=b REGISTER_MAP_PERIOD=0.909 REGISTER_MAP_NAME=revb_909
+
+# ----------------------------------------------------------------------------
 # Verilator
 # ----------------------------------------------------------------------------
 
@@ -106,4 +142,4 @@ window-verilator:
 	  echo "$$revision: BENCH PASS"; \
 	done
 
-.PHONY: window-run window-test window-verilator port-drop-run port-drop-test
+.PHONY: window-run window-test window-verilator port-drop-run port-drop-test register-map-run register-map-test
