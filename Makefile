@@ -106,6 +106,8 @@ ci-function:
 	python3 -m pytest -q tests/test_reset_window.py
 	$(MAKE) -j1 --no-print-directory port-drop-test
 	python3 -m pytest -q tests/test_port_drop.py
+	$(MAKE) -j1 --no-print-directory register-map-test
+	python3 -m pytest -q tests/test_register_map.py
 	$(MAKE) -j1 --no-print-directory reset-sim
 	$(MAKE) -j1 --no-print-directory bench-sim
 
@@ -201,6 +203,7 @@ signoff:
 	$(MAKE) GRADE=compact eco-summed-drop eco-count ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)
 	$(MAKE) window-test
 	$(MAKE) port-drop-test
+	$(MAKE) register-map-test
 	$(MAKE) handoff SIGNOFF_OUT=$(SIGNOFF_OUT)
 
 # One sign-off run a target; a top's run reads its engine's report.

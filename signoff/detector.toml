@@ -33,6 +33,13 @@ top      = "port_drop_tb"
 files    = ["tb/detector_tb_pkg.sv", "tb/port_drop_tb.sv"]
 plusargs = ["+revision=base"]
 
+# The register map, unmapped addresses and access lengths included, which
+# the locked bench reaches only in part; outside a release as above.
+[[extra_bench]]
+top      = "register_map_tb"
+files    = ["tb/detector_tb_pkg.sv", "tb/register_map_tb.sv"]
+plusargs = ["+revision=base"]
+
 # ----------------------------------------------------------------------------
 # Port budgets beside the locked ones
 # ----------------------------------------------------------------------------

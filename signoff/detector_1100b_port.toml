@@ -36,7 +36,7 @@ stage  = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into chains after global placement"
 
 # ----------------------------------------------------------------------------
-# Reset window and port drop benches
+# Reset window, port drop and register map benches
 # ----------------------------------------------------------------------------
 
 [[extra_bench]]
@@ -48,6 +48,11 @@ plusargs = ["+revision=b"]
 top      = "port_drop_tb"
 files    = ["tb/detector_tb_pkg.sv", "tb/port_drop_tb.sv"]
 plusargs = ["+revision=b"]
+
+[[extra_bench]]
+top      = "register_map_tb"
+files    = ["tb/detector_tb_pkg.sv", "tb/register_map_tb.sv"]
+plusargs = ["+revision=b", "+period_ns=0.909"]
 
 # ----------------------------------------------------------------------------
 # Modules kept as written
