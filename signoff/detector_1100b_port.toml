@@ -52,7 +52,7 @@ plusargs = ["+revision=b"]
 [[extra_bench]]
 top      = "register_map_tb"
 files    = ["tb/detector_tb_pkg.sv", "tb/register_map_tb.sv"]
-plusargs = ["+revision=b", "+period_ns=0.909"]
+plusargs = ["+revision=b"]
 
 # ----------------------------------------------------------------------------
 # Modules kept as written
