@@ -96,23 +96,34 @@ module port_drop_tb;
   // A point_id_read point reads ID after reg_rst_n rises, so that a dropped
   // read returning the last read's data in place of zero is caught. Without
   // that read the last data is the zero that the reg_clk reset leaves.
-  localparam int POINTS = 15;
+  //
+  // A point_next point goes on after its sector with a further det_clk
+  // reset, without a reg_clk reset in between. A write to point_next_addr
+  // raised in that reset waits in PENDING, since the reg side cannot see
+  // the det side idle, and then behind the next sector's first beat.
+  localparam int POINTS = 18;
 
-  int          point_reg_low [POINTS] = '{2,  4,  6,  2,  4,  6,  2,  4,  6,  4,  4, 4, 4,  2,  6};
-  int          point_delay   [POINTS] = '{3,  6,  10, 10, 3,  6,  6,  10, 3,  6,  6, 6, 10, 3,  6};
-  int          point_det_low [POINTS] = '{16, 23, 30, 23, 30, 16, 30, 16, 23, 23, 0, 0, 30, 16, 23};
-  bit          point_write   [POINTS] = '{1,  1,  1,  1,  1,  1,  0,  0,  0,  0,  1, 0, 0,  0,  0};
-  bit          point_id_read [POINTS] = '{0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0, 0, 1,  1,  1};
-  logic [15:0] point_addr    [POINTS] = '{16'h0104, 16'h0104, 16'h0104, 16'h0104, 16'h0104, 16'h0104,
-                                          16'h0104, 16'h0104, 16'h0120, 16'h0134, 16'h0104, 16'h0104,
-                                          16'h0104, 16'h0010, 16'h0110};
+  int          point_reg_low   [POINTS] = '{2,  4,  6,  2,  4,  6,  2,  4,  6,  4,  4, 4, 4,  2,  6,  4,  2,  4};
+  int          point_delay     [POINTS] = '{3,  6,  10, 10, 3,  6,  6,  10, 3,  6,  6, 6, 10, 3,  6,  6,  10, 6};
+  int          point_det_low   [POINTS] = '{16, 23, 30, 23, 30, 16, 30, 16, 23, 23, 0, 0, 30, 16, 23, 23, 16, 2};
+  bit          point_write     [POINTS] = '{1,  1,  1,  1,  1,  1,  0,  0,  0,  0,  1, 0, 0,  0,  0,  1,  0,  1};
+  bit          point_id_read   [POINTS] = '{0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0, 0, 1,  1,  1,  0,  1,  0};
+  bit          point_next      [POINTS] = '{0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0, 0, 0,  0,  0,  1,  1,  0};
+  logic [15:0] point_addr      [POINTS] = '{16'h0104, 16'h0104, 16'h0104, 16'h0104, 16'h0104, 16'h0104,
+                                            16'h0104, 16'h0104, 16'h0120, 16'h0134, 16'h0104, 16'h0104,
+                                            16'h0104, 16'h0010, 16'h0110, 16'h0104, 16'h0104, 16'h0104};
+  logic [15:0] point_next_addr [POINTS] = '{16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000,
+                                            16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000,
+                                            16'h0000, 16'h0000, 16'h0000, 16'h0124, 16'h0134, 16'h0000};
 
   localparam logic [31:0] HELD_DATA    = 32'h0000_002B;
   localparam logic [31:0] DROP_DATA    = 32'h0000_0018;
+  localparam logic [31:0] NEXT_DATA    = 32'h0000_0013;
   localparam int          HELD_CYCLES  = 12;
   localparam int          RAISE_CYCLES = 18;
   localparam int          QUIET_CYCLES = 6;
   localparam int          ID_CYCLES    = RAISE_CYCLES - QUIET_CYCLES - 2;
+  localparam int          NEXT_CYCLES  = 4;
   localparam int          ACK_LIMIT    = 200;
   localparam int          DRAIN_LIMIT  = 2000;
 
@@ -126,6 +137,7 @@ module port_drop_tb;
   bit      armed        = 1'b0;
   int      ack_total    = 0;
   bit      ack_before   = 1'b0;
+  realtime ack_last_at  = 0.0;
 
   function automatic void bench_error(string message);
     error_count++;
@@ -257,6 +269,7 @@ module port_drop_tb;
           bench_error("unknown value on csr_ack");
         end else if (csr_ack) begin
           ack_total++;
+          ack_last_at = $realtime;
           if (!reg_rst_n) begin
             bench_error("csr_ack high while reg_clk is in reset");
           end
@@ -381,6 +394,104 @@ module port_drop_tb;
   endtask
 
   // ==========================================================================
+  // Sector end
+  // ==========================================================================
+
+  task automatic sector_end();
+    int cycles;
+    cycles = 0;
+    while ((ext_beats < SECTOR_BEATS || smp_beat < SECTOR_BEATS || apr_beat < SECTOR_BEATS)
+           && cycles < DRAIN_LIMIT) begin
+      @(posedge det_clk);
+      cycles++;
+    end
+    if (cycles == DRAIN_LIMIT) begin
+      bench_error($sformatf("sector not finished after %0d det_clk cycles: %0d sample, %0d a priori and %0d extrinsic beats",
+                            DRAIN_LIMIT, smp_beat, apr_beat, ext_beats));
+    end
+    repeat (20) @(posedge det_clk);
+    if (ext_beats != SECTOR_BEATS) begin
+      bench_error($sformatf("%0d extrinsic beats, expected %0d", ext_beats, SECTOR_BEATS));
+    end
+  endtask
+
+  // ==========================================================================
+  // Next sector
+  // ==========================================================================
+
+  // det_rst_n stays low for twice NEXT_CYCLES reg_clk cycles and the write
+  // rises halfway, clear of the free-outcome windows at both edges. The
+  // write must wait for the a priori release, be done and read back.
+  task automatic next_sector(input logic [15:0] addr, output string outcome);
+    int          acks;
+    bit          acked;
+    logic [31:0] value;
+    logic [31:0] readback;
+    realtime     acked_at;
+    realtime     released_at;
+
+    // det_clk reset, a priori held
+    apriori_on = 1'b0;
+    settle();
+    det_rst_n = 1'b0;
+    ext_beats = 0;
+
+    // Write raised in the reset
+    repeat (NEXT_CYCLES) @(negedge reg_clk);
+    acks = ack_total;
+    host_raise(1'b1, addr, NEXT_DATA);
+    repeat (NEXT_CYCLES) @(negedge reg_clk);
+    settle();
+    det_rst_n = 1'b1;
+
+    // First beat taken, then the a priori release
+    repeat (HELD_CYCLES) @(negedge reg_clk);
+    settle();
+    if (smp_beat == 0) begin
+      bench_error("the next sector's first sample beat was not taken");
+    end
+    released_at = $realtime;
+    apriori_on  = 1'b1;
+
+    if (ack_total != acks) begin
+      acked    = 1'b1;
+      acked_at = ack_last_at;
+      bench_error($sformatf("write of %s acknowledged at %0.3f ns, before the a priori release at %0.3f ns",
+                            register_name(addr), acked_at, released_at));
+    end else begin
+      host_wait(acked, value, acked_at);
+      if (!acked) begin
+        bench_error($sformatf("no csr_ack for the write of %s after %0d reg_clk cycles",
+                              register_name(addr), ACK_LIMIT));
+      end
+    end
+    host_lower();
+    if (acked && ack_total - acks != 1) begin
+      bench_error($sformatf("%0d acknowledges for the write of %s", ack_total - acks, register_name(addr)));
+    end
+
+    // Outcome
+    host_read(addr, readback);
+    if (readback !== NEXT_DATA) begin
+      bench_error($sformatf("%s reads %0d after the write in the det_clk reset, expected %0d",
+                            register_name(addr), readback, NEXT_DATA));
+    end
+    sector_end();
+
+    if (!acked) begin
+      outcome = "no csr_ack";
+    end else if (acked_at < released_at) begin
+      outcome = $sformatf("csr_ack %0.1f ns before the release, reads %0d, expected %0d", released_at - acked_at,
+                          readback, NEXT_DATA);
+    end else begin
+      outcome = $sformatf("csr_ack %0.1f ns after the release, reads %0d, expected %0d", acked_at - released_at,
+                          readback, NEXT_DATA);
+    end
+    outcome = $sformatf("then write of %s in a det_clk reset of %0d reg_clk cycles, %s", register_name(addr),
+                        2 * NEXT_CYCLES, outcome);
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -390,7 +501,9 @@ module port_drop_tb;
     int          det_low;
     bit          write;
     bit          id_read;
+    bit          next;
     logic [15:0] addr;
+    logic [15:0] next_addr;
     bit          control;
     int          errors_before;
     int          acks;
@@ -404,13 +517,16 @@ module port_drop_tb;
     realtime     released_at;
     string       setting;
     string       outcome;
+    string       next_outcome;
 
     reg_low       = point_reg_low[index];
     delay         = point_delay[index];
     det_low       = point_det_low[index];
     write         = point_write[index];
     id_read       = point_id_read[index];
+    next          = point_next[index];
     addr          = point_addr[index];
+    next_addr     = point_next_addr[index];
     control       = det_low == 0;
     point_label   = $sformatf("point %0d", index + 1);
     errors_before = error_count;
@@ -516,20 +632,12 @@ module port_drop_tb;
                             OFFSET_RESET, control ? $sformatf(" or %0d", HELD_DATA) : ""));
     end
 
-    // Sector end
-    cycles = 0;
-    while ((ext_beats < SECTOR_BEATS || smp_beat < SECTOR_BEATS || apr_beat < SECTOR_BEATS)
-           && cycles < DRAIN_LIMIT) begin
-      @(posedge det_clk);
-      cycles++;
-    end
-    if (cycles == DRAIN_LIMIT) begin
-      bench_error($sformatf("sector not finished after %0d det_clk cycles: %0d sample, %0d a priori and %0d extrinsic beats",
-                            DRAIN_LIMIT, smp_beat, apr_beat, ext_beats));
-    end
-    repeat (20) @(posedge det_clk);
-    if (ext_beats != SECTOR_BEATS) begin
-      bench_error($sformatf("%0d extrinsic beats, expected %0d", ext_beats, SECTOR_BEATS));
+    // Sector end, then the next sector
+    sector_end();
+    next_outcome = "";
+    if (next) begin
+      next_sector(next_addr, next_outcome);
+      next_outcome = $sformatf("%s, ", next_outcome);
     end
 
     // Report
@@ -547,8 +655,8 @@ module port_drop_tb;
                           acked_at - released_at, control ? "the release" : "det_rst_n rose",
                           write ? "reads" : "returns", readback, expected);
     end
-    $display("point %0d: %s, %s of %s, %s, %s", index + 1, setting, write ? "write" : "read",
-             register_name(addr), outcome, error_count == errors_before ? "pass" : "fail");
+    $display("point %0d: %s, %s of %s, %s, %s%s", index + 1, setting, write ? "write" : "read",
+             register_name(addr), outcome, next_outcome, error_count == errors_before ? "pass" : "fail");
     point_label = "";
   endtask
 

@@ -12,9 +12,12 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 REVB_RTL = "build/revb/source/rtl"
 PATCHES = ROOT / "tests" / "port"
-POINTS = set(range(1, 16))
-ID_READ_POINTS = {13, 14, 15}
-RESET_POINTS = set(range(1, 11)) | ID_READ_POINTS
+POINTS = set(range(1, 19))
+CONTROL_POINTS = {11, 12}
+ID_READ_POINTS = {13, 14, 15, 17}
+NEXT_POINTS = {16, 17}
+SHORT_RESET_POINTS = {18}
+RESET_POINTS = POINTS - CONTROL_POINTS
 
 
 @pytest.fixture(scope="module", autouse=True)
@@ -23,12 +26,24 @@ def revb_source():
     assert result.returncode == 0, result.stdout + result.stderr
 
 
-@pytest.fixture
-def released_copy():
+def rtl_copy(source, prefix):
     build = ROOT / "build"
     build.mkdir(exist_ok=True)
-    folder = Path(tempfile.mkdtemp(prefix="port_released_", dir=build))
-    shutil.copytree(ROOT / "rtl", folder / "rtl")
+    folder = Path(tempfile.mkdtemp(prefix=prefix, dir=build))
+    shutil.copytree(ROOT / source, folder / "rtl")
+    return folder
+
+
+@pytest.fixture
+def released_copy():
+    folder = rtl_copy("rtl", "port_released_")
+    yield folder
+    shutil.rmtree(folder)
+
+
+@pytest.fixture
+def revb_copy():
+    folder = rtl_copy(REVB_RTL, "port_revb_")
     yield folder
     shutil.rmtree(folder)
 
@@ -64,6 +79,16 @@ def error_points(log):
         if line.startswith("ERROR at") and ": point " in line:
             points.add(int(line.split(": point ")[1].split(":")[0]))
     return points
+
+
+def failing_points(result, log):
+    assert result.returncode != 0
+    assert log.strip().splitlines()[-1].startswith("BENCH FAIL")
+    verdicts = point_verdicts(log)
+    assert set(verdicts) == POINTS
+    failing = {point for point, verdict in verdicts.items() if verdict != "pass"}
+    assert error_points(log) == failing
+    return failing
 
 
 @pytest.mark.parametrize("period", ["0.952", "0.909"])
@@ -107,3 +132,42 @@ def test_kept_rdata_fails(released_copy):
     assert set(verdicts) == POINTS
     assert {point for point, verdict in verdicts.items() if verdict != "pass"} == ID_READ_POINTS
     assert error_points(log) == ID_READ_POINTS
+
+
+@pytest.mark.parametrize("period", ["0.952", "0.909"])
+def test_kept_drop_flag_fails_revb(revb_copy, period):
+    apply_patch(revb_copy, "dropped_kept_revb.patch")
+    result, log = port_drop_run(revb_copy / "rtl", "b", period, f"dropped_kept_revb_{period[2:]}")
+
+    # Revision B raises the read-backs across from IDLE, past the flag, so
+    # only the write that waits in PENDING in a later det_clk reset sees it.
+    assert failing_points(result, log) == NEXT_POINTS
+
+
+def test_kept_drop_flag_fails_base(released_copy):
+    apply_patch(released_copy, "dropped_kept_revb.patch")
+    result, log = port_drop_run(released_copy / "rtl", "base", "0.952", "dropped_kept_base")
+
+    # The base sends every det-domain access through PENDING, so every
+    # read-back after a drop fails as well.
+    assert failing_points(result, log) == RESET_POINTS
+
+
+@pytest.mark.parametrize("period", ["0.952", "0.909"])
+def test_dropped_to_idle_fails_revb(revb_copy, period):
+    apply_patch(revb_copy, "dropped_idle_revb.patch")
+    result, log = port_drop_run(revb_copy / "rtl", "b", period, f"dropped_idle_revb_{period[2:]}")
+
+    # Only a short det_clk reset lets IDLE see the det side idle again
+    # before cross_live rises.
+    assert failing_points(result, log) == SHORT_RESET_POINTS
+
+
+def test_dropped_to_idle_passes_base(released_copy):
+    apply_patch(released_copy, "dropped_idle_revb.patch")
+    result, log = port_drop_run(released_copy / "rtl", "base", "0.952", "dropped_idle_base")
+
+    # The base's IDLE sends the dropped access back to PENDING.
+    assert result.returncode == 0
+    assert log.strip().splitlines()[-1] == "BENCH PASS"
+    assert point_verdicts(log) == {point: "pass" for point in POINTS}
