@@ -107,6 +107,10 @@ Run    Level           Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC 
 029    detector_1100b  slack chk  +19.7      --         +9.1      --        not run  --
 029    detector_comp.  route      +13.0      0.0        +9.5      0         0        --
 029    detector_comp.  slack chk  +0.7       --         +9.3      --        not run  --
+030    detector        sign-off   +48.4      0.0        +9.9      --        0        1,352
+030    detector_1100   sign-off   +19.8      0.0        +9.1      --        0        1,371
+030    detector_1100b  sign-off   +19.7      0.0        +9.1      --        0        1,372
+030    detector_comp.  sign-off   +0.7       0.0        +9.3      --        0        1,346
 =====  ==============  =========  =========  =========  ========  ========  =======  =======
 
 A dash marks a figure that the run's reports did not keep. Runs 003 and 005

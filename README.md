@@ -17,11 +17,11 @@ the central column ([engine](doc/images/engine.svg); compact
 ## Parts
 
 Five parts ship. Every top carries the register port as mended after
-release 1.4 (specification, section 8; runs/029). The tops' figures come
-from sign-off runs with --record on commit f46a15d, the engines' from the
-release run on commit 4fa868b, whose engines are release 1.4's GDS byte
-for byte. No release run has been made of the mended parts yet. Earlier
-releases and their full tables are in
+release 1.4 (specification, section 8; runs/029). The figures come from
+one make signoff with --record on the layouts of commit f46a15d, whose
+engines are release 1.4's GDS byte for byte, with the benches and
+configurations of commit 8dd4f63 (runs/030). No release run has been made
+of the mended parts yet. Earlier releases and their full tables are in
 [doc/release_history.rst](doc/release_history.rst).
 
 **Base revision**, 1.05 GHz, frozen at f7562f4 but for the register port
@@ -32,7 +32,7 @@ releases and their full tables are in
 | Throughput, latency (workload) | at least 8,400 Mb/s, at most 210 cycles | 8,403.4 Mb/s, 208 cycles |
 | Setup, hold, engine and top | not negative, every mode and corner | +34.8 / +8.3 ps, +48.4 / +9.9 ps |
 | Die | 524.502 x 131.220 um, 4:1 | 68,825 um2 |
-| Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.35%, 0.93%, summed not yet read on the mended top |
+| Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.35%, 0.93%, 1.27% |
 | SLVT, DRC, equivalence | at most 32% | 15.9% / 6.2% placed; none; both levels |
 
 **ECO revision**, the base with a 3-bit suspension field in each engine's
@@ -54,7 +54,7 @@ a register access one reg_clk cycle shorter, patched into the routed top
 | Throughput, latency at 0.909 ns | at least 8,800 Mb/s, at most 210 cycles | 8,800.9 Mb/s, 208 cycles |
 | Setup, hold, engine and top | not negative, every mode and corner | +36.8 / +9.8 ps, +19.7 / +9.1 ps |
 | Cells added, removed, moved at the top | at most 40, none moved | 6, 0, 0 |
-| Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.37%, 0.96% and 1.32% (release 1.4), not yet read on the mended top |
+| Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.37%, 0.96%, 1.32% |
 
 **Compact derivative**, the base in a shorter strip, configurations
 engine_compact and detector_compact (section 16, runs/023 to runs/025).
@@ -65,7 +65,7 @@ engine_compact and detector_compact (section 16, runs/023 to runs/025).
 | Throughput, latency (workload) | at least 8,400 Mb/s, at most 210 cycles | 8,403.4 Mb/s, 208 cycles |
 | Setup, hold, engine and top | not negative, every mode and corner | +31.8 / +8.7 ps, +0.7 / +9.3 ps |
 | Flat setup, hold | not negative, func and shift | +17.8 / +9.3 ps, port registers within 19.4 ps |
-| Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.35%, 0.86% and 1.20% (release 1.4), not yet read on the mended top |
+| Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.35%, 0.86%, 1.20% |
 | SLVT share | at most 32% | 19.0% engine routed, 7.2% top placed |
 | Layers, pins | M1 to M7 signals, pins N/S/W by lane | as specified |
 | Scan shift, equivalence, DRC | every chain; proven; none | every chain; both levels; none |
@@ -85,29 +85,18 @@ detector_eco_compact (section 16.6, runs/026 and runs/027).
 
 ## Status
 
-The mended register port is not yet signed off. On commit f46a15d every
-top was laid out again and its routed netlist proven equal to its RTL,
-the route gates, floorplan checks, flat timing and scan shift of every
-revision pass, the locked bench passes on the base at 0.952 and 0.909 ns
-and on revision B at 0.909 ns, and the port drop and reset window benches
-pass on both revisions (runs/029). The top sign-off runs on that commit
-are incomplete. detector passed 28 checks with --record and failed only
-levels, since the engines' reports (the release run on 4fa868b, same
-engine GDS) predate the change to csr_det_domain.sv, which the engines'
-configurations also list. The runs of detector_compact, detector_1100b,
-detector_eco_compact and detector_1100 were stopped, two by the memory
-limit with six runs side by side, after every check they reached had
-passed (23 to 26 each, slack among them). The engines need fresh
-sign-off runs on f46a15d and every top a whole run after them.
-runs/signoff.csv holds detector's figures from f46a15d; the other tops'
-rows are from the first mend's layouts (commit aa2e861) and need
-recording again. The top setup figures in the tables above come from the
-slack checks of these runs.
+Signed off (runs/030): engine, engine_eco, engine_1100, engine_compact,
+engine_eco_compact, detector, detector_eco, detector_1100b,
+detector_compact and detector_eco_compact, SIGNOFF PASS each in the make
+signoff with --record, whose own checks all passed (flat timing, summed
+drop, ECO counts, revision B's checks, route gates, equivalence, scan
+shift, reset simulation, the reset window and port drop benches, the
+hand-off folders). The register map bench joined make signoff while that
+make ran, and passed in a run of its own. The runs were not made with
+--release, and no release has been cut of the mended parts.
 
-The engines are release 1.4's, signed off with --release in the run on
-4fa868b (engine, engine_eco, engine_1100, engine_compact and
-engine_eco_compact, SIGNOFF PASS), and make release-gds rebuilds them
-byte for byte. detector_1100, the grade of release 1.1 that revision B
+The engines are release 1.4's, and make release-gds rebuilds them byte
+for byte. detector_1100, the grade of release 1.1 that revision B
 replaces, keeps its throughput row in signoff/pending as released
 (8,123.9 Mb/s, bound by the host's register traffic).
 
@@ -133,7 +122,9 @@ takes both levels through detailed routing with equivalence.
   1.4's GDS and their draws: 64.7% of the base engine, 62.8% of the
   grade's engine, 71.2% of the compact engine and 66.7% of the compact ECO
   engine (runs/018, 020, 024, 026). The mended tops have only their
-  sign-off draw each, 149 of 742 windows of the base top (runs/029); the other mended tops have none yet. The other windows were not checked.
+  sign-off draws: 149 of 742 windows of the base, ECO and grade tops,
+  130 of 650 of the compact tops (runs/030). The other windows were not
+  checked.
 - The memories have typical-only timing views, so power and drop are
   estimates.
 - The hand-off views time scan_en at det_clk, and at SS the top needs it
@@ -148,16 +139,15 @@ takes both levels through detailed routing with equivalence.
 - Register port mutants of revision B leave survivors that no port shows
   (tb/README.rst); they are not rows of tb/pending, which sign-off refuses
   beside signoff/pending, and part of each draw falls in detector.sv,
-  since the top module cannot be kept out. With the mended port, the base
-  configuration's draw leaves one survivor in the drop path
-  (csr_reg_domain.sv line 136, the arm 'if (dropped)' never taken), which
-  the locked bench does not raise. The port drop bench runs as an extra
-  bench, which sign-off counts outside a release only, and it does not
-  catch this one either (runs/029): the reg_clk reset before each of its
-  drops leaves the read data at zero already.
+  since the top module cannot be kept out. The port drop and register
+  map benches catch the drop arm's mutant (csr_reg_domain.sv line 136)
+  and the decode's (line 82), but they run as extra benches of detector
+  and detector_1100b_port only, and sign-off counts extra benches outside
+  a release only. The draws of the other four top configurations, which
+  run the locked bench alone, keep both survivors (runs/030).
 - The compact top keeps +0.7 ps of setup at SS in sign-off's slack check
-  (+13.0 ps at the route gate, +17.8 ps in flat timing), on apr_valid into
-  the a priori skid; the mended base top keeps +48.4 ps.
+  (+13.0 ps at the route gate, +17.8 ps in flat timing), on the port path
+  from apr_step[7] into the a priori skid; the base top keeps +48.4 ps.
 - The compact ECO engine keeps +18.1 ps of setup at SS, 13.7 ps less than
   the compact engine, since the patch's compare lies on the first-step
   path into the timing-error registers (runs/026).
@@ -174,10 +164,10 @@ equivalence use the team's tools, listed with their steps in
 [tools/README.rst](tools/README.rst).
 
 The test command, which CI runs, is `make ci`: the model's tests, the
-benches (the reset window and port drop benches among them), and the base,
-grade, compact derivative and low-power revision through detailed routing
-with the route gate, equivalence and the ECO stages, the compact
-derivative's ECO stage included.
+benches (the reset window, port drop and register map benches among them),
+and the base, grade, compact derivative and low-power revision through
+detailed routing with the route gate, equivalence and the ECO stages, the
+compact derivative's ECO stage included.
 
 | Command | What it does |
 |---|---|
