@@ -1113,11 +1113,27 @@ module detector_tb;
 
   // One register access. It returns at the falling edge at which the next
   // request may rise.
+  // Interface 3: a det-domain access raised within two reg_clk cycles after
+  // det_rst_n falls is done or not done, which is free
+  realtime host_raise_time = 0.0;
+  realtime det_fall_time   = -1.0;
+
+  function automatic bit free_at_reset(logic [15:0] addr);
+    bit det_address;
+    det_address = addr == ADDR_DET_STATUS || addr == ADDR_TRACK_ALL || addr == ADDR_OFFSET_ALL;
+    for (int k = 0; k < LANES; k++) begin
+      det_address |= addr == addr_track(k) || addr == addr_offset(k);
+    end
+    return det_address && det_fall_time >= 0.0 && host_raise_time >= det_fall_time
+        && host_raise_time - det_fall_time <= 2.0 * reg_period_ns;
+  endfunction
+
   task automatic host_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
                              input int reset_after, input int reset_cycles,
                              output bit acked, output logic [31:0] value);
     int cycles;
     int waited;
+    host_raise_time = $realtime;
     csr_req   = 1'b1;
     csr_write = write;
     csr_addr  = addr;
@@ -1161,7 +1177,17 @@ module detector_tb;
     @(negedge reg_clk);
   endtask
 
+  // A pass whose write was raised within the window after a det_clk reset
+  // may have been dropped, so the pass is made again.
   task automatic host_settings(int job);
+    bit again;
+    do begin
+      host_settings_pass(job, again);
+    end while (again);
+  endtask
+
+  task automatic host_settings_pass(int job, output bit again);
+    bit         window_hit;
     logic       track  [LANES];
     logic [5:0] offset [LANES];
     int         track_changes;
@@ -1189,19 +1215,22 @@ module detector_tb;
     end
     track_same  = track[1] == track[0] && track[2] == track[0] && track[3] == track[0];
     offset_same = offset[1] == offset[0] && offset[2] == offset[0] && offset[3] == offset[0];
-    all_acked = 1'b1;
+    all_acked  = 1'b1;
+    window_hit = 1'b0;
 
     // Tracking enables
     if (track_same && track_changes > 1) begin
       host_access(1'b1, ADDR_TRACK_ALL, {31'b0, track[0]}, 0, 0, acked, value);
       all_acked &= acked;
-      model_write(ADDR_TRACK_ALL, {31'b0, track[0]}, acked && generation == start_generation);
+      window_hit |= free_at_reset(ADDR_TRACK_ALL);
+      model_write(ADDR_TRACK_ALL, {31'b0, track[0]}, acked && generation == start_generation && !free_at_reset(ADDR_TRACK_ALL));
     end else begin
       for (int k = 0; k < LANES; k++) begin
         if (!model_track_known[k] || model_track[k] !== track[k]) begin
           host_access(1'b1, addr_track(k), {31'b0, track[k]}, 0, 0, acked, value);
           all_acked &= acked;
-          model_write(addr_track(k), {31'b0, track[k]}, acked && generation == start_generation);
+          window_hit |= free_at_reset(addr_track(k));
+          model_write(addr_track(k), {31'b0, track[k]}, acked && generation == start_generation && !free_at_reset(addr_track(k)));
         end
       end
     end
@@ -1210,13 +1239,15 @@ module detector_tb;
     if (offset_same && offset_changes > 1) begin
       host_access(1'b1, ADDR_OFFSET_ALL, {26'b0, offset[0]}, 0, 0, acked, value);
       all_acked &= acked;
-      model_write(ADDR_OFFSET_ALL, {26'b0, offset[0]}, acked && generation == start_generation);
+      window_hit |= free_at_reset(ADDR_OFFSET_ALL);
+      model_write(ADDR_OFFSET_ALL, {26'b0, offset[0]}, acked && generation == start_generation && !free_at_reset(ADDR_OFFSET_ALL));
     end else begin
       for (int k = 0; k < LANES; k++) begin
         if (!model_offset_known[k] || model_offset[k] !== offset[k]) begin
           host_access(1'b1, addr_offset(k), {26'b0, offset[k]}, 0, 0, acked, value);
           all_acked &= acked;
-          model_write(addr_offset(k), {26'b0, offset[k]}, acked && generation == start_generation);
+          window_hit |= free_at_reset(addr_offset(k));
+          model_write(addr_offset(k), {26'b0, offset[k]}, acked && generation == start_generation && !free_at_reset(addr_offset(k)));
         end
       end
     end
@@ -1225,15 +1256,20 @@ module detector_tb;
     if (settings_readback) begin
       for (int k = 0; k < LANES; k++) begin
         host_access(1'b0, addr_track(k), '0, 0, 0, acked, value);
-        model_check_read(addr_track(k), value, 1'b0);
+        if (!(free_at_reset(addr_track(k)) && value === '0)) begin
+          model_check_read(addr_track(k), value, 1'b0);
+        end
         host_access(1'b0, addr_offset(k), '0, 0, 0, acked, value);
-        model_check_read(addr_offset(k), value, 1'b0);
+        if (!(free_at_reset(addr_offset(k)) && value === '0)) begin
+          model_check_read(addr_offset(k), value, 1'b0);
+        end
       end
     end
 
-    if (all_acked && generation == start_generation) begin
+    if (all_acked && generation == start_generation && !window_hit) begin
       job_settings_generation[job] = start_generation;
     end
+    again = window_hit && generation == start_generation;
   endtask
 
   task automatic host_execute(csr_op_t op);
@@ -1243,6 +1279,7 @@ module detector_tb;
     int          count_low;
     int          count_high;
     logic [15:0] count;
+    bit          dropped_free;
 
     model_follow_generation();
     start_generation = generation;
@@ -1286,7 +1323,7 @@ module detector_tb;
       OP_WRITE: begin
         host_access(1'b1, op.addr, op.data, op.reset_after, op.reset_cycles, acked, value);
         model_follow_generation();
-        model_write(op.addr, op.data, acked && generation == start_generation);
+        model_write(op.addr, op.data, acked && generation == start_generation && !free_at_reset(op.addr));
         if (!acked && op.reset_after == 0) begin
           bench_error($sformatf("write of %08h to %04h was not acknowledged", op.data, op.addr));
         end
@@ -1296,13 +1333,16 @@ module detector_tb;
         host_access(1'b0, op.addr, '0, op.reset_after, op.reset_cycles, acked, value);
         count_high = first_beats_taken;
         model_follow_generation();
-        if (acked && op.kind == OP_READ && value !== op.data) begin
+        // A read raised within the window after a det_clk reset may return
+        // zero, not done.
+        dropped_free = acked && free_at_reset(op.addr) && value === '0;
+        if (acked && !dropped_free && op.kind == OP_READ && value !== op.data) begin
           bench_error($sformatf("read of %04h returned %08h, expected %08h", op.addr, value, op.data));
         end
-        if (acked && op.kind == OP_READ_MODEL) begin
+        if (acked && !dropped_free && op.kind == OP_READ_MODEL) begin
           model_check_read(op.addr, value, generation == start_generation);
         end
-        if (acked && op.kind == OP_STATUS) begin
+        if (acked && !dropped_free && op.kind == OP_STATUS) begin
           count = value[31:16];
           if ((value & STATUS_FLAGS) !== (op.data & STATUS_FLAGS)) begin
             bench_error($sformatf("DET_STATUS flags %04h, expected %04h", value[15:0], op.data[15:0]));
@@ -1493,6 +1533,7 @@ module detector_tb;
       resume_job  = (smp_beat == 0) ? smp_job : smp_job + 1;
     end
     det_rst_n = 1'b0;
+    det_fall_time = $realtime;
     generation++;
     det_resets++;
   endtask
