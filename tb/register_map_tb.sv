@@ -471,7 +471,7 @@ module register_map_tb;
     expect_read(ADDR_PORT_STATUS, 1'b0, 32'd0, "after det_clk reset");
     model_reset();
 
-    // The det side holds cross_live low for 16 det_clk cycles after release,
+    // The det side holds cross_live low for 32 det_clk cycles after release,
     // so the next det-domain access keeps clear of that.
     repeat (8) @(negedge reg_clk);
     check_end($sformatf("reads 1 from %0.1f ns after det_rst_n falls and 0 from %0.1f ns after it rises, ID in reset",

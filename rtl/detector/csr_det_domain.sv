@@ -52,9 +52,9 @@ module csr_det_domain
   state_t               state;
   state_t               state_next;
   logic                 req_sync;
-  logic [1:0]           startup;
-  logic [3:0]           live_count;
-  logic                 live_done;
+  logic [4:0]           startup;
+  logic                 settled;
+  logic                 started;
   logic [1:0]           read_wait;
 
   logic                 access_write;
@@ -78,28 +78,25 @@ module csr_det_domain
     .q     (req_sync)
   );
 
-  // A request that is still high when the synchronizer has settled after a
-  // reset was raised before or during that reset. It is acknowledged
-  // without being done, so that it is never done twice.
-  //
-  // cross_live stays low for 16 cycles after release, longer than a reg_clk
-  // period (10 ns in shift) at either det_clk grade, and 14 cycles beyond
-  // the rise of cross_idle. The reg side therefore sees every det_clk
-  // reset, however short, no later than it sees the det side idle after
-  // it, and drops the access that waits in PENDING.
+  // STARTUP lasts 32 cycles after release with cross_idle and cross_live
+  // low, and a request still high at its end is acknowledged without being
+  // done. The reg side can raise a request across up to two reg_clk edges
+  // after det_rst_n falls, before its synchronizers show the reset, and that
+  // request must be dropped however short the reset is. Two reg_clk periods
+  // (10 ns in shift) and the synchronizers take under 24 ns, and STARTUP
+  // ends at least 34 cycles (30.9 ns at 0.909 ns) after the fall. Every
+  // request raised later has seen the det side in reset and waits for
+  // cross_idle, so it is done.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      startup    <= 2'b00;
-      live_count <= 4'd0;
-    end else begin
-      startup <= {startup[0], 1'b1};
-      if (!live_done) begin
-        live_count <= live_count + 4'd1;
-      end
+      startup <= 5'd0;
+    end else if (!started) begin
+      startup <= startup + 5'd1;
     end
   end
 
-  assign live_done = live_count == 4'd15;
+  assign settled = startup >= 5'd2;
+  assign started = startup == 5'd31;
 
   // address decode
   assign status_hit    = access_addr == 16'h0010;
@@ -125,9 +122,9 @@ module csr_det_domain
     state_next = state;
     case (state)
       STARTUP: begin
-        if (startup[1] && req_sync) begin
+        if (started && req_sync) begin
           state_next = ACK;
-        end else if (startup[1]) begin
+        end else if (started) begin
           state_next = IDLE;
         end
       end
@@ -173,7 +170,7 @@ module csr_det_domain
       state      <= state_next;
       cross_ack  <= state_next == ACK;
       cross_idle <= state_next == IDLE;
-      cross_live <= live_done;
+      cross_live <= state_next != STARTUP;
     end
   end
 
@@ -237,7 +234,7 @@ module csr_det_domain
       if (state == READ_WAIT) begin
         cross_rdata <= engine_rdata;
       end
-    end else if (rst_n && !req_sync && (state != STARTUP || startup[1])) begin
+    end else if (rst_n && !req_sync && (state != STARTUP || settled)) begin
       cross_rdata <= 32'd0;
     end
   end

@@ -101,8 +101,10 @@ module csr_reg_domain #(
   //
   // A det_clk reset while an access waits in PENDING drops it, since the
   // det side cannot tell a waiting access from a new one after its reset.
-  // cross_live stays low for 16 det_clk cycles after any det_clk reset, so
+  // cross_live stays low for 32 det_clk cycles after any det_clk reset, so
   // the reg side sees it fall before it can see the det side idle again.
+  // A request that goes across before the synchronizers show the reset
+  // reaches the det side while it starts up, and is dropped there.
   // live_seen is sampled from the first PENDING cycle on, so that an
   // access raised while the det side is already seen in reset waits for it.
   always_ff @(posedge clk) begin
