@@ -111,16 +111,16 @@
            model_track_known[k] = 1'b1;
          end
        end
-@@ -1162,7 +1165,7 @@
-   endtask
+@@ -1188,7 +1191,7 @@
  
-   task automatic host_settings(int job);
+   task automatic host_settings_pass(int job, output bit again);
+     bit         window_hit;
 -    logic       track  [LANES];
 +    logic [3:0] track  [LANES];
      logic [5:0] offset [LANES];
      int         track_changes;
      int         offset_changes;
-@@ -1178,7 +1181,7 @@
+@@ -1204,7 +1207,7 @@
      track_changes  = 0;
      offset_changes = 0;
      for (int k = 0; k < LANES; k++) begin
@@ -129,27 +129,29 @@
        offset[k] = jobs[job].settings[8 * k +: 6];
        if (!model_track_known[k] || model_track[k] !== track[k]) begin
          track_changes++;
-@@ -1193,15 +1196,15 @@
+@@ -1220,17 +1223,17 @@
  
      // Tracking enables
      if (track_same && track_changes > 1) begin
 -      host_access(1'b1, ADDR_TRACK_ALL, {31'b0, track[0]}, 0, 0, acked, value);
 +      host_access(1'b1, ADDR_TRACK_ALL, {28'b0, track[0]}, 0, 0, acked, value);
        all_acked &= acked;
--      model_write(ADDR_TRACK_ALL, {31'b0, track[0]}, acked && generation == start_generation);
-+      model_write(ADDR_TRACK_ALL, {28'b0, track[0]}, acked && generation == start_generation);
+       window_hit |= free_at_reset(ADDR_TRACK_ALL);
+-      model_write(ADDR_TRACK_ALL, {31'b0, track[0]}, acked && generation == start_generation && !free_at_reset(ADDR_TRACK_ALL));
++      model_write(ADDR_TRACK_ALL, {28'b0, track[0]}, acked && generation == start_generation && !free_at_reset(ADDR_TRACK_ALL));
      end else begin
        for (int k = 0; k < LANES; k++) begin
          if (!model_track_known[k] || model_track[k] !== track[k]) begin
 -          host_access(1'b1, addr_track(k), {31'b0, track[k]}, 0, 0, acked, value);
 +          host_access(1'b1, addr_track(k), {28'b0, track[k]}, 0, 0, acked, value);
            all_acked &= acked;
--          model_write(addr_track(k), {31'b0, track[k]}, acked && generation == start_generation);
-+          model_write(addr_track(k), {28'b0, track[k]}, acked && generation == start_generation);
+           window_hit |= free_at_reset(addr_track(k));
+-          model_write(addr_track(k), {31'b0, track[k]}, acked && generation == start_generation && !free_at_reset(addr_track(k)));
++          model_write(addr_track(k), {28'b0, track[k]}, acked && generation == start_generation && !free_at_reset(addr_track(k)));
          end
        end
      end
-@@ -1504,7 +1507,7 @@
+@@ -1545,7 +1548,7 @@
    endtask
  
    function automatic logic [31:0] track_of(int job, int engine);
@@ -158,7 +160,7 @@
    endfunction
  
    function automatic logic [31:0] offset_of(int job, int engine);
-@@ -1559,6 +1562,10 @@
+@@ -1600,6 +1603,10 @@
    // pause          pause inside a sector
    // flags          R7 a priori pairing and framing, erase and known flags,
    //                equivalent a priori encodings
@@ -169,7 +171,7 @@
    //
    // Every run covers R1 forward buffer read before written, since it compares
    // steps 62 and 63 of every window.
-@@ -1927,9 +1934,9 @@
+@@ -1968,9 +1975,9 @@
      stage(first, make_op(OP_WRITE, ADDR_DET_STATUS, 32'hFFFF_FFFF));
      stage(first, status_op(0));
      stage(first, make_op(OP_WRITE, addr_track(0), 32'hFFFF_FFFE));
@@ -182,7 +184,7 @@
      stage(first, make_op(OP_WRITE, addr_offset(0), 32'hFFFF_FFC0));
      stage(first, read_op(addr_offset(0), 32'h0));
      stage(first, make_op(OP_WRITE, addr_offset(0), 32'hFFFF_FFFF));
-@@ -2077,11 +2084,179 @@
+@@ -2118,11 +2125,179 @@
      csr_run(status_op(0));
    endtask
  
@@ -362,7 +364,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("cases=%s", case_root));
-@@ -2103,20 +2278,19 @@
+@@ -2144,20 +2319,19 @@
      end
      checks_armed = 1'b1;
  
