@@ -79,14 +79,14 @@ test:
 # stream takes the 1.1 GHz grade through detailed routing at both levels
 # with the gate and the equivalence check, then builds revision B's ECO
 # stage on the grade's top and proves it equal to revision B's RTL; the
-# function stream runs revision B's bench, the reset-window test and the
-# port drop bench. A fourth stream takes the compact derivative's two levels
-# through detailed routing with the floorplan check, the gate and the
-# equivalence check, then builds the ECO stage on its engine with the gate
-# and equivalence. A fifth takes the low-power revision's engine through
-# detailed routing with the gate, its recovery stage and views, then its
-# top through detailed routing with the gate, and checks both for
-# equivalence. Each stream's makes run one goal at a time, since a goal
+# function stream runs revision B's bench and the reset window, port drop,
+# register map and reset pulse benches. A fourth stream takes the compact
+# derivative's two levels through detailed routing with the floorplan
+# check, the gate and the equivalence check, then builds the ECO stage on
+# its engine with the gate and equivalence. A fifth takes the low-power
+# revision's engine through detailed routing with the gate, its recovery
+# stage and views, then its top through detailed routing with the gate,
+# and checks both for equivalence. Each stream's makes run one goal at a time, since a goal
 # such as route-gate reads what the one before it builds.
 CI_OUT           = build/ci
 FUNCTION_THREADS = 4
@@ -108,6 +108,8 @@ ci-function:
 	python3 -m pytest -q tests/test_port_drop.py
 	$(MAKE) -j1 --no-print-directory register-map-test
 	python3 -m pytest -q tests/test_register_map.py
+	$(MAKE) -j1 --no-print-directory reset-pulse-test
+	python3 -m pytest -q tests/test_reset_pulse.py
 	$(MAKE) -j1 --no-print-directory reset-sim
 	$(MAKE) -j1 --no-print-directory bench-sim
 
@@ -204,6 +206,7 @@ signoff:
 	$(MAKE) window-test
 	$(MAKE) port-drop-test
 	$(MAKE) register-map-test
+	$(MAKE) reset-pulse-test
 	$(MAKE) handoff SIGNOFF_OUT=$(SIGNOFF_OUT)
 
 # One sign-off run a target; a top's run reads its engine's report.

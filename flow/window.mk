@@ -143,3 +143,42 @@ window-verilator:
 	done
 
 .PHONY: window-run window-test window-verilator port-drop-run port-drop-test register-map-run register-map-test
+
+# ----------------------------------------------------------------------------
+# Reset pulse bench
+# ----------------------------------------------------------------------------
+
+RESET_PULSE_OUT       = build/reset_pulse
+
+# One run, chosen by these four
+RESET_PULSE_RTL      ?= rtl
+RESET_PULSE_REVISION ?= base
+RESET_PULSE_PERIOD   ?= 0.952
+RESET_PULSE_NAME     ?= $(RESET_PULSE_REVISION)
+
+# The reset window bench's file list with this bench in its place
+define reset_pulse_files
+{ $(call window_files,$(1)) | grep -vx 'tb/reset_window_tb\.sv'; echo tb/reset_pulse_tb.sv; }
+endef
+
+reset-pulse-run:
+	mkdir -p $(RESET_PULSE_OUT)/$(RESET_PULSE_NAME)
+	$(call reset_pulse_files,$(RESET_PULSE_RTL)) > $(RESET_PULSE_OUT)/$(RESET_PULSE_NAME)/files.f
+	echo $(WINDOW_CELLS) >> $(RESET_PULSE_OUT)/$(RESET_PULSE_NAME)/files.f
+	$(SIMULATE) -f $(RESET_PULSE_OUT)/$(RESET_PULSE_NAME)/files.f --top reset_pulse_tb --seed 1 \
+	  +revision=$(RESET_PULSE_REVISION) +period_ns=$(RESET_PULSE_PERIOD) > $(RESET_PULSE_OUT)/$(RESET_PULSE_NAME)/run.log 2>&1; \
+	  status=$$?; grep '^point' $(RESET_PULSE_OUT)/$(RESET_PULSE_NAME)/run.log; \
+	  test $$status -eq 0 || { echo "$(RESET_PULSE_NAME): simulator failed, see $(RESET_PULSE_OUT)/$(RESET_PULSE_NAME)/run.log"; exit 1; }
+	tail -1 $(RESET_PULSE_OUT)/$(RESET_PULSE_NAME)/run.log | grep -qx 'BENCH PASS' \
+	  || { echo "$(RESET_PULSE_NAME): no BENCH PASS, see $(RESET_PULSE_OUT)/$(RESET_PULSE_NAME)/run.log"; exit 1; }
+	@echo "$(RESET_PULSE_NAME): BENCH PASS"
+
+# Both revisions with the same outcomes, at both det_clk periods
+reset-pulse-test:
+	$(MAKE) --no-print-directory revb-source
+	$(MAKE) --no-print-directory reset-pulse-run RESET_PULSE_RTL=rtl RESET_PULSE_REVISION=base RESET_PULSE_PERIOD=0.952 RESET_PULSE_NAME=base_952
+	$(MAKE) --no-print-directory reset-pulse-run RESET_PULSE_RTL=rtl RESET_PULSE_REVISION=base RESET_PULSE_PERIOD=0.909 RESET_PULSE_NAME=base_909
+	$(MAKE) --no-print-directory reset-pulse-run RESET_PULSE_RTL=$(WINDOW_REVB_RTL) RESET_PULSE_REVISION=b RESET_PULSE_PERIOD=0.909 RESET_PULSE_NAME=revb_909
+	$(MAKE) --no-print-directory reset-pulse-run RESET_PULSE_RTL=$(WINDOW_REVB_RTL) RESET_PULSE_REVISION=b RESET_PULSE_PERIOD=0.952 RESET_PULSE_NAME=revb_952
+
+.PHONY: reset-pulse-run reset-pulse-test

@@ -23,7 +23,7 @@ name = "shift"
 sdc  = ["constraints/detector.sdc"]
 
 # ----------------------------------------------------------------------------
-# Port drop bench
+# Register port benches
 # ----------------------------------------------------------------------------
 
 # Drops of waiting accesses by a det_clk reset, which the locked bench does
@@ -38,6 +38,13 @@ plusargs = ["+revision=base"]
 [[extra_bench]]
 top      = "register_map_tb"
 files    = ["tb/detector_tb_pkg.sv", "tb/register_map_tb.sv"]
+plusargs = ["+revision=base"]
+
+# Det-domain accesses met by det_clk reset pulses of 1 to 8 cycles just
+# after they are raised; outside a release as above.
+[[extra_bench]]
+top      = "reset_pulse_tb"
+files    = ["tb/detector_tb_pkg.sv", "tb/reset_pulse_tb.sv"]
 plusargs = ["+revision=base"]
 
 # ----------------------------------------------------------------------------

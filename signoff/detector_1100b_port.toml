@@ -36,7 +36,7 @@ stage  = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into chains after global placement"
 
 # ----------------------------------------------------------------------------
-# Reset window, port drop and register map benches
+# Reset window, port drop, register map and reset pulse benches
 # ----------------------------------------------------------------------------
 
 [[extra_bench]]
@@ -52,6 +52,11 @@ plusargs = ["+revision=b"]
 [[extra_bench]]
 top      = "register_map_tb"
 files    = ["tb/detector_tb_pkg.sv", "tb/register_map_tb.sv"]
+plusargs = ["+revision=b"]
+
+[[extra_bench]]
+top      = "reset_pulse_tb"
+files    = ["tb/detector_tb_pkg.sv", "tb/reset_pulse_tb.sv"]
 plusargs = ["+revision=b"]
 
 # ----------------------------------------------------------------------------

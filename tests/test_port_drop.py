@@ -16,7 +16,6 @@ POINTS = set(range(1, 19))
 CONTROL_POINTS = {11, 12}
 ID_READ_POINTS = {13, 14, 15, 17}
 NEXT_POINTS = {16, 17}
-SHORT_RESET_POINTS = {18}
 RESET_POINTS = POINTS - CONTROL_POINTS
 
 
@@ -154,13 +153,16 @@ def test_kept_drop_flag_fails_base(released_copy):
 
 
 @pytest.mark.parametrize("period", ["0.952", "0.909"])
-def test_dropped_to_idle_fails_revb(revb_copy, period):
+def test_dropped_to_idle_passes_revb(revb_copy, period):
     apply_patch(revb_copy, "dropped_idle_revb.patch")
     result, log = port_drop_run(revb_copy / "rtl", "b", period, f"dropped_idle_revb_{period[2:]}")
 
-    # Only a short det_clk reset lets IDLE see the det side idle again
-    # before cross_live rises.
-    assert failing_points(result, log) == SHORT_RESET_POINTS
+    # cross_live rises with cross_idle, so IDLE sees the det side in reset
+    # and goes back to PENDING, and a request raised across before that
+    # would end in the det side's start-up state. The copy is not a fault.
+    assert result.returncode == 0
+    assert log.strip().splitlines()[-1] == "BENCH PASS"
+    assert point_verdicts(log) == {point: "pass" for point in POINTS}
 
 
 def test_dropped_to_idle_passes_base(released_copy):
