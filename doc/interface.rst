@@ -121,8 +121,8 @@ Det-domain access raised before det_rst_n   acknowledged after the reset ends wi
 falls and not done by then                  done, however short the reset is and whatever the
                                             access waits for: a read returns zero and a
                                             written register keeps its reset value
-Det-domain access done by the det side      csr_ack can come while det_clk is in reset, up to
-just before det_rst_n falls                 about four reg_clk cycles after the fall; a read
+Det-domain access done by the det side      csr_ack comes within about four reg_clk cycles
+just before det_rst_n falls                 after the fall, or after the reset ends; a read
                                             returns the value before the reset
 Det-domain access raised within two         counts as in flight at the reset: acknowledged
 reg_clk cycles after det_rst_n falls        after the reset ends, and either done as after
@@ -162,12 +162,12 @@ step
 
 The reg side sees the det domain's reset through a two-stage synchronizer,
 so it can raise a request across shortly after det_rst_n has fallen. Such a
-request reaches the det domain in reset and is acknowledged after it
-without being done. The base, ECO and 1.1 GHz grade revisions do this for a
-request that rises within about one reg_clk cycle after det_rst_n falls,
-and grade revision B for one that rises within about two, because it raises
-its request one cycle sooner. A host that must know whether such a write
-took effect reads the register back.
+request reaches the det domain in reset or just after a short one, and is
+acknowledged after it without being done. The base, ECO and 1.1 GHz grade
+revisions do this for a request that rises within about one reg_clk cycle
+after det_rst_n falls, and grade revision B for one that rises within about
+two, because it raises its request one cycle sooner. A host that must know
+whether such a write took effect reads the register back.
 
 4. Registers
 ============

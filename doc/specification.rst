@@ -513,17 +513,23 @@ so the a priori rule alone can pair a sector with the a priori of a later one.
 A det-domain register access raised before det_rst_n falls and not yet
 done by the det side is dropped by the reset, however short the reset is
 and whatever the access waits for. It is acknowledged after the reset, a
-read with zero. A request that the reg side has raised across is still high
-when the det side's synchronizer has settled after the reset, and the det
-side acknowledges it without doing it. An access that waits in PENDING,
-behind one that a reg_clk reset cut off, has not been raised across, and
-the det side cannot tell it from a new one. The det side therefore holds
-cross_live low in reset and for 16 det_clk cycles after release, which is
-longer than a reg_clk period at both grades, also in shift. The reg side
-sees cross_live fall before it can see the det side idle again, drops the
-waiting access and acknowledges it with zero data once cross_live is high
-again. PENDING samples cross_live from its first cycle on, so an access
-raised while the reset is already seen waits for the det side and is done.
+read with zero. After release the det side stays in its start-up state for
+32 det_clk cycles with cross_idle and cross_live low, and acknowledges
+without doing a request that is high at its end. The reg side reads the det
+side's idle level through its synchronizer, so it can raise a request
+across up to two reg_clk edges after cross_idle falls, before it sees the
+reset. With a 10 ns reg_clk (shift) that request reaches the det side's
+synchronizer within 24 ns of the fall, and the start-up state ends at
+least 34 cycles (30.9 ns at 0.909 ns) after it. A request raised later has
+seen the det side in reset, waits for cross_idle and is done.
+
+An access that waits in PENDING, behind one that a reg_clk reset cut off,
+has not been raised across, and the det side cannot tell it from a new
+one. The reg side sees cross_live fall before it can see the det side idle
+again, drops the waiting access and acknowledges it with zero data once
+cross_live is high again. PENDING samples cross_live from its first cycle
+on, so an access raised while the reset is already seen waits for the det
+side and is done.
 
 A det-domain register access whose request rises within two reg_clk
 cycles after det_rst_n falls counts as in flight at the reset, in every
@@ -541,7 +547,9 @@ acknowledge meanwhile. cross_rdata is therefore not reset. It is loaded
 only with the rising acknowledge of an access that was done, and cleared
 only while the det side sees the request low, so it cannot change at the
 edge where the reg side loads it. A read that the det side finished before
-the reset returns its value.
+the reset returns its value. Its csr_ack comes within about four reg_clk
+cycles after the fall, or, where the reset cleared the acknowledge before
+the reg side caught it, at the end of the start-up state.
 
 A reg_clk reset alone leaves the detector running on its configuration and
 holds csr_ack low. The register crossing uses a four-phase handshake on
@@ -737,13 +745,12 @@ RTL, constraints and scripts stay as they are, and make rebuilds its
 database from them. The functional change of section 10.6 is made as an
 ECO on the routed database, not in rtl/.
 
-One later change reached the frozen RTL: the register port's drop of a
-waiting access at a det_clk reset and the held read data (section 8), in
-csr_reg_domain, csr_det_domain and the top that joins them, for a fault
-that every revision carried. The engine's RTL stays frozen and its GDS
-files are rebuilt byte for byte. Every top was laid out again from the
-mended RTL with the same scripts, and revision B's patch and ECO stage
-apply to it unchanged (runs/029).
+After the freeze, csr_reg_domain.sv, csr_det_domain.sv and detector.sv
+changed for the register port's outcomes at a det_clk reset (section 8),
+and revision B's patch was rebased on them. The engine's RTL stays frozen
+and its GDS files are rebuilt byte for byte. Every top was laid out again
+from the changed RTL with the same scripts, and revision B's ECO stage
+applies to it unchanged (runs/029 and runs/031).
 
 13. Functional ECO revision
 ===========================
@@ -1174,8 +1181,9 @@ after the acknowledge is seen. detector_1100b's crossing entry states this.
 
 The reg side sees the det domain's reset two reg_clk edges late, through
 its synchronizer. A request that rises just after det_rst_n falls can
-therefore be raised across while the det side is in reset. After the
-reset, the det side acknowledges it without doing it (section 8). The
+therefore be raised across while the det side is in reset or starting up.
+The det side acknowledges it at the end of its start-up state without
+doing it, however short the reset is (section 8). The
 released revisions do this for a request that rises within about one
 reg_clk cycle after det_rst_n falls, since PENDING reads the synchronizer
 one edge after IDLE. Revision B does it within about two cycles. With the
