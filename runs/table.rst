@@ -111,6 +111,13 @@ Run    Level           Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC 
 030    detector_1100   sign-off   +19.8      0.0        +9.1      --        0        1,371
 030    detector_1100b  sign-off   +19.7      0.0        +9.1      --        0        1,372
 030    detector_comp.  sign-off   +0.7       0.0        +9.3      --        0        1,346
+031    detector        route      +6.2       0.0        +7.6      --        0        --
+031    detector        sign-off   +3.2       0.0        +8.0      --        0        1,338
+031    detector_1100   route      +23.6      0.0        +9.3      --        0        --
+031    detector_1100   sign-off   +25.3      0.0        +9.6      --        0        1,372
+031    detector_1100b  sign-off   +25.3      0.0        +9.6      --        0        1,373
+031    detector_comp.  route      +34.9      0.0        +9.7      --        0        --
+031    detector_comp.  sign-off   +40.5      0.0        +9.7      --        0        1,323
 =====  ==============  =========  =========  =========  ========  ========  =======  =======
 
 A dash marks a figure that the run's reports did not keep. Runs 003 and 005

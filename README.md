@@ -17,10 +17,10 @@ the central column ([engine](doc/images/engine.svg); compact
 ## Parts
 
 Five parts ship. Every top carries the register port as mended after
-release 1.4 (specification, section 8; runs/029). The figures come from
-one make signoff with --record on the layouts of commit f46a15d, whose
-engines are release 1.4's GDS byte for byte, with the benches and
-configurations of commit 8dd4f63 (runs/030). No release run has been made
+release 1.4 (specification, section 8; runs/029 and runs/031). The figures
+come from one make signoff with --record on the layouts of commit 25b60de,
+whose engines are release 1.4's GDS byte for byte, with the benches and
+configurations of commit ea2f29d (runs/031). No release run has been made
 of the mended parts yet. Earlier releases and their full tables are in
 [doc/release_history.rst](doc/release_history.rst).
 
@@ -30,7 +30,7 @@ of the mended parts yet. Earlier releases and their full tables are in
 | Target | Specification | Measured |
 |---|---|---|
 | Throughput, latency (workload) | at least 8,400 Mb/s, at most 210 cycles | 8,403.4 Mb/s, 208 cycles |
-| Setup, hold, engine and top | not negative, every mode and corner | +34.8 / +8.3 ps, +48.4 / +9.9 ps |
+| Setup, hold, engine and top | not negative, every mode and corner | +34.8 / +8.3 ps, +3.2 / +8.0 ps |
 | Die | 524.502 x 131.220 um, 4:1 | 68,825 um2 |
 | Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.35%, 0.93%, 1.27% |
 | SLVT, DRC, equivalence | at most 32% | 15.9% / 6.2% placed; none; both levels |
@@ -41,7 +41,7 @@ TRACK_CTRL, patched into the routed engine (section 13).
 | Target | Specification | Measured |
 |---|---|---|
 | Throughput, latency, drop | as the base | as the base |
-| Setup, hold, engine and top | not negative | +35.3 / +8.3 ps, +48.4 / +9.9 ps |
+| Setup, hold, engine and top | not negative | +35.3 / +8.3 ps, +3.2 / +8.0 ps |
 | Instances added or moved | at most 300 | 104 added, none moved (the top's DEF equal to the base's) |
 | Equivalence with the ECO RTL | proven | proven |
 
@@ -52,7 +52,7 @@ a register access one reg_clk cycle shorter, patched into the routed top
 | Target | Specification | Measured |
 |---|---|---|
 | Throughput, latency at 0.909 ns | at least 8,800 Mb/s, at most 210 cycles | 8,800.9 Mb/s, 208 cycles |
-| Setup, hold, engine and top | not negative, every mode and corner | +36.8 / +9.8 ps, +19.7 / +9.1 ps |
+| Setup, hold, engine and top | not negative, every mode and corner | +36.8 / +9.8 ps, +25.3 / +9.6 ps |
 | Cells added, removed, moved at the top | at most 40, none moved | 6, 0, 0 |
 | Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.37%, 0.96%, 1.32% |
 
@@ -63,9 +63,9 @@ engine_compact and detector_compact (section 16, runs/023 to runs/025).
 |---|---|---|
 | Die | at most 61,942 um2, 4:1 | 497.124 x 124.470 um, 61,877 um2 |
 | Throughput, latency (workload) | at least 8,400 Mb/s, at most 210 cycles | 8,403.4 Mb/s, 208 cycles |
-| Setup, hold, engine and top | not negative, every mode and corner | +31.8 / +8.7 ps, +0.7 / +9.3 ps |
-| Flat setup, hold | not negative, func and shift | +17.8 / +9.3 ps, port registers within 19.4 ps |
-| Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.35%, 0.86%, 1.20% |
+| Setup, hold, engine and top | not negative, every mode and corner | +31.8 / +8.7 ps, +40.5 / +9.7 ps |
+| Flat setup, hold | not negative, func and shift | +30.0 / +9.3 ps, port registers within 8.8 ps |
+| Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.35%, 0.89%, 1.20% |
 | SLVT share | at most 32% | 19.0% engine routed, 7.2% top placed |
 | Layers, pins | M1 to M7 signals, pins N/S/W by lane | as specified |
 | Scan shift, equivalence, DRC | every chain; proven; none | every chain; both levels; none |
@@ -77,23 +77,24 @@ detector_eco_compact (section 16.6, runs/026 and runs/027).
 | Target | Specification | Measured |
 |---|---|---|
 | Die, throughput, latency, drop | as the compact derivative | 61,877 um2; 8,403.4 Mb/s, 208 cycles; as the compact derivative |
-| Setup, hold, engine and top | not negative, every mode and corner | +18.1 / +8.7 ps, +0.7 / +9.3 ps |
-| Flat setup, hold | not negative, func and shift | +18.2 / +9.3 ps, port registers within 19.4 ps |
+| Setup, hold, engine and top | not negative, every mode and corner | +18.1 / +8.7 ps, +40.5 / +9.7 ps |
+| Flat setup, hold | not negative, func and shift | +20.2 / +9.3 ps, port registers within 8.8 ps |
 | Instances added or moved | at most 75 an engine, 300 in all, none moved | 26 an engine, 104 in all, none moved (the top's DEF equal to the compact top's) |
 | Hold on changed endpoints, before routing | not negative at FF, buffered where it misses | +16.7 ps, no buffer (runs/026) |
 | SLVT, scan shift, equivalence, DRC | at most 32%; every chain; proven; none | 18.9%; every chain; engine; none |
 
 ## Status
 
-Signed off (runs/030): engine, engine_eco, engine_1100, engine_compact,
+Signed off (runs/031): engine, engine_eco, engine_1100, engine_compact,
 engine_eco_compact, detector, detector_eco, detector_1100b,
 detector_compact and detector_eco_compact, SIGNOFF PASS each in the make
-signoff with --record, whose own checks all passed (flat timing, summed
-drop, ECO counts, revision B's checks, route gates, equivalence, scan
-shift, reset simulation, the reset window and port drop benches, the
-hand-off folders). The register map bench joined make signoff while that
-make ran, and passed in a run of its own. The runs were not made with
---release, and no release has been cut of the mended parts.
+signoff with --record on the layouts of 25b60de, whose own checks all
+passed (flat timing, summed drop, ECO counts, revision B's checks, route
+gates, equivalence, scan shift, reset simulation, the reset window, port
+drop and register map benches, the hand-off folders). The reset pulse
+bench joined make signoff after that make had started, and passed in a
+run of its own. The runs were not made with --release, and no release has
+been cut of the mended parts.
 
 The engines are release 1.4's, and make release-gds rebuilds them byte
 for byte. detector_1100, the grade of release 1.1 that revision B
@@ -123,31 +124,34 @@ takes both levels through detailed routing with equivalence.
   grade's engine, 71.2% of the compact engine and 66.7% of the compact ECO
   engine (runs/018, 020, 024, 026). The mended tops have only their
   sign-off draws: 149 of 742 windows of the base, ECO and grade tops,
-  130 of 650 of the compact tops (runs/030). The other windows were not
+  130 of 650 of the compact tops (runs/031). The other windows were not
   checked.
 - The memories have typical-only timing views, so power and drop are
   estimates.
 - The hand-off views time scan_en at det_clk, and at SS the top needs it
-  settled almost two periods before a capture edge, since the flow
+  settled about two periods before a capture edge, since the flow
   buffers scan_en for slew and load only (doc/integration.rst, section
   9.3).
 - A det-domain request within about one reg_clk cycle after det_rst_n
-  falls (two in revision B) is acknowledged without being done; the
-  interface states a two-cycle window for every revision.
+  falls (two in revision B) is acknowledged without being done, however
+  short the reset is; the interface states a two-cycle window for every
+  revision.
 - PORT_STATUS reads 1 for an access raised before the fourth reg_clk edge
   after reg_rst_n rises.
 - Register port mutants of revision B leave survivors that no port shows
   (tb/README.rst); they are not rows of tb/pending, which sign-off refuses
   beside signoff/pending, and part of each draw falls in detector.sv,
-  since the top module cannot be kept out. The port drop and register
-  map benches catch the drop arm's mutant (csr_reg_domain.sv line 136)
-  and the decode's (line 82), but they run as extra benches of detector
+  since the top module cannot be kept out. The port drop, register map
+  and reset pulse benches catch the drop arm's mutant (csr_reg_domain.sv
+  line 138), the decode's (line 82) and a one-cycle start-up check
+  (csr_det_domain.sv line 99), but they run as extra benches of detector
   and detector_1100b_port only, and sign-off counts extra benches outside
-  a release only. The draws of the other four top configurations, which
-  run the locked bench alone, keep both survivors (runs/030).
-- The compact top keeps +0.7 ps of setup at SS in sign-off's slack check
-  (+13.0 ps at the route gate, +17.8 ps in flat timing), on the port path
-  from apr_step[7] into the a priori skid; the base top keeps +48.4 ps.
+  a release only. The draws of the other top configurations, which run
+  the locked bench alone, keep these survivors (runs/031).
+- The base and ECO tops keep +3.2 ps of setup at SS in sign-off's slack
+  check (+6.2 ps at the route gate, +3.5 and +2.9 ps in flat timing), on
+  the port path from apr_step[14] into the a priori skid; runs/030's
+  layout kept +48.4 ps, and the top was not laid out again for margin.
 - The compact ECO engine keeps +18.1 ps of setup at SS, 13.7 ps less than
   the compact engine, since the patch's compare lies on the first-step
   path into the timing-error registers (runs/026).
@@ -164,10 +168,10 @@ equivalence use the team's tools, listed with their steps in
 [tools/README.rst](tools/README.rst).
 
 The test command, which CI runs, is `make ci`: the model's tests, the
-benches (the reset window, port drop and register map benches among them),
-and the base, grade, compact derivative and low-power revision through
-detailed routing with the route gate, equivalence and the ECO stages, the
-compact derivative's ECO stage included.
+benches (the reset window, port drop, register map and reset pulse benches
+among them), and the base, grade, compact derivative and low-power
+revision through detailed routing with the route gate, equivalence and the
+ECO stages, the compact derivative's ECO stage included.
 
 | Command | What it does |
 |---|---|
