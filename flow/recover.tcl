@@ -46,8 +46,16 @@ proc meets {} {
 
 lassign [worst] setup_before hold_before
 puts [format "recover: before, setup %.1f ps at %s, hold %.1f ps at %s" $setup_before $slow $hold_before $fast]
+# A level that routes below a floor has nothing to give, so it passes to
+# the finish as routed, and the record says so.
 if {$setup_before < $setup_floor || $hold_before < $hold_floor} {
-  error "recover: the routed level is already below a floor"
+  puts "recover: below a floor as routed, no cell swapped"
+  set record [open $folder/recover.txt w]
+  puts $record [format "before  setup %.1f ps at %s, hold %.1f ps at %s" $setup_before $slow $hold_before $fast]
+  puts $record "below a floor as routed, no cell swapped"
+  close $record
+  save_stage 11_recover
+  exit
 }
 
 # Cells that may move up: flavour L or SL, not on a clock net, with the

@@ -106,8 +106,10 @@ flow/lp.mk), not signed off and without a specification section. Its best
 engine drew 57.22 mW by sign-off's power check against the goal of
 56.1 mW and the base's 58.13, with +23.2 ps of setup (runs/028), and
 every cell lever together is bounded at 6% of the logic against the 10%
-that the goal needs. Its top routes at +27.7 ps, but the flat timing of
-the recovered engines fails by 86.5 ps: in func mode the layout tool times
+that the goal needs. Its top routed at +27.7 ps (runs/028) and routes at
++13.5 ps with the mended port, under the recovery's 25 ps floor, so the
+recovery now passes it to the finish as routed. The flat timing of the
+recovered engines fails by 86.5 ps: in func mode the layout tool times
 full adders fed by registers of one constant value as switching together,
 which sign-off's timing does not model (+36.7 ps), and the recovery stage,
 timed with scan_en free, had moved those adders to RVT (runs/028). CI
