@@ -10,8 +10,8 @@ module reset_sync (
 
   logic first_stage;
 
-  // These two flops are the only ones with an asynchronous reset and stay
-  // out of the scan chains.
+  // These two flops, and the register port's det_clear, are the only ones
+  // with an asynchronous reset and stay out of the scan chains.
   always_ff @(posedge clk or negedge rst_n_async) begin
     if (!rst_n_async) begin
       first_stage <= 1'b0;

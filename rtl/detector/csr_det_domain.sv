@@ -84,9 +84,10 @@ module csr_det_domain
   // after det_rst_n falls, before its synchronizers show the reset, and that
   // request must be dropped however short the reset is. Two reg_clk periods
   // (10 ns in shift) and the synchronizers take under 24 ns, and STARTUP
-  // ends at least 34 cycles (30.9 ns at 0.909 ns) after the fall. Every
+  // ends at least 34 cycles (30.9 ns at 0.909 ns) after the fall. A
   // request raised later has seen the det side in reset and waits for
-  // cross_idle, so it is done.
+  // cross_idle; the reg side drops it if a further reset falls first
+  // (csr_reg_domain).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       startup <= 5'd0;

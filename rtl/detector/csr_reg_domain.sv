@@ -25,7 +25,10 @@ module csr_reg_domain #(
   input  logic        cross_idle,
   input  logic        cross_live,
   input  logic [31:0] cross_rdata,
-  input  logic        det_running
+  input  logic        det_running,
+
+  // the det domain's reset port, as it comes in
+  input  logic        det_rst_n
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4454_0100 | 32'(N_ENGINES);
@@ -42,7 +45,11 @@ module csr_reg_domain #(
   logic   idle_sync;
   logic   live_sync;
   logic   live_seen;
+  logic   det_clear;
+  logic   det_released;
+  logic   released_seen;
   logic   dropped;
+  logic   live_fell;
   logic   running_sync;
   logic   engine_register;
   logic   det_register;
@@ -77,6 +84,30 @@ module csr_reg_domain #(
     .q     (running_sync)
   );
 
+  // det_rst_n as reg_clk sees it. det_clear falls at once with det_rst_n,
+  // however short the pulse, and rises at the first edge after its release;
+  // like the reset synchronizers' flops it has an asynchronous clear and
+  // stays out of the scan chains. det_released samples it, so it is low at
+  // one edge at least after every det_clk reset, from the first edge after
+  // the fall, and high again from the second edge after the release. Its
+  // fall is taken asynchronously and settles within the reg_clk cycle before
+  // the flops below sample it.
+  always_ff @(posedge clk or negedge det_rst_n) begin
+    if (!det_rst_n) begin
+      det_clear <= 1'b0;
+    end else begin
+      det_clear <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      det_released <= 1'b0;
+    end else begin
+      det_released <= det_clear;
+    end
+  end
+
   // address decode
   assign engine_register = csr_addr[15:8] == 8'h01
                         && 32'(csr_addr[7:4]) < N_ENGINES
@@ -102,16 +133,27 @@ module csr_reg_domain #(
   // A det_clk reset while an access waits in PENDING drops it, since the
   // det side cannot tell a waiting access from a new one after its reset.
   // cross_live stays low for 32 det_clk cycles after any det_clk reset, so
-  // the reg side sees it fall before it can see the det side idle again.
-  // A request that goes across before the synchronizers show the reset
-  // reaches the det side while it starts up, and is dropped there.
-  // live_seen is sampled from the first PENDING cycle on, so that an
-  // access raised while the det side is already seen in reset waits for it.
+  // the reg side sees it fall before it can see the det side idle again;
+  // live_seen is sampled from the first PENDING cycle on. det_released
+  // shows every reset, also one that falls while the det side still starts
+  // up from the one before and cross_live is low throughout. released_seen
+  // takes it at the edge that takes the access, so an access raised more
+  // than two reg_clk cycles after det_rst_n rises has seen the release (one
+  // edge later where det_clear's release meets a reg_clk edge). An access
+  // raised while the det side is seen in reset waits for it, and a further
+  // reset that falls before it is raised across drops it once the release
+  // was seen. A request that goes across before the synchronizers show the
+  // reset reaches the det side while it starts up, and is dropped there. A
+  // dropped access is acknowledged with zero data once cross_live has been
+  // seen low and then high again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      live_seen <= 1'b0;
+      live_seen     <= 1'b0;
+      released_seen <= 1'b0;
     end else begin
-      live_seen <= state == PENDING && (live_seen || live_sync);
+      live_seen     <= state == PENDING && (live_seen || live_sync);
+      released_seen <= (state == IDLE || state == PENDING) && det_released
+                    || state == PENDING && released_seen;
     end
   end
 
@@ -122,6 +164,7 @@ module csr_reg_domain #(
       csr_ack   <= 1'b0;
       csr_rdata <= 32'd0;
       dropped   <= 1'b0;
+      live_fell <= 1'b0;
     end else begin
       csr_ack <= 1'b0;
       case (state)
@@ -136,13 +179,17 @@ module csr_reg_domain #(
         end
         PENDING: begin
           if (dropped) begin
-            if (live_sync) begin
+            if (!live_sync) begin
+              live_fell <= 1'b1;
+            end
+            if (live_fell && live_sync) begin
               state     <= RELEASE;
               dropped   <= 1'b0;
+              live_fell <= 1'b0;
               csr_ack   <= 1'b1;
               csr_rdata <= 32'd0;
             end
-          end else if (live_seen && !live_sync) begin
+          end else if (live_seen && !live_sync || released_seen && !det_released) begin
             dropped <= 1'b1;
           end else if (idle_sync && !ack_sync) begin
             state     <= CROSSING;

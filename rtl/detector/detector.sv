@@ -334,7 +334,8 @@ module detector
     .cross_idle  (cross_idle),
     .cross_live  (cross_live),
     .cross_rdata (cross_rdata),
-    .det_running (top_rst_n)
+    .det_running (top_rst_n),
+    .det_rst_n   (det_rst_n)
   );
 
   csr_det_domain #(
