@@ -134,8 +134,9 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks det_clk]
 set_max_delay -ignore_clock_latency $det_period -from [get_clocks det_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks det_clk] -to [get_clocks reg_clk]
 
-# Each reset port reaches only its own domain's reset synchronizer, which
-# releases in step with the clock. Assertion is bounded to one period.
+# Each reset port reaches its own domain's reset synchronizer, and det_rst_n
+# also the register port's det_clear at reg_clk. Each releases in step with
+# its clock. Assertion is bounded to one period of the port's own clock.
 set_max_delay -ignore_clock_latency $det_period -from [get_ports det_rst_n]
 set_false_path -hold -from [get_ports det_rst_n]
 set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n]
