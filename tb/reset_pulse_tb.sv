@@ -412,10 +412,8 @@ module reset_pulse_tb;
   task automatic pulse_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
                               input realtime raise_at, input real phase, input real offset, input real low_ns,
                               input realtime fall_at = 0.0, input realtime rise_at = 0.0);
-    int          acks;
-    int          ack_cycle;
-    logic [31:0] expected;
-    logic [31:0] readback;
+    int acks;
+    int ack_cycle;
 
     // Raise
     if (raise_at == 0.0) begin
@@ -452,6 +450,13 @@ module reset_pulse_tb;
     if (pulse_acked && ack_total - acks != 1) begin
       bench_error($sformatf("%0d acknowledges", ack_total - acks));
     end
+    check_dropped(write, addr, data);
+  endtask
+
+  // Outcome of a dropped access
+  task automatic check_dropped(input bit write, input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] expected;
+    logic [31:0] readback;
 
     // An access raised within two reg_clk cycles after det_rst_n rises has a
     // free outcome, so the read-back keeps clear of that window.
@@ -460,7 +465,6 @@ module reset_pulse_tb;
     end
     repeat (QUIET_CYCLES) @(posedge reg_clk);
 
-    // Outcome
     if (write) begin
       expected = reset_value(addr);
       host_read(addr, readback);
@@ -694,6 +698,312 @@ module reset_pulse_tb;
   endtask
 
   // ==========================================================================
+  // Second reset before csr_ack
+  // ==========================================================================
+
+  // Raised more than two reg_clk cycles after a first det_clk reset ends,
+  // an access is met by a second one before csr_ack. It must be
+  // acknowledged after the second reset without being done.
+  localparam int  SECOND_FIRST   = POINTS + 1;
+  localparam int  SECOND_REPLAYS = 2;
+  localparam int  SECOND_BANDS   = 3;
+  localparam int  SECOND_POINTS  = SECOND_REPLAYS + 2 * SECOND_BANDS;
+  localparam int  MAX_PULSE      = 30;
+  localparam real MIN_DELAY      = 2.1;
+  localparam real MAX_DELAY      = 7.0;
+  localparam int  MIN_EDGES      = 2;
+  localparam int  MAX_EDGES      = 7;
+  localparam int  FRACTIONS      = 5;
+  localparam real FIRST_MARGIN   = 0.3;
+  localparam real LAST_MARGIN    = 0.1;
+  localparam int  STARTUP_CYCLES = 32;
+  localparam int  CROSS_EDGE     = 2;
+  localparam int  CROSS_EDGE_B   = 1;
+  localparam int  IDLE_EDGES     = 2;
+  localparam int  LEAD_CYCLES    = 4;
+
+  real second_band [SECOND_BANDS + 1] = '{2.1, 3.5, 5.0, 7.0};
+  real rise_phase  [4]                = '{0.5, 2.5, 4.5, 6.5};
+  real raise_phase [4]                = '{0.25, 1.5, 2.75, 4.0};
+
+  // Reported accesses, base at 0.952 ns and revision B at 0.909 ns
+  localparam realtime BASE_FIRST_FALL  = 1234.203;
+  localparam realtime BASE_FIRST_RISE  = 1252.712;
+  localparam realtime BASE_RAISE       = 1274.172;
+  localparam realtime BASE_SECOND_FALL = 1286.967;
+  localparam realtime BASE_SECOND_RISE = 1312.772;
+  localparam realtime REVB_FIRST_FALL  = 4993.776;
+  localparam realtime REVB_FIRST_RISE  = 5007.934;
+  localparam realtime REVB_RAISE       = 5033.625;
+  localparam realtime REVB_SECOND_FALL = 5039.222;
+  localparam realtime REVB_SECOND_RISE = 5061.259;
+
+  localparam logic [31:0] BASE_SECOND_DATA = 32'h0000_0010;
+  localparam logic [31:0] REVB_SECOND_DATA = 32'h0000_0016;
+
+  realtime first_fell_at;
+  realtime first_rose_at;
+  int      cross_edge = CROSS_EDGE;
+
+  // Both pulses and the access between them, at absolute times
+  task automatic second_pulse_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                                     input realtime first_fall, input realtime first_rise,
+                                     input realtime raise_at, input realtime second_fall,
+                                     input realtime second_rise);
+    int acks;
+    int ack_cycle;
+
+    // First reset
+    if ($realtime > first_fall) begin
+      bench_error($sformatf("the bench reached %0.3f ns past the first fall %0.3f ns", $realtime, first_fall));
+      return;
+    end
+    det_pulse(first_fall, first_rise, first_fell_at, first_rose_at);
+
+    // Raise
+    if ($realtime > raise_at) begin
+      bench_error($sformatf("the bench reached %0.3f ns past the raise time %0.3f ns", $realtime, raise_at));
+      return;
+    end
+    wait_until(raise_at);
+    acks            = ack_total;
+    pulse_raised_at = $realtime;
+    if (pulse_raised_at - first_rose_at < MIN_DELAY * reg_period_ns) begin
+      bench_error($sformatf("csr_req rose %0.3f ns after det_rst_n, inside the free window",
+                            pulse_raised_at - first_rose_at));
+    end
+    host_raise(write, addr, data);
+
+    // Second reset and acknowledge
+    fork
+      det_pulse(second_fall, second_rise, pulse_fell_at, pulse_rose_at);
+      host_wait(pulse_acked, pulse_value, ack_cycle, pulse_ack_at);
+    join
+    if (pulse_fell_at <= pulse_raised_at) begin
+      bench_error($sformatf("det_rst_n fell again at %0.3f ns, not after csr_req rose at %0.3f ns",
+                            pulse_fell_at, pulse_raised_at));
+    end
+    if (!pulse_acked) begin
+      bench_error($sformatf("no csr_ack after %0d reg_clk cycles", ACK_LIMIT));
+    end else if (pulse_ack_at <= pulse_fell_at) begin
+      bench_error($sformatf("csr_ack at %0.3f ns, before det_rst_n fell again at %0.3f ns", pulse_ack_at,
+                            pulse_fell_at));
+    end else if (pulse_ack_at <= pulse_rose_at) begin
+      bench_error($sformatf("csr_ack at %0.3f ns, before det_rst_n rose again at %0.3f ns", pulse_ack_at,
+                            pulse_rose_at));
+    end
+    host_lower();
+    if (pulse_acked && ack_total - acks != 1) begin
+      bench_error($sformatf("%0d acknowledges", ack_total - acks));
+    end
+    check_dropped(write, addr, data);
+  endtask
+
+  function automatic string second_outcome(bit write, logic [31:0] expected);
+    string outcome;
+    outcome = $sformatf("det_rst_n low from %0.3f to %0.3f ns and from %0.3f to %0.3f ns", first_fell_at,
+                        first_rose_at, pulse_fell_at, pulse_rose_at);
+    if (!pulse_acked) begin
+      return $sformatf("%s, no csr_ack", outcome);
+    end
+    return $sformatf("%s, csr_ack at %0.3f ns, %0.1f ns after det_rst_n rose again, %s %0d, expected %0d",
+                     outcome, pulse_ack_at, pulse_ack_at - pulse_rose_at, write ? "reads" : "returns",
+                     pulse_value, expected);
+  endfunction
+
+  // ==========================================================================
+  // Reported accesses met by a second reset
+  // ==========================================================================
+
+  function automatic longint common_multiple(longint first, longint second);
+    longint a;
+    longint b;
+    longint rest;
+    a = first;
+    b = second;
+    while (b != 0) begin
+      rest = a % b;
+      a    = b;
+      b    = rest;
+    end
+    return first / a * second;
+  endfunction
+
+  // The bench is past the reported times when these points run. Move each
+  // case by a whole number of periods of both clocks, so that both keep
+  // their phase to the reported edges.
+  function automatic realtime replay_shift(realtime first_fall);
+    longint  det_ps;
+    longint  repeat_ps;
+    realtime earliest;
+    det_ps    = longint'($rtoi(2000.0 * det_half + 0.5));
+    repeat_ps = common_multiple(det_ps, longint'($rtoi(1000.0 * reg_period_ns + 0.5)));
+    earliest  = $realtime + LEAD_CYCLES * reg_period_ns;
+    if (first_fall >= earliest) begin
+      return 0.0;
+    end
+    return $ceil((earliest - first_fall) * 1000.0 / repeat_ps) * repeat_ps / 1000.0;
+  endfunction
+
+  task automatic second_replay(input int number, input string report, input logic [15:0] addr,
+                               input logic [31:0] data, input realtime first_fall, input realtime first_rise,
+                               input realtime raise_at, input realtime second_fall,
+                               input realtime second_rise);
+    int      errors_before;
+    realtime shift;
+    point_label   = $sformatf("point %0d", number);
+    errors_before = error_count;
+    shift         = replay_shift(first_fall);
+    second_pulse_access(1'b1, addr, data, first_fall + shift, first_rise + shift, raise_at + shift,
+                        second_fall + shift, second_rise + shift);
+    report_point(number, $sformatf("%s write of %0d to %s, shifted by %0d reg_clk cycles (%0.3f ns), raised at %0.3f ns, %0.2f reg_clk cycles after det_rst_n rose, %s",
+                                   report, data, register_name(addr), $rtoi(shift / reg_period_ns + 0.5), shift,
+                                   pulse_raised_at, (pulse_raised_at - first_rose_at) / reg_period_ns,
+                                   second_outcome(1'b1, reset_value(addr))), errors_before);
+  endtask
+
+  // ==========================================================================
+  // Second reset sweep
+  // ==========================================================================
+
+  // Latest second fall. The reg side raises the request across no earlier
+  // than cross_edge edges after it takes the access, and no earlier than
+  // the second edge after the first one that can see cross_idle high. The
+  // det side stays in start-up for 32 det_clk cycles after release, and
+  // captures an access two det_clk edges after the request goes across at
+  // the earliest, so a fall up to that edge finds the access not done.
+  function automatic realtime latest_fall(realtime base, realtime rise_at, realtime raise_at, real phase);
+    realtime idle_at;
+    realtime idle_edge;
+    realtime cross_at;
+    idle_at   = rise_at + STARTUP_CYCLES * period_ns;
+    idle_edge = base + ($floor((idle_at - base) / reg_period_ns) + 1.0) * reg_period_ns;
+    cross_at  = raise_at - phase + cross_edge * reg_period_ns;
+    idle_edge = idle_edge + IDLE_EDGES * reg_period_ns;
+    return (cross_at > idle_edge ? cross_at : idle_edge) - LAST_MARGIN;
+  endfunction
+
+  // Sweep totals of one point
+  int  sweep_first_min;
+  int  sweep_first_max;
+  int  sweep_second_min;
+  int  sweep_second_max;
+  real sweep_delay_min;
+  real sweep_delay_max;
+  real sweep_offset_min;
+  real sweep_offset_max;
+  real sweep_ack_min;
+  real sweep_ack_max;
+
+  task automatic sweep_reset();
+    sweep_first_min  = MAX_PULSE;
+    sweep_first_max  = 0;
+    sweep_second_min = MAX_PULSE;
+    sweep_second_max = 0;
+    sweep_delay_min  = 1.0e9;
+    sweep_delay_max  = 0.0;
+    sweep_offset_min = 1.0e9;
+    sweep_offset_max = 0.0;
+    sweep_ack_min    = 1.0e9;
+    sweep_ack_max    = 0.0;
+  endtask
+
+  task automatic sweep_note(int first_cycles, int second_cycles);
+    real delay;
+    real offset;
+    delay            = (pulse_raised_at - first_rose_at) / reg_period_ns;
+    offset           = pulse_fell_at - pulse_raised_at;
+    sweep_first_min  = first_cycles < sweep_first_min ? first_cycles : sweep_first_min;
+    sweep_first_max  = first_cycles > sweep_first_max ? first_cycles : sweep_first_max;
+    sweep_second_min = second_cycles < sweep_second_min ? second_cycles : sweep_second_min;
+    sweep_second_max = second_cycles > sweep_second_max ? second_cycles : sweep_second_max;
+    sweep_delay_min  = delay < sweep_delay_min ? delay : sweep_delay_min;
+    sweep_delay_max  = delay > sweep_delay_max ? delay : sweep_delay_max;
+    sweep_offset_min = offset < sweep_offset_min ? offset : sweep_offset_min;
+    sweep_offset_max = offset > sweep_offset_max ? offset : sweep_offset_max;
+    if (pulse_acked) begin
+      sweep_ack_min = pulse_ack_at - pulse_rose_at < sweep_ack_min ? pulse_ack_at - pulse_rose_at : sweep_ack_min;
+      sweep_ack_max = pulse_ack_at - pulse_rose_at > sweep_ack_max ? pulse_ack_at - pulse_rose_at : sweep_ack_max;
+    end
+  endtask
+
+  // One case. The first reset rises rise_phase after a reg_clk edge and the
+  // access is raised raise_phase after the edge that lies edges cycles on.
+  task automatic second_case(input bit write, input int number, input int edges, input real rise_at_phase,
+                             input real raise_at_phase, input int fraction, output bit failed);
+    int          errors_before;
+    int          first_cycles;
+    int          second_cycles;
+    logic [15:0] addr;
+    logic [31:0] data;
+    realtime     base;
+    realtime     rise_at;
+    realtime     raise_at;
+    realtime     latest;
+    realtime     fall_at;
+    errors_before = error_count;
+    first_cycles  = 1 + (number * 7) % MAX_PULSE;
+    second_cycles = 1 + (number * 13 + 4) % MAX_PULSE;
+    addr          = sweep_register(number);
+    data          = written_value(addr, number);
+
+    // Case times
+    @(posedge reg_clk);
+    base     = $realtime;
+    rise_at  = base + (2 + $ceil(first_cycles * period_ns / reg_period_ns)) * reg_period_ns + rise_at_phase;
+    raise_at = rise_at - rise_at_phase + edges * reg_period_ns + raise_at_phase;
+    latest   = latest_fall(base, rise_at, raise_at, raise_at_phase);
+    fall_at  = raise_at + FIRST_MARGIN + (latest - raise_at - FIRST_MARGIN) * fraction / (FRACTIONS - 1);
+
+    case_label = $sformatf("%s of %s, det_rst_n low %0d det_clk cycles, raised %0.2f ns after reg_clk rose and %0.2f reg_clk cycles after det_rst_n rose, low again %0d det_clk cycles from %0.3f ns after csr_req",
+                           write ? "write" : "read", register_name(addr), first_cycles, raise_at_phase,
+                           (raise_at - rise_at) / reg_period_ns, second_cycles, fall_at - raise_at);
+    second_pulse_access(write, addr, data, rise_at - first_cycles * period_ns, rise_at, raise_at, fall_at,
+                        fall_at + second_cycles * period_ns);
+    case_label = "";
+    case_count++;
+    sweep_note(first_cycles, second_cycles);
+    failed = error_count != errors_before;
+  endtask
+
+  // Accesses raised in one band of delays after the first reset
+  task automatic second_group(input bit write, input int band);
+    int  number;
+    int  errors_before;
+    int  failing;
+    int  cases;
+    bit  failed;
+    real delay;
+    number        = SECOND_FIRST + SECOND_REPLAYS + 2 * band + write;
+    point_label   = $sformatf("point %0d", number);
+    errors_before = error_count;
+    failing       = 0;
+    cases         = 0;
+    sweep_reset();
+    for (int edges = MIN_EDGES; edges <= MAX_EDGES; edges++) begin
+      foreach (rise_phase[i]) begin
+        foreach (raise_phase[j]) begin
+          delay = edges + (raise_phase[j] - rise_phase[i]) / reg_period_ns;
+          if (delay < MIN_DELAY || delay > MAX_DELAY || delay < second_band[band]
+              || (band < SECOND_BANDS - 1 ? delay >= second_band[band + 1] : delay > second_band[band + 1])) begin
+            continue;
+          end
+          for (int fraction = 0; fraction < FRACTIONS; fraction++) begin
+            second_case(write, case_count, edges, rise_phase[i], raise_phase[j], fraction, failed);
+            failing += failed;
+            cases++;
+          end
+        end
+      end
+    end
+    report_point(number, $sformatf("%s, %0d cases raised %0.2f to %0.2f reg_clk cycles after a det_rst_n pulse of %0d to %0d det_clk cycles rose, det_rst_n low again %0d to %0d det_clk cycles from %0.3f to %0.3f ns after csr_req, csr_ack %0.1f to %0.1f ns after det_rst_n rose again, %0d failing",
+                                   write ? "write" : "read", cases, sweep_delay_min, sweep_delay_max,
+                                   sweep_first_min, sweep_first_max, sweep_second_min, sweep_second_max,
+                                   sweep_offset_min, sweep_offset_max, sweep_ack_min, sweep_ack_max, failing),
+                 errors_before);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -705,6 +1015,7 @@ module reset_pulse_tb;
       end_run();
     end
     det_ack_cycle = revision == "b" ? DET_ACK_CYCLE_B : DET_ACK_CYCLE;
+    cross_edge    = revision == "b" ? CROSS_EDGE_B : CROSS_EDGE;
 
     bring_up();
     armed = 1'b1;
@@ -718,9 +1029,17 @@ module reset_pulse_tb;
       sweep_group(1'b0, low_cycles);
       sweep_group(1'b1, low_cycles);
     end
+    second_replay(SECOND_FIRST, "reported base", addr_offset(3), BASE_SECOND_DATA, BASE_FIRST_FALL,
+                  BASE_FIRST_RISE, BASE_RAISE, BASE_SECOND_FALL, BASE_SECOND_RISE);
+    second_replay(SECOND_FIRST + 1, "reported revision B", addr_offset(2), REVB_SECOND_DATA, REVB_FIRST_FALL,
+                  REVB_FIRST_RISE, REVB_RAISE, REVB_SECOND_FALL, REVB_SECOND_RISE);
+    for (int band = 0; band < SECOND_BANDS; band++) begin
+      second_group(1'b0, band);
+      second_group(1'b1, band);
+    end
 
-    $display("run revision %s: %0d points, %0d cases, det_clk %0.3f ns, %0.1f us", revision, POINTS, case_count,
-             period_ns, $realtime / 1000.0);
+    $display("run revision %s: %0d points, %0d cases, det_clk %0.3f ns, %0.1f us", revision,
+             POINTS + SECOND_POINTS, case_count, period_ns, $realtime / 1000.0);
     end_run();
   end
 

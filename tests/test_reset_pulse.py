@@ -12,25 +12,46 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 OUT = ROOT / "build" / "reset_pulse"
 REVB_RTL = "build/revb/source/rtl"
-PATCH = ROOT / "tests" / "port" / "pulse_unmended.patch"
+PORT = ROOT / "tests" / "port"
+PATCHES = {
+    ("released", "base"): PORT / "pulse_unmended.patch",
+    ("released", "b"): PORT / "pulse_unmended.patch",
+    ("second", "base"): PORT / "second_pulse_unmended.patch",
+    ("second", "b"): PORT / "second_pulse_unmended_revb.patch",
+}
 PERIODS = ["0.952", "0.909"]
 
 # Points
-POINTS = set(range(1, 22))
-REPORTED_POINTS = {1, 2}
+POINTS = set(range(1, 30))
+ONE_PULSE_POINTS = set(range(1, 22))
+REPORTED_POINTS = {1, 2, 22, 23}
 REVB_POINT = {3}
 CONTROL_POINTS = {4, 5}
 SWEEP_POINTS = set(range(6, 22))
 SHORT_PULSE_POINTS = set(range(6, 12))
-CASES = 3872
+SECOND_REPORTED_POINTS = {22, 23}
+SECOND_SWEEP_POINTS = set(range(24, 30))
+EARLY_RAISE_POINTS = set(range(24, 28))
+CASES = 4662
 
-# The released base raises its request across a reg_clk cycle later than
-# revision B, when the det side has mostly left every swept pulse, so every
-# group fails. Revision B's request still meets pulses of 4 det_clk cycles
-# or more, and only the shorter ones fail.
+# With the mended reg side the base drops every access that PENDING holds
+# at a det_clk reset, so the released det side no longer shows in points 1
+# to 21. Revision B raises its request across from IDLE and still meets
+# pulses of 1 to 3 det_clk cycles. The released det side also leaves
+# start-up early, so some accesses raised after a first reset are done
+# before the second one in every second-reset group.
 RELEASED_FAILING = {
-    "base": POINTS - CONTROL_POINTS,
-    "b": REVB_POINT | SHORT_PULSE_POINTS,
+    "base": SECOND_SWEEP_POINTS,
+    "b": REVB_POINT | SHORT_PULSE_POINTS | {22} | SECOND_SWEEP_POINTS,
+}
+
+# The reg side of 15c372c misses a second reset that falls while the det
+# side still starts up from the first one, so the accesses raised up to 5
+# reg_clk cycles after the first reset fail. The base report shows at its
+# own det_clk period only.
+SECOND_FAILING = {
+    "0.952": SECOND_REPORTED_POINTS | EARLY_RAISE_POINTS,
+    "0.909": {23} | EARLY_RAISE_POINTS,
 }
 
 
@@ -42,11 +63,12 @@ def revb_source():
 
 @pytest.fixture
 def released_copy(request):
-    source = "rtl" if request.param == "base" else REVB_RTL
+    port, revision = request.param
+    source = "rtl" if revision == "base" else REVB_RTL
     OUT.mkdir(parents=True, exist_ok=True)
-    folder = Path(tempfile.mkdtemp(prefix=f"released_{request.param}_", dir=OUT))
+    folder = Path(tempfile.mkdtemp(prefix=f"{port}_{revision}_", dir=OUT))
     shutil.copytree(ROOT / source, folder / "rtl")
-    with open(PATCH) as stream:
+    with open(PATCHES[port, revision]) as stream:
         result = subprocess.run(["patch", "-p1", "--fuzz=0", "--batch"], cwd=folder, stdin=stream,
                                 capture_output=True, text=True, timeout=60)
     assert result.returncode == 0, result.stdout + result.stderr
@@ -114,28 +136,58 @@ def test_mended_port_passes(rtl, revision, name, period):
     assert result.returncode == 0
     assert log.strip().splitlines()[-1] == "BENCH PASS"
     assert point_verdicts(log) == {point: "pass" for point in POINTS}
-    assert set(failing_cases(log)) == REVB_POINT | SWEEP_POINTS
+    assert set(failing_cases(log)) == REVB_POINT | SWEEP_POINTS | SECOND_SWEEP_POINTS
     assert set(failing_cases(log).values()) == {0}
     assert error_lines(log) == []
     assert f"{CASES} cases, det_clk {period} ns" in run_line(log)
 
 
-@pytest.mark.parametrize("period", PERIODS)
-@pytest.mark.parametrize("released_copy, revision", [("base", "base"), ("b", "b")], indirect=["released_copy"])
-def test_released_port_fails(released_copy, revision, period):
-    result, log = reset_pulse_run(released_copy / "rtl", revision, period, f"released_{revision}_{period[2:]}")
-    assert result.returncode != 0
+def error_point(line):
+    return int(line.split(": point ")[1].split(":")[0])
+
+
+# The control points pass, and a group fails exactly where its cases do.
+def check_failing(log, period, expected):
     assert log.strip().splitlines()[-1] == "BENCH FAIL"
     assert f"{CASES} cases, det_clk {period} ns" in run_line(log)
-
-    # The control points pass, and a group fails exactly where its cases do.
     verdicts = point_verdicts(log)
     assert set(verdicts) == POINTS
     failing = {point for point, verdict in verdicts.items() if verdict != "pass"}
-    assert failing == RELEASED_FAILING[revision]
+    assert failing == expected
     assert error_points(log) == failing
     assert {point for point, count in failing_cases(log).items() if count} == failing - REPORTED_POINTS
 
-    # Every failing access was acknowledged after the reset and done there.
+
+DONE_ENDINGS = ("the read was done after the reset", "the write was done")
+
+
+@pytest.mark.parametrize("period", PERIODS)
+@pytest.mark.parametrize("released_copy, revision", [(("released", "base"), "base"), (("released", "b"), "b")],
+                         indirect=["released_copy"])
+def test_released_port_fails(released_copy, revision, period):
+    result, log = reset_pulse_run(released_copy / "rtl", revision, period, f"released_{revision}_{period[2:]}")
+    assert result.returncode != 0
+    check_failing(log, period, RELEASED_FAILING[revision])
+
+    # Every failing access of a single pulse was acknowledged after the
+    # reset and done there. Behind a second reset the access is done either
+    # after it or before it, with csr_ack inside it.
     for line in error_lines(log):
-        assert line.endswith(("the read was done after the reset", "the write was done")), line
+        if error_point(line) in ONE_PULSE_POINTS:
+            assert line.endswith(DONE_ENDINGS), line
+        else:
+            assert line.endswith(DONE_ENDINGS) or " before det_rst_n rose again at " in line, line
+
+
+@pytest.mark.parametrize("period", PERIODS)
+@pytest.mark.parametrize("released_copy, revision", [(("second", "base"), "base"), (("second", "b"), "b")],
+                         indirect=["released_copy"])
+def test_second_pulse_unmended_fails(released_copy, revision, period):
+    result, log = reset_pulse_run(released_copy / "rtl", revision, period, f"second_{revision}_{period[2:]}")
+    assert result.returncode != 0
+    check_failing(log, period, SECOND_FAILING[period])
+
+    # Every failing access was acknowledged after the second reset and done
+    # there.
+    for line in error_lines(log):
+        assert line.endswith(DONE_ENDINGS), line
