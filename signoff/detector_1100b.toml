@@ -247,7 +247,7 @@ reason = "flops become scan flops after the floorplan and are stitched into chai
 scheme = "reset"
 from   = ["det_rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "outside pins, asserted at any time and released through each domain's own two-stage synchronizer"
+reason = "outside pins, asserted at any time and released through each domain's own two-stage synchronizer; det_rst_n also clears the register port's det_clear, which det_released samples at reg_clk"
 
 [[crossing]]
 scheme = "reset"
