@@ -145,7 +145,9 @@ and the bound on det_rst_n, which follow its period (section 10.3).
 
 Each clock has its own reset pin, asynchronous and active low. The pin
 clears its domain's two-stage synchronizer at once, and the synchronizer
-releases the reset in step with the clock. det_clk's reset then reaches the
+releases the reset in step with the clock. det_rst_n also clears one flop
+of the register port's reg_clk side, so that the port sees every det_clk
+reset however short (specification, section 8). det_clk's reset then reaches the
 four engines and the top's own registers through a registered tree, so
 every engine leaves reset in the same cycle. Every other flop resets
 synchronously at the edges that follow, and every clock gate is held open
@@ -175,7 +177,9 @@ The two resets need no order. Bring the block up as follows.
 2. Release both resets, in either order.
 3. Read PORT_STATUS until bit 0 is clear. The reg side answers ID and
    PORT_STATUS while the det side is still in reset, and holds an access
-   to a det-domain register until the det side is out of it.
+   to a det-domain register until the det side is out of it and of its
+   start-up state, which can add up to six cycles to the first accesses
+   (interface, section 2.3).
 4. Write TRACK_CTRL and INIT_OFFSET of each engine.
 5. Start the sample and a priori sources at a sector's first beat.
 

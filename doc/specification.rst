@@ -488,8 +488,9 @@ asynchronous to det_clk. In scan shift both clocks run at 100 MHz from their
 own ports with scan_en high.
 
 Each domain has an asynchronous, active-low reset port (det_rst_n, reg_rst_n)
-released through a two-stage synchronizer in its own domain. Every other flop
-resets synchronously. The det reset reaches the engines through a registered
+released through a two-stage synchronizer in its own domain. det_rst_n also
+clears one flop of the register port's reg side (det_clear, below). Every
+other flop resets synchronously. The det reset reaches the engines through a registered
 tree, so every engine leaves reset in the same cycle. Every clock gate is
 forced open while its domain's reset is asserted and while scan_en is high.
 
@@ -521,15 +522,26 @@ across up to two reg_clk edges after cross_idle falls, before it sees the
 reset. With a 10 ns reg_clk (shift) that request reaches the det side's
 synchronizer within 24 ns of the fall, and the start-up state ends at
 least 34 cycles (30.9 ns at 0.909 ns) after it. A request raised later has
-seen the det side in reset, waits for cross_idle and is done.
+seen the det side in reset and waits for cross_idle. It is done unless a
+further det_clk reset meets it first.
 
-An access that waits in PENDING, behind one that a reg_clk reset cut off,
-has not been raised across, and the det side cannot tell it from a new
-one. The reg side sees cross_live fall before it can see the det side idle
-again, drops the waiting access and acknowledges it with zero data once
-cross_live is high again. PENDING samples cross_live from its first cycle
-on, so an access raised while the reset is already seen waits for the det
-side and is done.
+An access that waits in PENDING has not been raised across, and after a
+reset the det side cannot tell it from a new one. The reg side drops it at
+a det_clk reset and acknowledges it with zero data once it has seen
+cross_live low and then high again. Two levels show the reset there.
+cross_live falls with every reset and stays low through the start-up
+state, so the reg side sees it fall before it can see the det side idle
+again. det_rst_n also clears det_clear on the reg side at once, and
+det_released samples it at reg_clk, so every reset shows at one reg_clk
+edge at least, also one that falls while the det side still starts up from
+the reset before and cross_live stays low throughout. det_clear has an
+asynchronous clear and stays out of the scan chains. det_released rises at
+the second reg_clk edge after det_rst_n rises, and the reg side takes its
+level at the edge that takes the access. An access raised more than two
+reg_clk cycles after det_rst_n rises has therefore seen the release, and a
+further reset that falls before the request goes across drops it. An
+access raised while the reset is seen waits for the det side, and is
+dropped only by a reset that falls after det_released has risen.
 
 A det-domain register access whose request rises within two reg_clk
 cycles after det_rst_n falls counts as in flight at the reset, in every
@@ -747,10 +759,11 @@ ECO on the routed database, not in rtl/.
 
 After the freeze, csr_reg_domain.sv, csr_det_domain.sv and detector.sv
 changed for the register port's outcomes at a det_clk reset (section 8),
-and revision B's patch was rebased on them. The engine's RTL stays frozen
-and its GDS files are rebuilt byte for byte. Every top was laid out again
-from the changed RTL with the same scripts, and revision B's ECO stage
-applies to it unchanged (runs/029 and runs/031).
+with comments in reset_sync.sv and in the det_rst_n exception of
+detector.sdc, and revision B's patch was rebased on them. The engine's RTL
+stays frozen and its GDS files are rebuilt byte for byte. Every top was
+laid out again from the changed RTL with the same scripts, and revision B's
+ECO stage applies to it unchanged (runs/029, runs/031 and runs/032).
 
 13. Functional ECO revision
 ===========================
@@ -1179,8 +1192,8 @@ after the acknowledge is seen. detector_1100b's crossing entry states this.
 15.3 Reset window
 -----------------
 
-The reg side sees the det domain's reset two reg_clk edges late, through
-its synchronizer. A request that rises just after det_rst_n falls can
+The reg side sees cross_idle fall two reg_clk edges late, through its
+synchronizer. A request that rises just after det_rst_n falls can
 therefore be raised across while the det side is in reset or starting up.
 The det side acknowledges it at the end of its start-up state without
 doing it, however short the reset is (section 8). The
