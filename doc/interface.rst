@@ -95,6 +95,13 @@ det domain, grade revision B    4                   6 cycles, 48 ns      192 ns
 reg domain, every revision      1                   3 cycles, 24 ns
 ==============================  ==================  ===================  ==============
 
+After det_rst_n rises the det side stays in its start-up state for 32
+det_clk cycles, and a det-domain access waits for its end. An access raised
+within five reg_clk cycles after det_rst_n rises can take up to five cycles
+more in the base, ECO and 1.1 GHz revisions, and one raised within six
+cycles up to six cycles more in revision B, at either det_clk period
+(runs/032). Later accesses take the cycles of the table.
+
 A sector of 256 beats leaves room for four register writes at 1.05 GHz in
 every revision, and at 1.1 GHz in revision B only.
 
