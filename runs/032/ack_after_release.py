@@ -46,7 +46,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
-    subprocess.run(["make", "-s", "revb-source"], cwd=ROOT, check=True)
+    subprocess.run(["make", "-s", "revb-source"], cwd=ROOT, check=True, stdout=subprocess.DEVNULL)
     build = ROOT / "build" / "ack_after_release"
     build.mkdir(parents=True, exist_ok=True)
     lists = {}
