@@ -137,6 +137,10 @@ reg_clk cycles after det_rst_n falls        after the reset ends, and either don
 Det-domain access raised within two         acknowledged after that further reset, and done
 reg_clk cycles after det_rst_n rises, met   or not done; which is free
 by a further det_clk reset before csr_ack
+Det-domain access raised while det_clk is   acknowledged after that further reset, and done
+in reset, met by a further det_clk reset    or not done; which is free
+that falls within two reg_clk cycles after
+det_rst_n rises
 Det-domain access raised before the fourth  acknowledged after that reset, and done or not
 reg_clk edge after reg_rst_n rises, met by  done; which is free
 a det_clk reset before csr_ack

@@ -551,7 +551,10 @@ has raised the request across before its synchronizer showed the reset.
 The outcome is free in the same way for an access raised within two
 reg_clk cycles after det_rst_n rises, and for one raised before the fourth
 reg_clk edge after reg_rst_n rises, where a det_clk reset meets it before
-csr_ack. In both the reg side cannot yet see the det domain.
+csr_ack. It is free as well for an access raised while det_clk is in
+reset, where a further reset falls within two reg_clk cycles after
+det_rst_n rises, because det_released has not yet risen and the two resets
+look like one. In each the reg side cannot yet see the det domain.
 
 The reg side loads the read data two reg_clk edges after its synchronizer
 first catches the acknowledge, and a det_clk reset can clear or renew the
