@@ -1004,6 +1004,209 @@ module reset_pulse_tb;
   endtask
 
   // ==========================================================================
+  // Dropped accesses in one reg_clk reset period
+  // ==========================================================================
+
+  // Each case pulses reg_rst_n and then drops two accesses, with plain
+  // accesses between them. For the second drop the reg side must again see
+  // cross_live fall and rise before it acknowledges. The second pulse is
+  // long and falls while the reg side still sees the det side live, so an
+  // acknowledge taken from the first drop comes inside it.
+  localparam int  PAIR_POINT      = SECOND_FIRST + SECOND_POINTS;
+  localparam int  SETTLE_CYCLES   = 8;
+  localparam int  PAIR_EDGES      = 3;
+  localparam real PAIR_RISE_PHASE = 0.5;
+  localparam int  PAIR_LOW        = 10;
+  localparam int  LATE_FALLS      = 12;
+  localparam real LATE_STEP       = 1.0;
+  localparam real LATE_FIRST      = 0.1;
+
+  real pair_phase [4] = '{0.25, 1.5, 2.75, 4.0};
+  real pair_lead  [5] = '{0.25, 1.0, 1.75, 2.5, 3.25};
+  int  pair_low   [4] = '{8, 15, 22, 30};
+  int  late_low   [4] = '{30, 23, 16, 30};
+
+  real pair_ack_min;
+  real pair_ack_max;
+  int  late_low_min;
+  int  late_low_max;
+
+  function automatic real pair_delay(real raise_phase);
+    return PAIR_EDGES + (raise_phase - PAIR_RISE_PHASE) / reg_period_ns;
+  endfunction
+
+  // Second access outcome
+  task automatic pair_note();
+    if (pulse_acked) begin
+      pair_ack_min = pulse_ack_at - pulse_rose_at < pair_ack_min ? pulse_ack_at - pulse_rose_at : pair_ack_min;
+      pair_ack_max = pulse_ack_at - pulse_rose_at > pair_ack_max ? pulse_ack_at - pulse_rose_at : pair_ack_max;
+    end
+  endtask
+
+  // Det side back and idle
+  task automatic pair_back(input logic [15:0] addr, input int number);
+    int          cycles;
+    logic [31:0] held;
+    held       = held_value(addr, number);
+    cycles     = 0;
+    case_label = $sformatf("write and read of %s after the first drop", register_name(addr));
+    while ($realtime < pulse_rose_at + SETTLE_CYCLES * reg_period_ns) begin
+      @(posedge reg_clk);
+    end
+    control_access(1'b1, addr, held, control_phase[1], det_ack_cycle, '0, cycles);
+    control_access(1'b0, addr, '0, control_phase[1], det_ack_cycle, held, cycles);
+    case_label = "";
+    repeat (QUIET_CYCLES) @(posedge reg_clk);
+  endtask
+
+  // Both accesses raised with the det side idle
+  task automatic pair_idle_case(input int number, input real phase, input real lead, input int low_cycles,
+                                output bit failed);
+    int          errors_before;
+    bit          write;
+    logic [15:0] first_addr;
+    logic [15:0] second_addr;
+    int          first_low;
+    real         first_phase;
+    real         first_offset;
+    real         offset;
+    errors_before = error_count;
+    write         = number % 2;
+    first_addr    = sweep_register(number / 2);
+    second_addr   = sweep_register(number / 2 + 3);
+    first_low     = 1 + number % MAX_LOW;
+    first_phase   = RAISE_STEP * (1 + number % PHASES);
+    first_offset  = OFFSET_STEP * (1 + (number / PHASES) % OFFSETS);
+    offset        = reg_period_ns - phase - lead;
+
+    // Fresh reg side
+    case_label = "";
+    bring_up();
+    host_write(first_addr, held_value(first_addr, number));
+    expect_read(first_addr, held_value(first_addr, number), "before the case");
+
+    // First drop
+    case_label = $sformatf("first %s of %s raised %0.2f ns after reg_clk rose, det_rst_n low %0d det_clk cycles from %0.2f ns after csr_req",
+                           write ? "write" : "read", register_name(first_addr), first_phase, first_low,
+                           first_offset);
+    pulse_access(write, first_addr, written_value(first_addr, number), 0.0, first_phase, first_offset,
+                 first_low * period_ns);
+
+    pair_back(second_addr, number);
+
+    // Second drop
+    case_label = $sformatf("second %s of %s raised %0.2f ns after reg_clk rose, det_rst_n low %0d det_clk cycles from %0.2f ns after csr_req, %0.2f ns before the next reg_clk edge",
+                           write ? "write" : "read", register_name(second_addr), phase, low_cycles, offset,
+                           lead);
+    pulse_access(write, second_addr, written_value(second_addr, number), 0.0, phase, offset,
+                 low_cycles * period_ns);
+    pair_note();
+    case_label = "";
+    case_count++;
+    failed = error_count != errors_before;
+  endtask
+
+  // Access raised in a start-up, then a second pulse
+  task automatic late_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                             input real raise_phase, input bit late, input real lead, input int low_cycles,
+                             input string order);
+    realtime base;
+    realtime rise_at;
+    realtime raise_at;
+    realtime latest;
+    realtime fall_at;
+
+    @(posedge reg_clk);
+    base     = $realtime;
+    rise_at  = base + (2 + $ceil(PAIR_LOW * period_ns / reg_period_ns)) * reg_period_ns + PAIR_RISE_PHASE;
+    raise_at = rise_at - PAIR_RISE_PHASE + PAIR_EDGES * reg_period_ns + raise_phase;
+    latest   = latest_fall(base, rise_at, raise_at, raise_phase);
+    fall_at  = late ? latest - lead : raise_at + FIRST_MARGIN;
+    if (fall_at < raise_at + FIRST_MARGIN) begin
+      fall_at = raise_at + FIRST_MARGIN;
+    end
+
+    case_label = $sformatf("%s %s of %s raised %0.2f reg_clk cycles after a det_rst_n pulse of %0d det_clk cycles rose, low again %0d det_clk cycles from %0.3f ns after csr_req",
+                           order, write ? "write" : "read", register_name(addr),
+                           (raise_at - rise_at) / reg_period_ns, PAIR_LOW, low_cycles, fall_at - raise_at);
+    second_pulse_access(write, addr, data, rise_at - PAIR_LOW * period_ns, rise_at, raise_at, fall_at,
+                        fall_at + low_cycles * period_ns);
+  endtask
+
+  // Revision B raises an access across at once when it sees the det side
+  // idle, so there only an access raised in a start-up waits in PENDING and
+  // can be dropped by the reg side. The second pulse falls as the start-up
+  // ends, while the reg side still sees cross_live high.
+  task automatic pair_late_case(input int number, input real raise_phase, input real lead,
+                                input int low_cycles, output bit failed);
+    int          errors_before;
+    bit          write;
+    logic [15:0] first_addr;
+    logic [15:0] second_addr;
+    errors_before = error_count;
+    write         = number % 2;
+    first_addr    = sweep_register(number / 2);
+    second_addr   = sweep_register(number / 2 + 3);
+
+    // Fresh reg side
+    case_label = "";
+    bring_up();
+
+    late_access(write, first_addr, written_value(first_addr, number), raise_phase, 1'b0, 0.0, PAIR_LOW, "first");
+    pair_back(second_addr, number);
+    late_access(write, second_addr, written_value(second_addr, number), raise_phase, 1'b1, lead, low_cycles,
+                "second");
+    pair_note();
+    case_label = "";
+    case_count++;
+    failed = error_count != errors_before;
+  endtask
+
+  task automatic pair_point();
+    int  errors_before;
+    int  failing;
+    int  idle_cases;
+    int  late_cases;
+    bit  failed;
+    point_label   = $sformatf("point %0d", PAIR_POINT);
+    errors_before = error_count;
+    failing       = 0;
+    idle_cases    = 0;
+    late_cases    = 0;
+    pair_ack_min  = 1.0e9;
+    pair_ack_max  = 0.0;
+
+    foreach (pair_phase[i]) begin
+      foreach (pair_lead[j]) begin
+        foreach (pair_low[k]) begin
+          pair_idle_case(case_count, pair_phase[i], pair_lead[j], pair_low[k], failed);
+          failing += failed;
+          idle_cases++;
+        end
+      end
+    end
+
+    late_low_min = MAX_PULSE;
+    late_low_max = 0;
+    foreach (pair_phase[i]) begin
+      late_low_min = late_low[i] < late_low_min ? late_low[i] : late_low_min;
+      late_low_max = late_low[i] > late_low_max ? late_low[i] : late_low_max;
+      for (int j = 0; j < LATE_FALLS; j++) begin
+        pair_late_case(case_count, pair_phase[i], LATE_FIRST + LATE_STEP * j, late_low[i], failed);
+        failing += failed;
+        late_cases++;
+      end
+    end
+
+    report_point(PAIR_POINT, $sformatf("read and write, two dropped accesses after each reg_rst_n pulse, %0d cases with the second raised %0.2f to %0.2f ns after reg_clk rose and det_rst_n low %0d to %0d det_clk cycles from %0.2f to %0.2f ns before the next edge, %0d cases with both raised %0.2f to %0.2f reg_clk cycles after a det_rst_n pulse and the second low again %0d to %0d det_clk cycles from %0.2f to %0.2f ns before the latest fall, csr_ack %0.1f to %0.1f ns after the second det_rst_n rise, %0d failing",
+                                       idle_cases, pair_phase[0], pair_phase[3], pair_low[0], pair_low[3],
+                                       pair_lead[0], pair_lead[4], late_cases, pair_delay(pair_phase[0]),
+                                       pair_delay(pair_phase[3]), late_low_min, late_low_max, LATE_FIRST,
+                                       LATE_FIRST + LATE_STEP * (LATE_FALLS - 1), pair_ack_min, pair_ack_max,
+                                       failing), errors_before);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1037,9 +1240,10 @@ module reset_pulse_tb;
       second_group(1'b0, band);
       second_group(1'b1, band);
     end
+    pair_point();
 
     $display("run revision %s: %0d points, %0d cases, det_clk %0.3f ns, %0.1f us", revision,
-             POINTS + SECOND_POINTS, case_count, period_ns, $realtime / 1000.0);
+             PAIR_POINT, case_count, period_ns, $realtime / 1000.0);
     end_run();
   end
 

@@ -18,11 +18,13 @@ PATCHES = {
     ("released", "b"): PORT / "pulse_unmended.patch",
     ("second", "base"): PORT / "second_pulse_unmended.patch",
     ("second", "b"): PORT / "second_pulse_unmended_revb.patch",
+    ("live_fell", "base"): PORT / "live_fell_kept.patch",
+    ("live_fell", "b"): PORT / "live_fell_kept.patch",
 }
 PERIODS = ["0.952", "0.909"]
 
 # Points
-POINTS = set(range(1, 30))
+POINTS = set(range(1, 31))
 ONE_PULSE_POINTS = set(range(1, 22))
 REPORTED_POINTS = {1, 2, 22, 23}
 REVB_POINT = {3}
@@ -32,7 +34,8 @@ SHORT_PULSE_POINTS = set(range(6, 12))
 SECOND_REPORTED_POINTS = {22, 23}
 SECOND_SWEEP_POINTS = set(range(24, 30))
 EARLY_RAISE_POINTS = set(range(24, 28))
-CASES = 4662
+PAIR_POINT = {30}
+CASES = 4790
 
 # With the mended reg side the base drops every access that PENDING holds
 # at a det_clk reset, so the released det side no longer shows in points 1
@@ -41,8 +44,8 @@ CASES = 4662
 # start-up early, so some accesses raised after a first reset are done
 # before the second one in every second-reset group.
 RELEASED_FAILING = {
-    "base": SECOND_SWEEP_POINTS,
-    "b": REVB_POINT | SHORT_PULSE_POINTS | {22} | SECOND_SWEEP_POINTS,
+    "base": SECOND_SWEEP_POINTS | PAIR_POINT,
+    "b": REVB_POINT | SHORT_PULSE_POINTS | {22} | SECOND_SWEEP_POINTS | PAIR_POINT,
 }
 
 # The reg side of 15c372c misses a second reset that falls while the det
@@ -50,9 +53,15 @@ RELEASED_FAILING = {
 # reg_clk cycles after the first reset fail. The base report shows at its
 # own det_clk period only.
 SECOND_FAILING = {
-    "0.952": SECOND_REPORTED_POINTS | EARLY_RAISE_POINTS,
-    "0.909": {23} | EARLY_RAISE_POINTS,
+    "0.952": SECOND_REPORTED_POINTS | EARLY_RAISE_POINTS | PAIR_POINT,
+    "0.909": {23} | EARLY_RAISE_POINTS | PAIR_POINT,
 }
+
+# A reg side that keeps live_fell after a dropped access acknowledges a
+# later drop in the same reg_clk reset period while det_rst_n is still low.
+# Points 24 to 29 show it too, since the run pulses reg_rst_n only once
+# before them.
+LIVE_FELL_FAILING = SECOND_SWEEP_POINTS | PAIR_POINT
 
 
 @pytest.fixture(scope="module", autouse=True)
@@ -136,7 +145,7 @@ def test_mended_port_passes(rtl, revision, name, period):
     assert result.returncode == 0
     assert log.strip().splitlines()[-1] == "BENCH PASS"
     assert point_verdicts(log) == {point: "pass" for point in POINTS}
-    assert set(failing_cases(log)) == REVB_POINT | SWEEP_POINTS | SECOND_SWEEP_POINTS
+    assert set(failing_cases(log)) == REVB_POINT | SWEEP_POINTS | SECOND_SWEEP_POINTS | PAIR_POINT
     assert set(failing_cases(log).values()) == {0}
     assert error_lines(log) == []
     assert f"{CASES} cases, det_clk {period} ns" in run_line(log)
@@ -191,3 +200,17 @@ def test_second_pulse_unmended_fails(released_copy, revision, period):
     # there.
     for line in error_lines(log):
         assert line.endswith(DONE_ENDINGS), line
+
+
+@pytest.mark.parametrize("period", PERIODS)
+@pytest.mark.parametrize("released_copy, revision", [(("live_fell", "base"), "base"), (("live_fell", "b"), "b")],
+                         indirect=["released_copy"])
+def test_live_fell_kept_fails(released_copy, revision, period):
+    result, log = reset_pulse_run(released_copy / "rtl", revision, period, f"live_fell_{revision}_{period[2:]}")
+    assert result.returncode != 0
+    check_failing(log, period, LIVE_FELL_FAILING)
+
+    # Every failing access was acknowledged before the reset that dropped it
+    # had ended, and was not done.
+    for line in error_lines(log):
+        assert " before det_rst_n rose at " in line or " before det_rst_n rose again at " in line, line
