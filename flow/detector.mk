@@ -38,8 +38,9 @@ export SPARE_CELLS_PER_TIE =
 
 # The grade's top met setup by 4 ps in its own routed timing, and flat timing
 # read its worst port paths 9 ps worse, with the capture clock earlier on the
-# hand-off parasitics (runs/019). Its global-route repair keeps 20 ps in hand
-# in place of 5.
-ifeq ($(GRADE),1100)
+# hand-off parasitics (runs/019). The compact top routed its ext_ready path
+# at +6.0 ps, which sign-off read at -4.1 ps (runs/032). Their global-route
+# repair keeps 20 ps in hand in place of 5.
+ifneq ($(filter 1100 compact,$(GRADE)),)
 export ROUTE_SETUP_MARGIN = 20
 endif
