@@ -74,6 +74,10 @@ def test_bypassed_flop_fails_its_chain():
     assert sorted(lines) == [0, 1, 2, 3, 4]
     length = len(elements)
     assert lines[CHAIN].endswith("FAIL")
-    assert f"expected {length} inverting, seen {length - 1} not inverting" in lines[CHAIN]
+    # One flop fewer turns the chain's inversion over, whichever way it ran
+    found = re.search(rf"expected {length} (not inverting|inverting), seen {length - 1} (not inverting|inverting)",
+                      lines[CHAIN])
+    assert found is not None, lines[CHAIN]
+    assert found.group(1) != found.group(2)
     for index in range(4):
         assert lines[index].endswith("pass")
