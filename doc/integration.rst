@@ -422,17 +422,17 @@ The flow buffers scan_en for slew and load only, so its setup at det_clk
 is long. The SoC must settle scan_en at the pin that long before the
 first capture edge after a shift, which at SS is more than one det_clk
 period at the top. The table gives the largest value of the scan_en arcs
-at SS over input and clock slew in each hand-off folder (runs/031).
+at SS over input and clock slew in each hand-off folder (runs/032).
 
 ===========  =================  ================  =================  ================
 Folder       Engine setup, ps   Engine hold, ps   Top setup, ps      Top hold, ps
 ===========  =================  ================  =================  ================
-base         782.4              60.2              1,489.0            467.2
-eco          792.9              60.2              1,501.6            467.2
-1100         819.8              85.4              1,574.6            514.1
-1100b        819.8              85.4              1,574.6            514.1
-compact      1,266.6            149.8             1,976.1            459.5
-eco_compact  1,266.7            150.0             1,976.4            459.4
+base         782.4              60.2              2,023.7            443.7
+eco          792.9              60.2              2,036.9            443.1
+1100         819.8              85.4              1,701.8            453.1
+1100b        819.8              85.4              1,701.8            453.1
+compact      1,266.6            149.8             2,407.8            469.6
+eco_compact  1,266.7            150.0             2,408.0            469.6
 ===========  =================  ================  =================  ================
 
 The views are written from constraints without driving cells, so the SoC's

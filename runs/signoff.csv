@@ -1,98 +1,98 @@
 name,figure,value
 detector,bench_latency_cycles,208
 detector,bench_throughput_mbps,8403.4
-detector,cell_area_um2,1337.58
+detector,cell_area_um2,1322.36
 detector,core_area_um2,66011.1
 detector,die_area_um2,68825.2
-detector,excepted_endpoints,256
+detector,excepted_endpoints,260
 detector,exceptions,10
-detector,hold_slack_ns,0.007957
+detector,hold_slack_ns,0.01044
 detector,max_delays_ns,18.952
 detector,period_ns,0.952
-detector,power_mw,237.801
-detector,setup_slack_ns,0.003167
-detector,synth_cells,5263
-detector,timed_endpoints,7602
-detector,wire_length_um,86328.4
+detector,power_mw,237.645
+detector,setup_slack_ns,0.01958
+detector,synth_cells,5284
+detector,timed_endpoints,7616
+detector,wire_length_um,85742.2
 detector_1100,bench_latency_cycles,208
 detector_1100,bench_throughput_mbps,8123.9
-detector_1100,cell_area_um2,1372.02
+detector_1100,cell_area_um2,1327.32
 detector_1100,core_area_um2,66011.1
 detector_1100,die_area_um2,68825.2
-detector_1100,excepted_endpoints,256
+detector_1100,excepted_endpoints,260
 detector_1100,exceptions,10
-detector_1100,hold_slack_ns,0.009617
+detector_1100,hold_slack_ns,0.009871
 detector_1100,max_delays_ns,18.909
 detector_1100,period_ns,0.909
-detector_1100,power_mw,247.166
-detector_1100,setup_slack_ns,0.02529
-detector_1100,synth_cells,5263
-detector_1100,timed_endpoints,7602
-detector_1100,wire_length_um,91970.3
+detector_1100,power_mw,247.086
+detector_1100,setup_slack_ns,0.046734
+detector_1100,synth_cells,5283
+detector_1100,timed_endpoints,7616
+detector_1100,wire_length_um,87141.1
 detector_1100b,bench_latency_cycles,208
 detector_1100b,bench_throughput_mbps,8800.9
-detector_1100b,cell_area_um2,1372.84
+detector_1100b,cell_area_um2,1328.14
 detector_1100b,core_area_um2,66011.1
 detector_1100b,die_area_um2,68825.2
 detector_1100b,eco_top_cells,6
 detector_1100b,eco_top_moved,0
-detector_1100b,excepted_endpoints,256
+detector_1100b,excepted_endpoints,260
 detector_1100b,exceptions,10
-detector_1100b,hold_slack_ns,0.009645
+detector_1100b,hold_slack_ns,0.009871
 detector_1100b,max_delays_ns,18.909
 detector_1100b,period_ns,0.909
-detector_1100b,power_mw,247.291
-detector_1100b,setup_slack_ns,0.02529
-detector_1100b,synth_cells,5294
-detector_1100b,timed_endpoints,7602
-detector_1100b,wire_length_um,91991.7
+detector_1100b,power_mw,247.206
+detector_1100b,setup_slack_ns,0.046734
+detector_1100b,synth_cells,5304
+detector_1100b,timed_endpoints,7616
+detector_1100b,wire_length_um,87167.4
 detector_compact,bench_latency_cycles,208
 detector_compact,bench_throughput_mbps,8403.4
-detector_compact,cell_area_um2,1323.05
+detector_compact,cell_area_um2,1319.46
 detector_compact,core_area_um2,59210.4
 detector_compact,die_area_um2,61877
-detector_compact,excepted_endpoints,256
+detector_compact,excepted_endpoints,260
 detector_compact,exceptions,10
-detector_compact,hold_slack_ns,0.009731
+detector_compact,hold_slack_ns,0.009791
 detector_compact,max_delays_ns,18.952
 detector_compact,period_ns,0.952
-detector_compact,power_mw,237.107
-detector_compact,setup_slack_ns,0.040519
-detector_compact,synth_cells,5278
-detector_compact,timed_endpoints,7602
-detector_compact,wire_length_um,81026.3
+detector_compact,power_mw,237.093
+detector_compact,setup_slack_ns,0.010293
+detector_compact,synth_cells,5277
+detector_compact,timed_endpoints,7616
+detector_compact,wire_length_um,79638.4
 detector_eco,bench_latency_cycles,208
 detector_eco,bench_throughput_mbps,8403.4
-detector_eco,cell_area_um2,1337.58
+detector_eco,cell_area_um2,1322.36
 detector_eco,core_area_um2,66011.1
 detector_eco,die_area_um2,68825.2
 detector_eco,eco_top_instances,0
-detector_eco,excepted_endpoints,256
+detector_eco,excepted_endpoints,260
 detector_eco,exceptions,10
-detector_eco,hold_slack_ns,0.007957
+detector_eco,hold_slack_ns,0.01044
 detector_eco,max_delays_ns,18.952
 detector_eco,period_ns,0.952
-detector_eco,power_mw,237.879
-detector_eco,setup_slack_ns,0.003167
-detector_eco,synth_cells,5263
-detector_eco,timed_endpoints,7602
-detector_eco,wire_length_um,86328.4
+detector_eco,power_mw,237.723
+detector_eco,setup_slack_ns,0.01958
+detector_eco,synth_cells,5284
+detector_eco,timed_endpoints,7616
+detector_eco,wire_length_um,85742.2
 detector_eco_compact,bench_latency_cycles,208
 detector_eco_compact,bench_throughput_mbps,8403.4
-detector_eco_compact,cell_area_um2,1323.05
+detector_eco_compact,cell_area_um2,1319.46
 detector_eco_compact,core_area_um2,59210.4
 detector_eco_compact,die_area_um2,61877
 detector_eco_compact,eco_top_instances,0
-detector_eco_compact,excepted_endpoints,256
+detector_eco_compact,excepted_endpoints,260
 detector_eco_compact,exceptions,10
-detector_eco_compact,hold_slack_ns,0.009731
+detector_eco_compact,hold_slack_ns,0.009791
 detector_eco_compact,max_delays_ns,18.952
 detector_eco_compact,period_ns,0.952
-detector_eco_compact,power_mw,237.186
-detector_eco_compact,setup_slack_ns,0.040519
-detector_eco_compact,synth_cells,5278
-detector_eco_compact,timed_endpoints,7602
-detector_eco_compact,wire_length_um,81026.3
+detector_eco_compact,power_mw,237.173
+detector_eco_compact,setup_slack_ns,0.010293
+detector_eco_compact,synth_cells,5277
+detector_eco_compact,timed_endpoints,7616
+detector_eco_compact,wire_length_um,79638.4
 engine,bench_latency_cycles,208
 engine,bench_throughput_mbps,8403.4
 engine,cell_area_um2,5598.53

@@ -28,7 +28,9 @@ detector_eco_c are engine_eco_compact and detector_eco_compact. Run 026's
 first route row is its second attempt, whose setup miss the third
 attempt's lookup cured, and its sign-off rows are the runs with --record.
 Run 027, the release run of release 1.4, gave the rows of runs 025 and
-026's sign-off again.
+026's sign-off again. Run 032's first two detector_comp. rows are the
+compact top's first layout, whose sign-off failed; the last two are its
+second layout with a 20 ps route margin.
 
 =====  ==============  =========  =========  =========  ========  ========  =======  =======
 Run    Level           Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC      Area
@@ -118,6 +120,15 @@ Run    Level           Stage      WNS ps     TNS ps     Hold ps   Overflow  DRC 
 031    detector_1100b  sign-off   +25.3      0.0        +9.6      --        0        1,373
 031    detector_comp.  route      +34.9      0.0        +9.7      --        0        --
 031    detector_comp.  sign-off   +40.5      0.0        +9.7      --        0        1,323
+032    detector        route      +26.6      0.0        +10.7     --        0        --
+032    detector        sign-off   +19.6      0.0        +10.4     --        0        1,322
+032    detector_1100   route      +37.4      0.0        +9.5      --        0        --
+032    detector_1100   sign-off   +46.7      0.0        +9.9      --        0        1,327
+032    detector_1100b  sign-off   +46.7      0.0        +9.9      --        0        1,328
+032    detector_comp.  route      +6.0       0.0        +8.6      --        0        --
+032    detector_comp.  sign-off   -4.1       -4.1       +8.6      --        0        --
+032    detector_comp.  route      +19.6      0.0        +9.8      --        0        --
+032    detector_comp.  sign-off   +10.3      0.0        +9.8      --        0        1,319
 =====  ==============  =========  =========  =========  ========  ========  =======  =======
 
 A dash marks a figure that the run's reports did not keep. Runs 003 and 005

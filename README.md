@@ -17,11 +17,12 @@ the central column ([engine](doc/images/engine.svg); compact
 ## Parts
 
 Five parts ship. Every top carries the register port as mended after
-release 1.4 (specification, section 8; runs/029 and runs/031). The figures
-come from one make signoff with --record on the layouts of commit 25b60de,
-whose engines are release 1.4's GDS byte for byte, with the benches and
-configurations of commit ea2f29d (runs/031). No release run has been made
-of the mended parts yet. Earlier releases and their full tables are in
+release 1.4 (specification, section 8; runs/029, runs/031 and runs/032).
+The figures come from the sign-off runs with --record of runs/032: the
+base, ECO and grade tops laid out from commit 2347267, the compact tops
+from commit 51d1725, whose engines are release 1.4's GDS byte for byte,
+with the configurations of commit 4c12fe6. No release run has been made of
+the mended parts yet. Earlier releases and their full tables are in
 [doc/release_history.rst](doc/release_history.rst).
 
 **Base revision**, 1.05 GHz, frozen at f7562f4 but for the register port
@@ -30,10 +31,10 @@ of the mended parts yet. Earlier releases and their full tables are in
 | Target | Specification | Measured |
 |---|---|---|
 | Throughput, latency (workload) | at least 8,400 Mb/s, at most 210 cycles | 8,403.4 Mb/s, 208 cycles |
-| Setup, hold, engine and top | not negative, every mode and corner | +34.8 / +8.3 ps, +3.2 / +8.0 ps |
+| Setup, hold, engine and top | not negative, every mode and corner | +34.8 / +8.3 ps, +19.6 / +10.4 ps |
 | Die | 524.502 x 131.220 um, 4:1 | 68,825 um2 |
 | Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.35%, 0.93%, 1.27% |
-| SLVT, DRC, equivalence | at most 32% | 15.9% / 6.2% placed; none; both levels |
+| SLVT, DRC, equivalence | at most 32% | 15.9% / 8.9% placed; none; both levels |
 
 **ECO revision**, the base with a 3-bit suspension field in each engine's
 TRACK_CTRL, patched into the routed engine (section 13).
@@ -41,7 +42,7 @@ TRACK_CTRL, patched into the routed engine (section 13).
 | Target | Specification | Measured |
 |---|---|---|
 | Throughput, latency, drop | as the base | as the base |
-| Setup, hold, engine and top | not negative | +35.3 / +8.3 ps, +3.2 / +8.0 ps |
+| Setup, hold, engine and top | not negative | +35.3 / +8.3 ps, +19.6 / +10.4 ps |
 | Instances added or moved | at most 300 | 104 added, none moved (the top's DEF equal to the base's) |
 | Equivalence with the ECO RTL | proven | proven |
 
@@ -52,7 +53,7 @@ a register access one reg_clk cycle shorter, patched into the routed top
 | Target | Specification | Measured |
 |---|---|---|
 | Throughput, latency at 0.909 ns | at least 8,800 Mb/s, at most 210 cycles | 8,800.9 Mb/s, 208 cycles |
-| Setup, hold, engine and top | not negative, every mode and corner | +36.8 / +9.8 ps, +25.3 / +9.6 ps |
+| Setup, hold, engine and top | not negative, every mode and corner | +36.8 / +9.8 ps, +46.7 / +9.9 ps |
 | Cells added, removed, moved at the top | at most 40, none moved | 6, 0, 0 |
 | Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.37%, 0.96%, 1.32% |
 
@@ -63,10 +64,10 @@ engine_compact and detector_compact (section 16, runs/023 to runs/025).
 |---|---|---|
 | Die | at most 61,942 um2, 4:1 | 497.124 x 124.470 um, 61,877 um2 |
 | Throughput, latency (workload) | at least 8,400 Mb/s, at most 210 cycles | 8,403.4 Mb/s, 208 cycles |
-| Setup, hold, engine and top | not negative, every mode and corner | +31.8 / +8.7 ps, +40.5 / +9.7 ps |
-| Flat setup, hold | not negative, func and shift | +30.0 / +9.3 ps, port registers within 8.8 ps |
-| Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.35%, 0.89%, 1.20% |
-| SLVT share | at most 32% | 19.0% engine routed, 7.2% top placed |
+| Setup, hold, engine and top | not negative, every mode and corner | +31.8 / +8.7 ps, +10.3 / +9.8 ps |
+| Flat setup, hold | not negative, func and shift | +12.4 / +9.3 ps, port registers within 16.8 ps |
+| Static drop, engine, top, summed | 0.5%, 1.5%, 2% | 0.35%, 0.86%, 1.20% |
+| SLVT share | at most 32% | 19.0% engine routed, 6.1% top placed |
 | Layers, pins | M1 to M7 signals, pins N/S/W by lane | as specified |
 | Scan shift, equivalence, DRC | every chain; proven; none | every chain; both levels; none |
 
@@ -77,24 +78,26 @@ detector_eco_compact (section 16.6, runs/026 and runs/027).
 | Target | Specification | Measured |
 |---|---|---|
 | Die, throughput, latency, drop | as the compact derivative | 61,877 um2; 8,403.4 Mb/s, 208 cycles; as the compact derivative |
-| Setup, hold, engine and top | not negative, every mode and corner | +18.1 / +8.7 ps, +40.5 / +9.7 ps |
-| Flat setup, hold | not negative, func and shift | +20.2 / +9.3 ps, port registers within 8.8 ps |
+| Setup, hold, engine and top | not negative, every mode and corner | +18.1 / +8.7 ps, +10.3 / +9.8 ps |
+| Flat setup, hold | not negative, func and shift | +16.2 / +9.3 ps, port registers within 16.8 ps |
 | Instances added or moved | at most 75 an engine, 300 in all, none moved | 26 an engine, 104 in all, none moved (the top's DEF equal to the compact top's) |
 | Hold on changed endpoints, before routing | not negative at FF, buffered where it misses | +16.7 ps, no buffer (runs/026) |
 | SLVT, scan shift, equivalence, DRC | at most 32%; every chain; proven; none | 18.9%; every chain; engine; none |
 
 ## Status
 
-Signed off (runs/031): engine, engine_eco, engine_1100, engine_compact,
+Signed off (runs/032): engine, engine_eco, engine_1100, engine_compact,
 engine_eco_compact, detector, detector_eco, detector_1100b,
-detector_compact and detector_eco_compact, SIGNOFF PASS each in the make
-signoff with --record on the layouts of 25b60de, whose own checks all
-passed (flat timing, summed drop, ECO counts, revision B's checks, route
-gates, equivalence, scan shift, reset simulation, the reset window, port
-drop and register map benches, the hand-off folders). The reset pulse
-bench joined make signoff after that make had started, and passed in a
-run of its own. The runs were not made with --release, and no release has
-been cut of the mended parts.
+detector_compact and detector_eco_compact, SIGNOFF PASS each in sign-off
+runs with --record. make signoff ran them on the layouts of 2347267 and
+stopped after its runs, since the compact tops failed sign-off's slack
+check by 4.1 ps on one port path; the compact top was laid out again with
+a 20 ps route margin (51d1725), its two runs were repeated, and the
+recipe's own checks were run after them with its commands: all passed
+(flat timing, summed drop, ECO counts, revision B's checks, route gates,
+equivalence, scan shift, reset simulation, the reset window, port drop,
+register map and reset pulse benches, the hand-off folders). The runs were
+not made with --release, and no release has been cut of the mended parts.
 
 The engines are release 1.4's, and make release-gds rebuilds them byte
 for byte. detector_1100, the grade of release 1.1 that revision B
@@ -106,9 +109,11 @@ flow/lp.mk), not signed off and without a specification section. Its best
 engine drew 57.22 mW by sign-off's power check against the goal of
 56.1 mW and the base's 58.13, with +23.2 ps of setup (runs/028), and
 every cell lever together is bounded at 6% of the logic against the 10%
-that the goal needs. Its top routed at +27.7 ps (runs/028) and routes at
-+13.5 ps with the mended port, under the recovery's 25 ps floor, so the
-recovery now passes it to the finish as routed. The flat timing of the
+that the goal needs. Its top routed at +27.7 ps (runs/028), at +13.5 ps
+with runs/031's port, under the recovery's 25 ps floor, which the
+recovery passes to the finish as routed, and at +27.0 ps with the port of
+runs/032, where the recovery swaps cells again (a local CI run of commit
+51d1725). The flat timing of the
 recovered engines fails by 86.5 ps: in func mode the layout tool times
 full adders fed by registers of one constant value as switching together,
 which sign-off's timing does not model (+36.7 ps), and the recovery stage,
@@ -126,14 +131,14 @@ takes both levels through detailed routing with equivalence.
   grade's engine, 71.2% of the compact engine and 66.7% of the compact ECO
   engine (runs/018, 020, 024, 026). The mended tops have only their
   sign-off draws: 149 of 742 windows of the base, ECO and grade tops,
-  130 of 650 of the compact tops (runs/031). The other windows were not
+  130 of 650 of the compact tops (runs/032). The other windows were not
   checked.
 - The memories have typical-only timing views, so power and drop are
   estimates.
 - The hand-off views time scan_en at det_clk, and at SS the top needs it
-  settled about two periods before a capture edge, since the flow
-  buffers scan_en for slew and load only (doc/integration.rst, section
-  9.3).
+  settled up to two and a half periods before a capture edge, since the
+  flow buffers scan_en for slew and load only (doc/integration.rst,
+  section 9.3).
 - A det-domain request within about one reg_clk cycle after det_rst_n
   falls (two in revision B) is acknowledged without being done, however
   short the reset is; the interface states a two-cycle window for every
@@ -145,15 +150,34 @@ takes both levels through detailed routing with equivalence.
   beside signoff/pending, and part of each draw falls in detector.sv,
   since the top module cannot be kept out. The port drop, register map
   and reset pulse benches catch the drop arm's mutant (csr_reg_domain.sv
-  line 138), the decode's (line 82) and a one-cycle start-up check
-  (csr_det_domain.sv line 99), but they run as extra benches of detector
+  line 181), the decode's (line 113) and a one-cycle start-up check
+  (csr_det_domain.sv line 100), but they run as extra benches of detector
   and detector_1100b_port only, and sign-off counts extra benches outside
   a release only. The draws of the other top configurations, which run
-  the locked bench alone, keep these survivors (runs/031).
-- The base and ECO tops keep +3.2 ps of setup at SS in sign-off's slack
-  check (+6.2 ps at the route gate, +3.5 and +2.9 ps in flat timing), on
-  the port path from apr_step[14] into the a priori skid; runs/030's
-  layout kept +48.4 ps, and the top was not laid out again for margin.
+  the locked bench alone, keep these survivors (runs/032).
+- det_released samples det_clear's asynchronous fall with one flop, which
+  must settle within the reg_clk cycle before the port's flops read it. A
+  second stage would put the reg side's view of the release one edge
+  later, past the interface's two-cycle window (specification, section
+  8).
+- An access raised while det_clk is in reset and met by a further reset
+  that falls within two reg_clk cycles after det_rst_n rises is done after
+  the second reset, since the reg side sees the two resets as one. The
+  interface states that outcome as free (section 3, runs/032).
+- The reset pulse bench's second-reset sweep ends where the reg side can
+  raise the request across; a second fall between that edge and csr_ack
+  is left to the single-pulse points. Its 0.909 ns runs, like the other
+  port benches', step det_clk in 455 ps halves and run at 0.910 ns.
+- detector's sign-off draw ran before point 30 of the reset pulse bench
+  was added; revision B's port draws were made again with it, detector's
+  were not (runs/032).
+- One survivor of revision B's seed-3 port draw has no test: state bit 1
+  stuck at 0 where PENDING raises the request would, by reading, hang the
+  port at a det_clk reset on the next edge (tb/README.rst).
+- The compact tops keep +10.3 ps of setup at SS in sign-off, on ext_ready
+  into the extrinsic FIFO's output register, which sign-off reads about
+  10 ps slower than the router does; the top's route repair keeps 20 ps in
+  hand for it (runs/032).
 - The compact ECO engine keeps +18.1 ps of setup at SS, 13.7 ps less than
   the compact engine, since the patch's compare lies on the first-step
   path into the timing-error registers (runs/026).
